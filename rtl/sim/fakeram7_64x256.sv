@@ -1,0 +1,45 @@
+// Behavioural model of fakeram7_64x256
+
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] memory [64];
+  logic stuck_bit;
+  string fault_text;
+  string instance_path;
+
+  // Plant a stuck-at-1 fault on bit 0 of word 5
+  initial begin
+    stuck_bit = 1'b0;
+    instance_path = $sformatf("%m");
+    if ($value$plusargs("mbist_fault=%s", fault_text) && fault_text.len() > 0) begin
+      for (int start = 0; start + fault_text.len() <= instance_path.len(); start++) begin
+        if (instance_path.substr(start, start + fault_text.len() - 1) == fault_text) begin
+          stuck_bit = 1'b1;
+        end
+      end
+    end
+    if (stuck_bit) begin
+      $display("%m: bit 0 of word 5 stuck at 1");
+    end
+  end
+
+  // Write the word or read it out
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end else if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (stuck_bit && addr_in == 6'd5) begin
+        rd_out[0] <= 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,43 @@
+// 64-word by 256-bit SRAM with test collar
+
+module sram_64x256 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata,
+  input  logic         bist_sel,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [5:0]   bist_addr,
+  input  logic         bist_data
+);
+
+  logic         macro_ce;
+  logic         macro_we;
+  logic [5:0]   macro_addr;
+  logic [255:0] macro_wdata;
+  logic [255:0] macro_rdata;
+
+  // Select test or functional inputs
+  assign macro_ce = bist_sel ? bist_ce : ce;
+  assign macro_we = bist_sel ? bist_we : we;
+  assign macro_addr = bist_sel ? bist_addr : addr;
+  assign macro_wdata = bist_sel ? {256{bist_data}} : wdata;
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // Capture read data
+  always_ff @(posedge clk) begin
+    rdata <= macro_rdata;
+  end
+
+endmodule
