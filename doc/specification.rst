@@ -1,0 +1,655 @@
+Ilminster-RFE Specification
+===========================
+
+Ilminster-RFE is the write-replication fan-out engine of a 400 GbE NVMe-oF
+target DPU, which carries two of them, one per network port. Each mirrored
+write arrives as a 128-bit descriptor on ``host_desc`` and a stream of 512-bit
+payload beats on ``host_pay``. The block looks up the volume's replica mask and
+quorum, holds back a write whose 4 KiB block already has a write in flight,
+allocates a write context, and sends a descriptor and the beats to each live
+replica port: ``local`` on the south edge, ``remote0`` and ``remote1`` on the
+east edge. When the volume's quorum of replicas has acknowledged, one NVMe
+completion goes back on ``host_cpl``. A 528-bit bus of the RDMA receive path
+crosses the block from west to east through exactly two register stages.
+
+The block is flat, synchronous to one clock ``clk`` at 937.5 MHz, and built on
+ASAP7 with about 50,000 cells and 19 SRAM macros, memory BIST and full scan.
+The ports, formats, registers and the outcome wherever requests meet are given
+in *Ilminster-RFE Interface*, which the testbench follows. This document gives
+the design behind them and the plan for its implementation.
+
+The clock follows from the payload rate. 400 Gb/s over 512-bit beats is
+781.25 million beats per second, and 20% for headers and bubbles brings it to
+937.5 MHz at one beat per cycle. One descriptor per slot of 4 cycles gives the
+same rate for writes of 4 beats, the shortest write that the sustained rate is
+planned for.
+
+
+Units
+-----
+
+The top ``ilminster_rfe`` instantiates every unit flat. Each unit is one module
+in its own file, and the common sizes, field positions and status codes are in
+``rfe_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 40 20
+
+   * - Unit
+     - Instance
+     - Job
+     - Memories
+   * - ``reset_pipeline``
+     - ``u_reset_pipeline``
+     - Samples ``rst_n`` through two registers and holds the functional logic in reset during the memory test
+     -
+   * - ``ingress``
+     - ``u_ingress``
+     - Registers both host streams at the north pins and passes descriptors to the descriptor pipeline and beats to the fan-out
+     -
+   * - ``descriptor_pipeline``
+     - ``u_pipeline``
+     - Runs the 4-cycle descriptor slot, decodes configuration descriptors and register accesses, and builds the completions of configuration and refused descriptors
+     -
+   * - ``volume_table``
+     - ``u_volume_table``
+     - One 64-bit entry per volume
+     - 1 x 128x64
+   * - ``order_table``
+     - ``u_order_table``
+     - In-flight 4 KiB blocks in four skewed ways and an overflow store, lookup, compare, insert and retire
+     - 4 x 256x32
+   * - ``context_table``
+     - ``u_context_table``
+     - Write contexts as one 128-bit word each, and the free list
+     - 2 x 256x64
+   * - ``fanout``
+     - ``u_fanout``
+     - Queues issued writes and copies each beat to the ports of the write's beat mask
+     -
+   * - ``egress_port``
+     - ``u_egress_local``, ``u_egress_remote0``, ``u_egress_remote1``
+     - Descriptor queue, 128-beat buffer, output registers and the blocked-port check of one replica port
+     - 4 x 64x256 each
+   * - ``ack_collector``
+     - ``u_ack_collector``
+     - Takes the three ack streams, keeps the per-context ack state in flip-flops, counts the quorum and requests retire
+     -
+   * - ``completion``
+     - ``u_completion``
+     - Queues completions and drives ``host_cpl``
+     -
+   * - ``port_control``
+     - ``u_port_control``
+     - Port up and fence state, the coarse timer and ack timeouts, the registers and counters
+     -
+   * - ``pass_through``
+     - ``u_pass_through``
+     - Two register stages from ``pass_in`` to ``pass_out``
+     -
+   * - ``mbist_controller``
+     - ``u_mbist_order``, ``u_mbist_context``, ``u_mbist_local``, ``u_mbist_remote0``, ``u_mbist_remote1``
+     - March C- on one group of macros
+     -
+   * - ``sram_128x64``, ``sram_256x32``, ``sram_256x64``, ``sram_64x256``
+     - ``u_volume``, ``u_way0`` to ``u_way3``, ``u_context_lo``, ``u_context_hi``, ``u_buffer0`` to ``u_buffer3``
+     - Macro wrapper with the BIST collar and the read capture register
+     - the macro, ``u_macro``
+   * - ``clock_gate``
+     -
+     - Wrapper of the kit's integrated clock gate, with ``scan_en`` as its test enable
+     -
+
+Every SRAM sits behind its wrapper. The collar is one 2:1 multiplexer ahead of
+each macro input, selected by a register in the BIST controller. The macro's
+read data goes straight to a capture register in the wrapper, which the
+functional logic and the BIST controller both read. A read issued in cycle *t*
+is in that register during *t* + 2, and a write in cycle *t* is seen by a read in
+*t* + 1.
+
+
+Descriptor slot
+---------------
+
+The descriptor pipeline takes one descriptor per slot of four cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Action
+   * - C0
+     - Read the volume entry and one entry of each ordering way, each way at its own index
+   * - C1
+     - The macros deliver the read data into their capture registers
+   * - C2
+     - Compare the four tags and the overflow store, choose a free way or overflow slot, take a context from the free list, and check every reason to wait
+   * - C3
+     - Write the ordering entry and the context word, push the egress descriptors, issue the write to the fan-out, send a completion that is due at once, and apply a configuration or register write
+
+A WRITE waits when an in-flight entry matches its volume and block in any way or
+in the overflow store, when its four candidate entries and the overflow store
+are all taken, when no context is free, when the descriptor queue of a live port
+is full, or when the fan-out's issue queue is full. A configuration or refused
+descriptor waits while the completion queue is full. A descriptor that waits
+stays at the head and repeats its lookup in the next slot, and nothing passes
+it, so every port sees writes in host order.
+
+A configuration write lands in C3, and the next slot's C0 reads the new entry.
+The ordering macros are idle in C1 and C2, so the retire of a finished write
+clears its entry in one of those cycles. When a lookup of the same set runs in
+that slot, it sees the old entry and the write waits one extra slot.
+
+The live mask of a write is its volume mask AND the port up mask at issue. The
+ports of the volume mask that are down count as failed at issue. A WRITE with
+an illegal offset or length, an invalid volume or an empty live mask takes no
+context, is issued to the fan-out with an empty mask so that its beats are
+consumed and dropped, and completes with an error from the head. A WRITE whose
+live ports cannot reach the quorum is issued, and its Write Fault completion is
+sent at once.
+
+Ordering table
+~~~~~~~~~~~~~~
+
+The ordering table is skewed-associative. Each of the four way macros is
+indexed by its own hash of the volume and 4 KiB block number, and the tag is a
+further hash of the same key. A 32-bit entry holds a valid bit, the context
+index and a partial tag in the remaining bits. A write to a block always finds
+the entry of an earlier write to that block, because that entry sits at the
+index its own way computes from the same key. A different block can match a
+partial tag only by chance, which makes a write wait but can never let two
+writes to one block pass each other.
+
+A write takes the first free one of its four candidate entries. When all four
+are taken, it goes into the overflow store, 8 entries in flip-flops that hold
+the key and context index and are compared in C2 with the four ways. With all
+256 contexts in flight the four ways are a quarter full on average, and the
+chance that four independent candidates are all taken is at most 0.25 to the
+fourth power, about 0.4%, since the product is largest when the ways are
+equally full. That puts about one write in the overflow store on average, and
+more than 8 at once is a one in a million event that costs only a wait.
+
+The context word records the way or overflow slot and the index of the entry,
+so a retire clears exactly that entry.
+
+Contexts
+~~~~~~~~
+
+A write context is one 128-bit word spread over the two 256x64 macros, which
+are read and written together. It holds the
+host command ID in bits [15:0] and the location of the ordering entry, with the
+rest of the layout kept in ``context_table``. ``CONTEXTS`` is 256 and may be set
+from 128 to 256 with these macros. At 256 contexts the store covers a replica
+round trip of 16,384 cycles at one 4 KiB write per 64 cycles, and 1,024 cycles
+at one 4-beat write per slot.
+
+The free list is a FIFO of context index and generation, filled with every
+context at generation 0 by the initialisation sweep. A context returns to the
+list only after every live replica has answered or been fenced and its
+completion has been accepted on ``host_cpl``, and its generation is incremented
+on the way. A held completion port therefore backs up into context allocation
+instead of overwriting a command ID.
+
+Generation width
+~~~~~~~~~~~~~~~~
+
+The generation is 4 bits. A context is freed only when each of its live ports
+has answered or been fenced. A later ack from a port that answered is a repeat,
+and a later ack from a fenced port is dropped until bring-up, which software
+performs only after it has resynchronised the replica. A late ack from a correct
+replica therefore never reaches a reused context. The generation guards against
+a repeated or stray ack from a replica that is in error. Because the free list
+is a FIFO, a context is reused only after all the others, so such an ack can
+match a reused context with the same generation only after 16 x ``CONTEXTS``
+allocations (4,096 at 256 contexts, at least 16,384 cycles).
+
+
+Fan-out and egress
+------------------
+
+The fan-out keeps a queue of issued writes, each with its beat count, its beat
+mask and whether the ack collector needs to hear when its beats are in. The
+payload moves only after the write's C3. Each beat goes to every port of the
+head write's beat mask, and ``host_pay_ready`` is high only while that write
+needs beats and every port of its beat mask has room. A write with an empty mask
+consumes its beats at one per cycle. The beat is registered once per port group
+to split the fan-out to three ports and twelve buffer macros.
+
+Each egress port packs its beat stream into 1,024-bit words of two beats
+without regard to write boundaries. It writes one word into its four 64x256
+macros (256 bits each) on even cycles and reads one on odd cycles, so the
+single-port macros carry one beat per cycle each way. A half-filled word is
+written only when the next beat has not arrived by its write cycle. That can
+happen only after a bubble in the input, so no rate is lost. Each half word
+keeps its own last flag for ``<port>_data_last``, and beats always leave in
+order. The buffer holds 128 beats, 64 words.
+
+When port *p* is fenced, the fan-out clears bit *p* of the beat mask of every
+write in its queue, including the one whose beats are moving, and the egress
+port flushes its descriptor queue and buffer. For a write with the ack timer in
+use, the fan-out reports ``beats_done`` once the last beat has entered the
+buffer path of every port still in its beat mask.
+
+
+Acks, completion and fencing
+----------------------------
+
+The ack collector keeps, per context and in flip-flops, the live mask, the
+quorum, an answered bit and a success bit per replica, the generation, a
+completed flag and the timer state. The three ack streams can update the same or
+different contexts in one cycle, and acks for one context in one cycle are
+merged. The collector sends a completion once the successes reach the quorum,
+or a Write Fault once the quorum can no longer be reached. It asks the
+descriptor pipeline to retire the context when every live replica has answered
+or been fenced, and frees the context when that retire is done and the
+completion has been accepted. The 256-entry state is read through a pipelined
+multiplexer because the read and the update do not fit one cycle.
+
+``port_control`` holds the port up mask, the fence logic, the tick counter, the
+register file and the counters. A tick is a pulse every TIMEOUT_TICK cycles.
+A context's ack timer is armed by ``beats_done``, so a blocked port or a host
+that withholds payload cannot time out the healthy replicas of a write. A scan
+over the contexts, one per cycle, fences every live replica that has not
+answered once a context has seen 8 ticks since arming. The timeout fires
+between 7 and 8 ticks after arming plus up to ``CONTEXTS`` cycles of scan. An
+egress port that holds data and has taken no transfer for 8 ticks asks for its
+own fence, and an accepted error ack fences its port. A fence pulse in cycle *t*
+applies to everything issued in cycle *t* or earlier, and the port is down from
+*t* + 1.
+
+A fence keeps host order at a slow replica, because no later write reaches it
+while an earlier one may still be outstanding there. A write to PORT_STATUS
+brings the port back up after software has resynchronised the replica.
+
+
+Reset
+-----
+
+``rst_n`` passes through a two-register pipeline and resets the whole block,
+which is one clock domain. Only control state is reset (valids, pointers,
+counters and state machines), never data, and no register has an asynchronous
+reset. After reset an initialisation sweep of 256 cycles clears the volume
+table and the four ordering ways in parallel and fills the free list. Every
+valid and ready output stays low until the sweep ends. The two pass-through
+stages have no reset. While ``mbist_start`` is high the functional logic is
+held in reset, and when it falls the block runs the same sweep.
+
+
+Memory BIST
+-----------
+
+Five controllers test the 19 macros in parallel, each group from a controller
+in its own channel:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Controller
+     - Macros
+     - Words
+   * - ``u_mbist_order``
+     - four ordering ways, 256x32
+     - 256
+   * - ``u_mbist_context``
+     - two context macros, 256x64, and the volume macro, 128x64
+     - 256 (volume 128)
+   * - ``u_mbist_local``
+     - four ``local`` buffer macros, 64x256
+     - 64
+   * - ``u_mbist_remote0``
+     - four ``remote0`` buffer macros, 64x256
+     - 64
+   * - ``u_mbist_remote1``
+     - four ``remote1`` buffer macros, 64x256
+     - 64
+
+March C- runs ten operations per word: up(w0), up(r0,w1), up(r1,w0),
+down(r0,w1), down(r1,w0), up(r0). Each operation takes one cycle, so the
+longest group of 256 words takes 2,560 operation cycles, about 2,600 with the
+read pipeline and the turns between elements, against the limit of 40,000.
+The controller drives the collar from its own registers and compares from the
+wrapper's capture register, so the test runs at speed through the same read
+path as the function.
+
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop without asynchronous reset, and every
+clock gate is the kit's integrated clock gate with ``scan_en`` as its test
+enable. The scan ports stand in the RTL with ``scan_in`` unconnected and
+``scan_out`` tied low. The flow swaps the flip-flops for scan flip-flops after
+the floorplan and stitches 16 chains by location after global placement, each
+within 10% of the mean length, and writes the chain list. The pass-through
+stages and the port registers are on the chains like every other flip-flop.
+
+
+Clock
+-----
+
+One clock tree from ``clk`` at the middle of the south edge feeds every
+register, clock gate and SRAM clock pin. The SRAM clock pins hang on the
+register tree, not on a tree of their own. Registers on port paths must arrive
+within 30 ps of the mean arrival at every corner, so the tree is balanced over
+the whole die. There is no divided or generated clock.
+
+The SRAM views are typical only and ask for 50 ps of hold at every corner. A
+scan flip-flop and the collar give about 40 ps at FF, which with the 8 ps of
+hold uncertainty leaves each SRAM input 15 to 25 ps short. The plan meets this
+with hold buffers in the macro channels, between the collar and the macro pin.
+The buffers spend setup slack on paths that have the whole cycle less one
+multiplexer, and the SRAM clock pins stay balanced with the registers instead
+of being clocked early. The macros have 3,557 inputs (12 x 264, 4 x 42, 2 x 74
+and 73). HB4xp67 adds about 34 to 42 ps at FF for a light load, so one per
+input covers the shortfall, which gives about 3,560 buffers and 360 um2. The
+placed count will replace this figure.
+
+
+Power grid
+----------
+
+Standard-cell rows get M1 and M2 followpins. M8 and M9 carry a mesh for power
+only, and stacked vias take it down to the macros' M4 supply pins. The feed
+points are C4 bumps on a 40 um square grid over the die, VDD and VSS alternating
+in a checkerboard, each a 16 um square pad on M9 that feeds the M9 straps under
+it. A die of about 275 x 211 um holds about 35 bumps, roughly half on each
+rail.
+
+Static drop must stay within 2% per rail (12.6 mV at 0.63 V) at the slow
+corner, with each 64x256 macro at 2.0 mW and every other macro at 1.0 mW, which
+puts 31 mW in the macros. In a hierarchy the IR-drop limit is shared out
+between levels, because their drops add. The 2% is this block's share, measured
+from its bumps, and the chip keeps the rest of its budget for the package and
+bump network.
+
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times wider than high at 52% starting
+utilisation. It is fixed at RTL freeze from the synthesized cell area and the
+macro area. The freeze has not happened yet, and every figure in this section is
+a planning figure.
+
+.. list-table:: Macro area from the platform LEF sizes
+   :header-rows: 1
+   :widths: 20 30 10 20 20
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Each (um2)
+     - Total (um2)
+   * - 128x64
+     - 16.72 x 21.6
+     - 1
+     - 361.2
+     - 361.2
+   * - 256x32
+     - 8.36 x 42.0
+     - 4
+     - 351.1
+     - 1,404.5
+   * - 256x64
+     - 16.72 x 42.0
+     - 2
+     - 702.2
+     - 1,404.5
+   * - 64x256
+     - 33.25 x 46.8
+     - 12
+     - 1,556.1
+     - 18,673.2
+   * - all
+     -
+     - 19
+     -
+     - 21,843.3
+
+At 50,000 cells, with about 30% of them scan flip-flops (SDFHx1 is
+0.36 um2) and the rest averaging about 0.08 um2, the cells take about
+8,300 um2. With the macros that is 30,150 um2, which at 52% needs
+58,000 um2, a die of roughly 275 x 211 um. Trial synthesis replaces the cell
+estimate.
+
+Macros have all their pins on one short edge on M4 and block M1 to M4 only, so
+they are placed at R0 (pins west) or MY (pins east) and nothing else. A group is
+two facing columns, MY on the left and R0 on the right, around a channel that
+holds the collars, the capture registers, the group's logic and its BIST
+controller. The plan places the groups from the data flow:
+
+* the four ordering ways form a 2 x 2 block in the north, west of centre, with
+  the four-way compare in its channel,
+* the two context macros and the volume macro form a facing pair beside it,
+* the ``local`` buffers form a 2 x 2 block in the south-west,
+* the ``remote0`` buffers form a 2 x 2 block in the north-east,
+* the ``remote1`` buffers form a 2 x 2 block in the south-east,
+* a band about 20 um wide along the east edge holds the east port registers and
+  no macro.
+
+Beats leave the ingress at the north centre as single 512-bit beats to each
+group, and each group pairs them locally. The pass-through crosses at mid-height
+through a channel between the north control row and the ``local`` group, and
+between the two remote groups. Its first stage sits at the west edge and its
+second in the east band, so the middle hop has a whole cycle for wires on M4
+and M6 with repeaters in the channel.
+
+::
+
+          host_desc       host_pay       host_cpl
+   +----------------------------------------------------+
+   |           +--------+ +---------+   +----------+ e  |
+   |           | order  | | context |   | remote0  | a  |
+   |           | ways   | | volume  |   | buffers  | s  |
+   |           +--------+ +---------+   +----------+ t  |
+   | stage 1 ===== pass-through channel ========= stage 2
+   | +----------+                       +----------+ b  |
+   | | local    |                       | remote1  | a  |
+   | | buffers  |                       | buffers  | n  |
+   | +----------+                       +----------+ d  |
+   +----------------------------------------------------+
+        local streams, test pins, clk, rst_n
+
+Pins are placed by edge. The counts follow from the port list:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length per pin
+   * - north
+     - ``host_desc`` (130), ``host_pay`` (514), ``host_cpl`` (130)
+     - 774
+     - 355 nm
+   * - south
+     - ``local`` streams (711), ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_start``, ``mbist_done``, ``mbist_fail`` (56)
+     - 767
+     - 359 nm
+   * - east
+     - ``remote0`` and ``remote1`` streams (711 each), ``pass_out`` (528)
+     - 1,950
+     - 108 nm
+   * - west
+     - ``pass_in``
+     - 528
+     - 400 nm
+
+The east edge is the tightest. Its horizontal pin layers M4 (48 nm pitch) and
+M6 (64 nm pitch) offer about 3,800 sites on alternate tracks along 211 um, so
+the east pins take about half of them.
+
+
+Budgets
+-------
+
+The clock period is 1,066.6 ps. After 32 ps of setup uncertainty 1,034.6 ps
+are left, and with the 5% derate on cells and nets about 985 ps of path delay
+fits between two flip-flops, roughly 18 to 22 gate levels. The typical-only
+SRAM views take a 10% derate.
+
+Each port budget leaves a hop inside the block from the pin to the first
+register, or from the last register to the pin, of the period less the
+uncertainty and the outside budget. Every top-level input and output is
+registered at its pin, with no logic between pin and register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Interface
+     - Outside budget
+     - Hop in the block
+     - After 5% derate
+   * - host inputs, north
+     - 480 ps
+     - 554.6 ps
+     - 528 ps
+   * - host outputs, north
+     - 430 ps
+     - 604.6 ps
+     - 576 ps
+   * - ``local``, south, both ways
+     - 430 ps
+     - 604.6 ps
+     - 576 ps
+   * - ``remote0`` and ``remote1``, east, both ways
+     - 535 ps
+     - 499.6 ps
+     - 476 ps
+   * - ``pass_in``, west, and ``pass_out``, east
+     - 585 ps
+     - 449.6 ps
+     - 428 ps
+
+Port registers must arrive within 30 ps of the mean clock arrival for these
+hops to hold.
+
+An SRAM read gives data 218 ps after the clock at SS, 240 ps with the derate,
+into the capture register with nothing in between. The address and data inputs
+need 50 ps of setup (55 ps derated) after one register and the collar
+multiplexer, which leaves room for the hold buffers.
+
+The cell count is planned at about 50,000. A count by unit with 256 contexts of
+ack state, collars, hold buffers, port buffers and repeaters comes to about
+68,000 at 256 contexts and 54,000 at 128. Trial synthesis counts the cells of
+each unit at two values of ``CONTEXTS`` and sets it to the value nearest
+50,000, and the placement reports what repair adds. At most 35% of the cells
+may be SLVT.
+
+Test pins
+~~~~~~~~~
+
+The test and reset pins come from the chip's test controller on the south edge
+and have these budgets. Every port has a BUFx2 driver and a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Mode
+     - Pin
+     - Budget
+   * - func, mbist
+     - ``rst_n``, ``mbist_start`` in
+     - 430 ps maximum, 0 minimum
+   * - func, mbist
+     - ``mbist_done``, ``mbist_fail`` out
+     - 430 ps maximum, 0 minimum
+   * - func, mbist
+     - ``scan_en``
+     - held at 0 by case analysis
+   * - func, mbist
+     - ``scan_in``, ``scan_out``
+     - the shift budgets below
+   * - shift (10 ns)
+     - ``scan_en``
+     - held at 1 by case analysis
+   * - shift
+     - ``scan_in`` in, ``scan_out`` out
+     - 2,000 ps
+   * - shift
+     - ``rst_n``, ``mbist_start`` in
+     - 2,000 ps
+   * - shift
+     - every other port
+     - its functional budget
+
+``rst_n``, ``mbist_start``, ``mbist_done`` and ``mbist_fail`` are registered at
+the pin like the ``local`` ports and share the south edge with them, so they take
+the same 430 ps and close with the same hop. ``scan_en`` is static within a
+mode, so it is fixed by case analysis and needs only a buffer tree. In
+functional and MBIST modes the scan paths cannot toggle, but they keep the shift
+budgets so that no port is left without a constraint. In shift the 2,000 ps
+leave 8 ns of the 10 ns period for the chain hops in the block, far more than
+they need, and give the chip a round figure for its own test routing.
+
+
+Verification
+------------
+
+A Python reference model of the descriptor, ordering, ack and completion
+behaviour comes before the RTL. The ordering protocol is checked in Murphi
+before ``order_table`` and ``ack_collector`` are written, with two models that
+``make model`` runs outside CI. The message model has two writes to one block,
+two contexts and three replicas, with a timeout, a late ack, a replica that
+reorders its outstanding writes, fencing and bring-up. Any message that a state
+does not expect is an error. The pipeline model runs the lookup, insert and
+retire of the descriptor slot cycle by cycle, with the ordering ways, the
+overflow store, the context store and the free list, and only the stalls and
+bypasses stated above. Both check that a replica never holds two outstanding
+writes to one block, that writes reach each replica in host order, that every
+descriptor completes exactly once with its own command ID, and that nothing
+deadlocks.
+
+The self-checking testbench is written from *Ilminster-RFE Interface* and has
+twelve runs, chosen with ``+test=NAME``. Each run ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Covers
+   * - workload
+     - Sustained traffic at the design point: random volumes and blocks, odd and even lengths, always-ready egress and acks after about 85% of the round trip that ``CONTEXTS`` covers, with 4-beat and 64-beat phases. Prints ``payload_beats_per_kcycle`` and ``descriptors_per_kcycle`` and the stalls by cause
+   * - packing
+     - Alternating 3- and 5-beat writes, and 5-, 7- and 63-beat writes, each phase at one beat per cycle, input bubbles that leave half words, and ``<port>_data_last`` at every port
+   * - mbist
+     - The memory test of all 19 macros with no fault, ``mbist_done`` and ``mbist_fail``, the reset that follows, and ``mbist_cycles``
+   * - mbist_fault
+     - The same test with ``+mbist_fault=u_egress_remote1.u_buffer2``, which must set ``mbist_fail[17]`` alone
+   * - ordering
+     - Back-to-back writes to one block, same block numbers in different volumes, full candidate sets and the overflow store, retire against lookup, and host order at every port
+   * - config
+     - Volume entry writes and reads, refused entries, every register, unknown registers, invalid opcodes, fields and namespaces, and configuration against writes to that volume
+   * - acks
+     - Three acks for one context in one cycle, repeated, stray, late, wrong-generation and wrong-port acks with their counts, and error acks
+   * - fence
+     - Ack timeout with a later write to the same block and a late ack, a blocked port with a second volume that does not use it, a fence in the middle of a write, timer arming behind a blocked port, and bring-up
+   * - backpressure
+     - ``host_cpl_ready`` low for 2,000 cycles in mid-traffic, random egress readies, and every command ID completing once with its own ID
+   * - reset
+     - Reset in mid-traffic, every valid and ready low through reset and the sweep, and an access in the first cycle after reset and after the memory test
+   * - passthrough
+     - ``pass_out`` against ``pass_in`` two cycles earlier in every phase
+   * - random
+     - A random mix of all descriptors, ack timing, faults and back-pressure under a scoreboard
+
+The same testbench runs on the synthesized and routed netlists. A scan shift
+simulation passes a pattern through every chain of the stitched netlist, and a
+short four-state simulation checks that no control output is unknown after
+reset.
+
+
+Protocol model findings
+-----------------------
+
+The results of the message model and the pipeline model are recorded by their
+runs.
