@@ -4,7 +4,7 @@ module port_control
   import rfe_pkg::*;
 (
   input  logic                 clk,
-  input  logic                 rst_n,
+  input  logic                 reset,
 
   // Fence requests, one bit per port, from ack_collector and the egress ports
   input  logic [PORTS-1:0]     timeout_fence_req,
@@ -70,7 +70,7 @@ module port_control
   // port_up falls in the cycle after the fence pulse. A bring-up in the cycle
   // of the pulse is lost, so software reads PORT_STATUS back.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       fence <= '0;
       port_up <= '1;
     end else begin
@@ -82,7 +82,7 @@ module port_control
   // Count fences and record the cause
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (!rst_n || write_fence_status[p]) begin
+      if (reset || write_fence_status[p]) begin
         fence_count[p] <= '0;
         fence_cause[p] <= '0;
       end else if (fence_next[p]) begin
@@ -97,7 +97,7 @@ module port_control
   // Count dropped acks
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (!rst_n || write_dropped[p]) begin
+      if (reset || write_dropped[p]) begin
         dropped_count[p] <= '0;
       end else if (dropped_ack[p] && dropped_count[p] != '1) begin
         dropped_count[p] <= dropped_count[p] + 32'd1;
@@ -107,7 +107,7 @@ module port_control
 
   // Hold the tick period
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       tick_period <= TIMEOUT_TICK_RESET;
     end else if (write_timeout_tick) begin
       tick_period <= reg_write_data[19:0];
@@ -122,7 +122,7 @@ module port_control
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       tick_count <= TIMEOUT_TICK_RESET - 20'd1;
       timeout_tick <= 1'b0;
     end else if (tick_count == '0) begin
