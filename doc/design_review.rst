@@ -1,0 +1,79 @@
+Ilminster-RFE Design Review
+===========================
+
+The plan was worked through against the requirements with concrete cases at
+full load, at its limits, on errors and across mode changes, and its budgets
+were recomputed. Each row below is a fault shown with its failing case. The fix
+is in *Ilminster-RFE Specification* and *Ilminster-RFE Interface*, and the last
+column names the bench run (``+test=NAME``) or the flow check that must show it.
+Rows R10 to R12 came from a second reading of the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A set-associative ordering table with 256 random blocks in flight has a full set 1.9% of the time. The write that finds it waits at the head for about a fifth of a round trip with everything behind it, and the rate falls to about 0.74 beat per cycle at a 16,384-cycle round trip (0.44 at 512 contexts).
+     - serious
+     - Four skewed ways, each with its own index hash, and an overflow store of 8 entries in flip-flops compared in C2. The context word records the way or slot so that retire clears exactly that entry.
+     - Bench run workload at the design point with 4-beat and 64-beat phases, acks after about 85% of the covered round trip, ``payload_beats_per_kcycle`` at least 990, ``descriptors_per_kcycle`` at least 247, stalls counted by cause.
+   * - R2
+     - Beat pairing restarted at each write. Back-to-back 5-beat writes take 3 buffer words for 5 beats, so a port moves 5 beats in 6 cycles (0.83 beat per cycle), and alternating 3- and 5-beat writes give 0.8.
+     - serious
+     - Pack beats across write boundaries with a last flag per half word, and write a half word only when the next beat has not arrived by its write cycle. Beats leave in order.
+     - Bench run packing: alternating 3 and 5 beats, then 5, 7 and 63 beats, each phase at least 990 beats per 1,000 cycles, ``<port>_data_last`` checked at every port.
+   * - R3
+     - A context was freed once its replicas had answered, whether its completion had gone out or not. With ``host_cpl_ready`` low for 1,200 cycles contexts are reused and their command IDs overwritten, so completions are lost or carry another write's ID. Quorum and the last ack in one cycle show the same fault.
+     - serious
+     - The ordering entry is cleared when every replica has answered or been fenced, but the context is freed only after its completion is accepted. Configuration and error completions wait at the head while the completion queue is full. The free list is a FIFO.
+     - Bench run backpressure with ``host_cpl_ready`` low for 2,000 cycles in mid-traffic, then random, every command ID completed once with its own ID and never before its quorum. Bench run acks with three acks for one context in one cycle.
+   * - R4
+     - A slow replica misses the timeout on write A, the context retires and the block's ordering entry is cleared. Write B to the same block reaches that replica while A is still outstanding there, and the replica may apply B first. A late ack can also match a reused context whose generation has wrapped and give a false quorum.
+     - serious
+     - A timeout fences the port: it goes down, is flushed and skipped by later writes, its acks are dropped and counted, and only a PORT_STATUS write brings it up. Acks from ports outside the context's live mask are dropped. The generation is 4 bits, as derived in *Ilminster-RFE Specification*, section Generation width.
+     - Message model of ``make model`` with a timeout, a late ack and a replica that reorders its outstanding writes. Bench run fence with ``remote1`` holding A's ack past the timeout, B to the same block never issued on ``remote1``, and the late ack dropped and counted.
+   * - R5
+     - With ``remote1_data_ready`` held low its buffer fills, and the payload stalls for every write, including those of a volume that does not use ``remote1``, for good.
+     - serious
+     - A port that holds data and takes no transfer for 8 ticks is fenced as in R4, and its queue and buffer are flushed.
+     - Bench run fence with two volumes, one without ``remote1``, and ``remote1``'s ready held low from mid-run. The other volume's writes all succeed and the rate recovers after the fence.
+   * - R6
+     - Every macro has its pins on one short edge, so a row of control macros along the north edge cannot face south without R90, which the placer does not take.
+     - serious
+     - Macros at R0 or MY only. The four ordering ways form a 2 x 2 block around the compare, and the context and volume macros form a facing pair beside it.
+     - CI floorplan check of orientations, overlaps and die bounds, seen to fail once on a turned macro, and the flow through global placement with no illegal macro.
+   * - R7
+     - A south edge with the ``local`` buffers in a row of four, the ``remote1`` group and the east band leaves 41.5 um of rows for three channels that need about 1,000 to 1,200 um2 of logic each, 76% to 94% dense before taps and clock buffers.
+     - serious
+     - The ``local`` buffers form a 2 x 2 block in the south-west, like the remote groups.
+     - Floorplan and global placement with the density of each channel reported, and global route with no overflow at the channel mouths.
+   * - R8
+     - A count by unit with 256 contexts of ack state, collars, SRAM hold buffers, port buffers and repeaters gives about 68,000 cells at 256 contexts and 54,000 at 128, against the planned 50,000.
+     - serious
+     - Trial synthesis counts the cells of each unit at two values of ``CONTEXTS`` and sets it nearest 50,000. Per-context logic is kept small, and the die is sized from the synthesized area.
+     - Run record of the first synthesis with a table of cells by unit at two ``CONTEXTS`` values, and the placed count after repair.
+   * - R9
+     - The typical-only SRAM views ask 50 ps of hold at every corner. A scan flip-flop and the collar give about 40 ps at FF, so each of about 3,560 SRAM inputs misses hold by 15 to 25 ps.
+     - minor
+     - Hold buffers in the macro channels, about one per SRAM input, counted in the clock plan of the specification.
+     - Placed and routed timing at FF in every mode, with the SRAM hold paths listed before and after repair.
+   * - R10
+     - A port fenced in the middle of a write would, after bring-up, receive the rest of that write's beats (or of writes issued before the fence), which the replica would pair with a later descriptor and write at the wrong address.
+     - serious
+     - A fence removes the port from the beat mask of every write already issued, including the one in progress. The receiver discards any descriptor and partial write it holds before the port is brought up.
+     - Bench run fence with a fence between two beats of a write, then bring-up and later writes checked at that port.
+   * - R11
+     - One blocked replica would fence the healthy ones. A context's timer started at issue, but its beats could not move past the full buffer of the blocked port, so the healthy replicas never received the whole write and timed out.
+     - serious
+     - The ack timer is armed when the last beat has entered the buffer of every live port. A blocked port is caught by its own timeout on taking no transfer while holding data.
+     - Bench run fence with one port held not ready and a second held ready, only the blocked port fenced.
+   * - R12
+     - A replica that returns an error ack would stay in service with stale data, and nothing would record it.
+     - serious
+     - An accepted error ack counts that replica as failed and fences its port. FENCE_STATUS counts the fence and records the cause.
+     - Bench runs acks and fence, with FENCE_STATUS read back.
