@@ -4,13 +4,13 @@ Ilminster-RFE Interface
 Ilminster-RFE receives mirrored NVMe writes from the host side of the DPU and
 sends each of them, in host order, to up to three replicas: the local media
 (``local``) and two remote targets (``remote0`` and ``remote1``). It returns one
-NVMe completion for every descriptor, and for a write it does so once the
+NVMe completion for each descriptor, and for a write it does so once the
 volume's quorum of replicas has acknowledged. A 528-bit bus of the RDMA receive
 path also crosses the block from west to east. This page gives what you see at
 the ports and in the registers, which is what the testbench checks.
 
 The block has one clock, ``clk``, at 937.5 MHz (1.0666 ns) in functional and
-MBIST operation and 100 MHz in scan shift. Every port is sampled or driven on
+MBIST operation and 100 MHz in scan shift. All ports are sampled or driven on
 the rising edge of ``clk``. In the tables a port index *p* is 0 for ``local``,
 1 for ``remote0`` and 2 for ``remote1``, and a mask is 3 bits wide with bit *p*
 standing for port *p* (``{remote1, remote0, local}``).
@@ -19,7 +19,7 @@ standing for port *p* (``{remote1, remote0, local}``).
 Ports
 -----
 
-Every valid and ready output of the block comes straight from a register, and
+The valid and ready outputs of the block come straight from registers, and
 none of them depends combinationally on an input.
 
 .. list-table:: Host interface (north edge)
@@ -183,11 +183,11 @@ all.
 Valid and ready
 ---------------
 
-Every stream follows one rule. A transfer takes place on a rising edge of
+All streams follow one rule. A transfer takes place on a rising edge of
 ``clk`` at which both valid and ready are high. Once a source raises valid, it
 must keep valid high and the data stable until that transfer. A sink may raise
 and lower ready at any time, whether valid is high or not. The block follows
-the rule on every output stream, with one exception: when a replica port is
+the rule on its output streams with one exception. When a replica port is
 fenced, its descriptor and data valids fall without a transfer (see Fenced
 port).
 
@@ -206,7 +206,7 @@ Host descriptor
    * - Bits
      - Field
    * - [3:0]
-     - Opcode: 1 is WRITE, 2 is CONFIG_WRITE, 3 is CONFIG_READ, every other value is invalid
+     - Opcode: 1 is WRITE, 2 is CONFIG_WRITE, 3 is CONFIG_READ, any other value is invalid
    * - [7:4]
      - Reserved, ignored
    * - [23:8]
@@ -237,7 +237,7 @@ exactly as many beats as its length field gives, taken as the raw 7-bit value
 (0 to 127). This holds for illegal and refused writes too, whose beats the
 block consumes and drops. CONFIG_WRITE, CONFIG_READ and invalid opcodes carry
 no beats. The payload stream has no last flag, so a host that sends the wrong
-number of beats shifts every later write.
+number of beats shifts all later writes.
 
 ``host_pay_ready`` is high only while the block holds an issued write that still
 needs beats and every live port of that write has room in its buffer. A write
@@ -247,7 +247,7 @@ whose beats are dropped takes them at one per cycle.
 Volume table entry
 ------------------
 
-The volume table has 128 entries of 64 bits, one per volume. Every entry reads
+The volume table has 128 entries of 64 bits, one per volume. All entries read
 as zero after reset.
 
 .. list-table::
@@ -376,7 +376,7 @@ that received no context has DW0 equal to zero.
      - 0
      - 0x00
      - 0
-     - A WRITE whose successes reached the quorum, and every accepted configuration access
+     - A WRITE whose successes reached the quorum, and each accepted configuration access
    * - Invalid Opcode
      - 0
      - 0x01
@@ -413,7 +413,7 @@ whichever comes first.
 Egress descriptor and data
 --------------------------
 
-An issued write sends one descriptor and its beats to every port of its live
+An issued write sends one descriptor and its beats to each port of its live
 mask.
 
 .. list-table::
@@ -442,7 +442,7 @@ mask.
      - 0
 
 The data stream of a port carries the beats of its writes in host order, each
-beat unchanged, with ``<port>_data_last`` asserted on the last beat of every
+beat unchanged, with ``<port>_data_last`` asserted on the last beat of each
 write. The descriptor and data streams of a port run independently, so the
 beats of a write can leave before or after its descriptor. The replica pairs
 the n-th descriptor with the n-th group of beats that ends in a last flag. The
@@ -474,8 +474,9 @@ An ack from port *p* is accepted when all of these hold:
 * port *p* is in the context's live mask and has not yet answered or been
   fenced for that context.
 
-Any other ack is dropped and counted in the DROPPED_ACKS register of port *p*. An accepted ack
-with an error status counts as a failure and fences port *p*.
+Any other ack is dropped and counted in the DROPPED_ACKS register of port
+*p*. An accepted ack with an error status counts as a failure and fences port
+*p*.
 
 
 Reset and initialisation
@@ -484,18 +485,19 @@ Reset and initialisation
 ``rst_n`` is synchronous and active low, and it resets the whole block. Hold it
 low for at least 4 cycles with ``clk`` running. It passes through a two-stage
 register pipeline, so the block responds to it two cycles late. Within 4 cycles
-of ``rst_n`` going low, every valid and ready output is low, and they stay low
+of ``rst_n`` going low, all valid and ready outputs are low, and they stay low
 while ``rst_n`` is low.
 
 After ``rst_n`` rises, the block runs an initialisation sweep of 256 cycles that
 clears the volume table and the ordering table and fills the free list of
-contexts. Every valid and ready output stays low until the sweep ends. Then
+contexts. The valid and ready outputs stay low until the sweep ends. Then
 ``host_desc_ready`` and the three ``<port>_ack_ready`` rise together, within 300
 cycles of ``rst_n`` rising, and the block is fully operational in that first
-cycle: a descriptor or ack offered in it is accepted. After a reset every port
-is up, every register holds its reset value and every counter is zero.
+cycle. A descriptor or ack offered in that cycle is accepted. After a reset
+all ports are up, the registers hold their reset values and the counters are
+zero.
 
-A reset drops every write in flight and every completion not yet accepted.
+A reset drops all writes in flight and all completions not yet accepted.
 Beats, descriptors and acks offered while the block is in reset are not taken.
 Because contexts and generations restart after a reset, an ack from before it
 can match a new write. The replicas must therefore be reset with the block, and
@@ -511,8 +513,8 @@ Memory BIST
 
 The chip's test controller raises ``mbist_start`` and holds it high for the whole
 test, with ``rst_n`` high and ``scan_en`` low. While ``mbist_start`` is high, the
-functional logic is held in reset, so every functional valid and ready output
-is low. The five BIST controllers run March C- on their macros in parallel.
+functional logic is held in reset, so all functional valid and ready outputs
+are low. The five BIST controllers run March C- on their macros in parallel.
 ``mbist_done`` rises when all five have finished, within 40,000 cycles of the
 first rising edge with ``mbist_start`` high (the design takes about 2,600), and
 stays high while ``mbist_start`` stays high.
@@ -571,7 +573,7 @@ the chain list with the netlist.
 Pass-through
 ------------
 
-``pass_out`` equals ``pass_in`` delayed by exactly two cycles: the value
+``pass_out`` equals ``pass_in`` delayed by exactly two cycles. The value
 sampled on ``pass_in`` at rising edge *n* appears on ``pass_out`` after rising
 edge *n* + 1 and is sampled by the neighbour at edge *n* + 2. The bus has no
 valid or ready and is never stalled.
@@ -582,7 +584,7 @@ Sustained rate
 
 The block takes one descriptor per slot of 4 cycles and one payload beat per
 cycle. The workload run of the testbench measures both on the host streams
-over its sustained part, with every egress stream always ready and acks
+over its sustained part, with all egress streams always ready and acks
 returned after a round trip near what ``CONTEXTS`` covers.
 
 .. list-table::
@@ -608,14 +610,14 @@ Where requests meet
 
 This section gives the outcome wherever two requests can meet on one address
 or resource. Where the outcome is left open, it says that the order is free,
-and the testbench must accept every order.
+and the testbench must accept any order.
 
 Descriptors
 ~~~~~~~~~~~
 
 Descriptors are handled strictly in host order. A descriptor that must wait
 stays at the head of the descriptor path and repeats its lookup in the next
-slot, and nothing passes it. Every port therefore receives its descriptors and
+slot, and nothing passes it. Each port therefore receives its descriptors and
 beats in host order.
 
 Same 4 KiB block
@@ -626,7 +628,7 @@ later write waits until the ordering entry of the earlier one is cleared, which
 happens when every port of the earlier write's live mask has answered or been
 fenced. A replica therefore never holds two outstanding writes to one block.
 Writes to different blocks, or to the same block number in different volumes,
-do not wait for each other, but they still leave every port in host order.
+do not wait for each other, but they still leave each port in host order.
 
 A write can also wait behind an unrelated write whose partial tag matches, or
 when its four candidate ordering entries and the overflow store are all taken.
@@ -659,8 +661,8 @@ Configuration and writes to that volume
 
 A CONFIG_WRITE of a volume entry lands in cycle C3 of its slot, and the
 descriptor in the next slot reads the new entry. Because descriptors are
-handled in host order, every write before the configuration in host order uses
-the old entry and every write after it uses the new one. A write already issued
+handled in host order, the writes before the configuration use the old entry
+and the writes after it use the new one. A write already issued
 keeps its live mask and quorum until it retires.
 
 A CONFIG_READ returns the entry or register as it stands in its own slot.
@@ -729,7 +731,7 @@ buffer of every live port, not at issue. A blocked port or a host that
 withholds payload therefore cannot time out the healthy replicas of a write.
 The timeout is 8 ticks of TIMEOUT_TICK cycles. It fires between 7 and 8 ticks
 after arming, plus up to ``CONTEXTS`` cycles while the timer scan reaches the
-context. When it fires, every live port of that context that has not answered
+context. When it fires, each live port of that context that has not answered
 is fenced, with cause ack timeout. With the reset value of TIMEOUT_TICK the
 timeout is between 57,344 and 65,536 cycles plus the scan.
 
@@ -751,6 +753,6 @@ then moves again for writes of other ports.
 Reset and memory test against traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A reset or a rising ``mbist_start`` in the middle of traffic drops every write
+A reset or a rising ``mbist_start`` in the middle of traffic drops all writes
 in flight, as in Reset and initialisation. The first access after the readies
 rise is accepted.
