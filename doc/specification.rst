@@ -28,7 +28,7 @@ planned for.
 Units
 -----
 
-The top ``ilminster_rfe`` instantiates every unit flat. Each unit is one module
+The top ``ilminster_rfe`` instantiates all units flat. Each unit is one module
 in its own file, and the common sizes, field positions and status codes are in
 ``rfe_pkg``.
 
@@ -101,7 +101,7 @@ in its own file, and the common sizes, field positions and status codes are in
      - Wrapper of the kit's integrated clock gate, with ``scan_en`` as its test enable
      -
 
-Every SRAM sits behind its wrapper. The collar is one 2:1 multiplexer ahead of
+Each SRAM sits behind its wrapper. The collar is one 2:1 multiplexer ahead of
 each macro input, selected by a register in the BIST controller. The macro's
 read data goes straight to a capture register in the wrapper, which the
 functional logic and the BIST controller both read. A read issued in cycle *t*
@@ -125,7 +125,7 @@ The descriptor pipeline takes one descriptor per slot of four cycles.
    * - C1
      - The macros deliver the read data into their capture registers
    * - C2
-     - Compare the four tags and the overflow store, choose a free way or overflow slot, take a context from the free list, and check every reason to wait
+     - Compare the four tags and the overflow store, choose a free way or overflow slot, take a context from the free list, and check the reasons to wait
    * - C3
      - Write the ordering entry and the context word, push the egress descriptors, issue the write to the fan-out, send a completion that is due at once, and apply a configuration or register write
 
@@ -135,7 +135,7 @@ are all taken, when no context is free, when the descriptor queue of a live port
 is full, or when the fan-out's issue queue is full. A configuration or refused
 descriptor waits while the completion queue is full. A descriptor that waits
 stays at the head and repeats its lookup in the next slot, and nothing passes
-it, so every port sees writes in host order.
+it, so each port sees writes in host order.
 
 A configuration write lands in C3, and the next slot's C0 reads the new entry.
 The ordering macros are idle in C1 and C2, so the retire of a finished write
@@ -158,7 +158,7 @@ indexed by its own hash of the volume and 4 KiB block number, and the tag is a
 further hash of the same key. A 32-bit entry holds a valid bit, the context
 index and a partial tag in the remaining bits. A write to a block always finds
 the entry of an earlier write to that block, because that entry sits at the
-index its own way computes from the same key. A different block can match a
+index that way computes from the same key. A different block can match a
 partial tag only by chance, which makes a write wait but can never let two
 writes to one block pass each other.
 
@@ -185,8 +185,8 @@ from 128 to 256 with these macros. At 256 contexts the store covers a replica
 round trip of 16,384 cycles at one 4 KiB write per 64 cycles, and 1,024 cycles
 at one 4-beat write per slot.
 
-The free list is a FIFO of context index and generation, filled with every
-context at generation 0 by the initialisation sweep. A context returns to the
+The free list is a FIFO of context index and generation, filled with all
+contexts at generation 0 by the initialisation sweep. A context returns to the
 list only after every live replica has answered or been fenced and its
 completion has been accepted on ``host_cpl``, and its generation is incremented
 on the way. A held completion port therefore backs up into context allocation
@@ -211,9 +211,9 @@ Fan-out and egress
 
 The fan-out keeps a queue of issued writes, each with its beat count, its beat
 mask and whether the ack collector needs to hear when its beats are in. The
-payload moves only after the write's C3. Each beat goes to every port of the
+payload moves only after the write's C3. Each beat goes to each port of the
 head write's beat mask, and ``host_pay_ready`` is high only while that write
-needs beats and every port of its beat mask has room. A write with an empty mask
+needs beats and all ports of its beat mask have room. A write with an empty mask
 consumes its beats at one per cycle. The beat is registered once per port group
 to split the fan-out to three ports and twelve buffer macros.
 
@@ -223,14 +223,14 @@ macros (256 bits each) on even cycles and reads one on odd cycles, so the
 single-port macros carry one beat per cycle each way. A half-filled word is
 written only when the next beat has not arrived by its write cycle. That can
 happen only after a bubble in the input, so no rate is lost. Each half word
-keeps its own last flag for ``<port>_data_last``, and beats always leave in
+keeps a last flag of its own for ``<port>_data_last``, and beats always leave in
 order. The buffer holds 128 beats, 64 words.
 
-When port *p* is fenced, the fan-out clears bit *p* of the beat mask of every
+When port *p* is fenced, the fan-out clears bit *p* of the beat mask of each
 write in its queue, including the one whose beats are moving, and the egress
 port flushes its descriptor queue and buffer. For a write with the ack timer in
 use, the fan-out reports ``beats_done`` once the last beat has entered the
-buffer path of every port still in its beat mask.
+buffer path of all ports still in its beat mask.
 
 
 Acks, completion and fencing
@@ -251,7 +251,7 @@ multiplexer because the read and the update do not fit one cycle.
 register file and the counters. A tick is a pulse every TIMEOUT_TICK cycles.
 A context's ack timer is armed by ``beats_done``, so a blocked port or a host
 that withholds payload cannot time out the healthy replicas of a write. A scan
-over the contexts, one per cycle, fences every live replica that has not
+over the contexts, one per cycle, fences each live replica that has not
 answered once a context has seen 8 ticks since arming. The timeout fires
 between 7 and 8 ticks after arming plus up to ``CONTEXTS`` cycles of scan. An
 egress port that holds data and has taken no transfer for 8 ticks asks for its
@@ -271,8 +271,8 @@ Reset
 which is one clock domain. Only control state is reset (valids, pointers,
 counters and state machines), never data, and no register has an asynchronous
 reset. After reset an initialisation sweep of 256 cycles clears the volume
-table and the four ordering ways in parallel and fills the free list. Every
-valid and ready output stays low until the sweep ends. The two pass-through
+table and the four ordering ways in parallel and fills the free list. The
+valid and ready outputs stay low until the sweep ends. The two pass-through
 stages have no reset. While ``mbist_start`` is high the functional logic is
 held in reset, and when it falls the block runs the same sweep.
 
@@ -281,7 +281,7 @@ Memory BIST
 -----------
 
 Five controllers test the 19 macros in parallel, each group from a controller
-in its own channel:
+in the channel of its group:
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +310,7 @@ March C- runs ten operations per word: up(w0), up(r0,w1), up(r1,w0),
 down(r0,w1), down(r1,w0), up(r0). Each operation takes one cycle, so the
 longest group of 256 words takes 2,560 operation cycles, about 2,600 with the
 read pipeline and the turns between elements, against the limit of 40,000.
-The controller drives the collar from its own registers and compares from the
+The controller drives the collar from registers and compares from the
 wrapper's capture register, so the test runs at speed through the same read
 path as the function.
 
@@ -324,14 +324,14 @@ enable. The scan ports stand in the RTL with ``scan_in`` unconnected and
 ``scan_out`` tied low. The flow swaps the flip-flops for scan flip-flops after
 the floorplan and stitches 16 chains by location after global placement, each
 within 10% of the mean length, and writes the chain list. The pass-through
-stages and the port registers are on the chains like every other flip-flop.
+stages and the port registers are on the chains like the other flip-flops.
 
 
 Clock
 -----
 
-One clock tree from ``clk`` at the middle of the south edge feeds every
-register, clock gate and SRAM clock pin. The SRAM clock pins hang on the
+One clock tree from ``clk`` at the middle of the south edge feeds all
+registers, clock gates and SRAM clock pins. The SRAM clock pins hang on the
 register tree, not on a tree of their own. Registers on port paths must arrive
 within 30 ps of the mean arrival at every corner, so the tree is balanced over
 the whole die. There is no divided or generated clock.
@@ -371,8 +371,8 @@ Floorplan
 
 The outline is a rectangle 1.3 times wider than high at 52% starting
 utilisation. It is fixed at RTL freeze from the synthesized cell area and the
-macro area. The freeze has not happened yet, and every figure in this section is
-a planning figure.
+macro area. The freeze has not happened yet, and the figures in this section are
+planning figures.
 
 .. list-table:: Macro area from the platform LEF sizes
    :header-rows: 1
@@ -495,7 +495,7 @@ SRAM views take a 10% derate.
 
 Each port budget leaves a hop inside the block from the pin to the first
 register, or from the last register to the pin, of the period less the
-uncertainty and the outside budget. Every top-level input and output is
+uncertainty and the outside budget. Each top-level input and output is
 registered at its pin, with no logic between pin and register.
 
 .. list-table::
@@ -546,7 +546,7 @@ Test pins
 ~~~~~~~~~
 
 The test and reset pins come from the chip's test controller on the south edge
-and have these budgets. Every port has a BUFx2 driver and a 4 fF load.
+and have these budgets. Each port has a BUFx2 driver and a 4 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +577,7 @@ and have these budgets. Every port has a BUFx2 driver and a 4 fF load.
      - ``rst_n``, ``mbist_start`` in
      - 2,000 ps
    * - shift
-     - every other port
+     - all other ports
      - its functional budget
 
 ``rst_n``, ``mbist_start``, ``mbist_done`` and ``mbist_fail`` are registered at
@@ -587,7 +587,7 @@ mode, so it is fixed by case analysis and needs only a buffer tree. In
 functional and MBIST modes the scan paths cannot toggle, but they keep the shift
 budgets so that no port is left without a constraint. In shift the 2,000 ps
 leave 8 ns of the 10 ns period for the chain hops in the block, far more than
-they need, and give the chip a round figure for its own test routing.
+they need, and give the chip a round figure for its test routing.
 
 
 Verification
@@ -603,7 +603,7 @@ does not expect is an error. The pipeline model runs the lookup, insert and
 retire of the descriptor slot cycle by cycle, with the ordering ways, the
 overflow store, the context store and the free list, and only the stalls and
 bypasses stated above. Both check that a replica never holds two outstanding
-writes to one block, that writes reach each replica in host order, that every
+writes to one block, that writes reach each replica in host order, that each
 descriptor completes exactly once with its own command ID, and that nothing
 deadlocks.
 
@@ -620,13 +620,13 @@ twelve runs, chosen with ``+test=NAME``. Each run ends with ``BENCH PASS`` or
    * - workload
      - Sustained traffic at the design point: random volumes and blocks, odd and even lengths, always-ready egress and acks after about 85% of the round trip that ``CONTEXTS`` covers, with 4-beat and 64-beat phases. Prints ``payload_beats_per_kcycle`` and ``descriptors_per_kcycle`` and the stalls by cause
    * - packing
-     - Alternating 3- and 5-beat writes, and 5-, 7- and 63-beat writes, each phase at one beat per cycle, input bubbles that leave half words, and ``<port>_data_last`` at every port
+     - Alternating 3- and 5-beat writes, and 5-, 7- and 63-beat writes, each phase at one beat per cycle, input bubbles that leave half words, and ``<port>_data_last`` at each port
    * - mbist
      - The memory test of all 19 macros with no fault, ``mbist_done`` and ``mbist_fail``, the reset that follows, and ``mbist_cycles``
    * - mbist_fault
      - The same test with ``+mbist_fault=u_egress_remote1.u_buffer2``, which must set ``mbist_fail[17]`` alone
    * - ordering
-     - Back-to-back writes to one block, same block numbers in different volumes, full candidate sets and the overflow store, retire against lookup, and host order at every port
+     - Back-to-back writes to one block, same block numbers in different volumes, full candidate sets and the overflow store, retire against lookup, and host order at each port
    * - config
      - Volume entry writes and reads, refused entries, every register, unknown registers, invalid opcodes, fields and namespaces, and configuration against writes to that volume
    * - acks
@@ -634,11 +634,11 @@ twelve runs, chosen with ``+test=NAME``. Each run ends with ``BENCH PASS`` or
    * - fence
      - Ack timeout with a later write to the same block and a late ack, a blocked port with a second volume that does not use it, a fence in the middle of a write, timer arming behind a blocked port, and bring-up
    * - backpressure
-     - ``host_cpl_ready`` low for 2,000 cycles in mid-traffic, random egress readies, and every command ID completing once with its own ID
+     - ``host_cpl_ready`` low for 2,000 cycles in mid-traffic, random egress readies, and each command ID completing once with the right ID
    * - reset
-     - Reset in mid-traffic, every valid and ready low through reset and the sweep, and an access in the first cycle after reset and after the memory test
+     - Reset in mid-traffic, all valids and readies low through reset and the sweep, and an access in the first cycle after reset and after the memory test
    * - passthrough
-     - ``pass_out`` against ``pass_in`` two cycles earlier in every phase
+     - ``pass_out`` against ``pass_in`` two cycles earlier in all phases
    * - random
      - A random mix of all descriptors, ack timing, faults and back-pressure under a scoreboard
 
