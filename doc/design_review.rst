@@ -26,24 +26,24 @@ Rows R10 to R12 came from a second reading of the fixed plan.
      - Beat pairing restarted at each write. Back-to-back 5-beat writes take 3 buffer words for 5 beats, so a port moves 5 beats in 6 cycles (0.83 beat per cycle), and alternating 3- and 5-beat writes give 0.8.
      - serious
      - Pack beats across write boundaries with a last flag per half word, and write a half word only when the next beat has not arrived by its write cycle. Beats leave in order.
-     - Bench run packing: alternating 3 and 5 beats, then 5, 7 and 63 beats, each phase at least 990 beats per 1,000 cycles, ``<port>_data_last`` checked at every port.
+     - Bench run packing: alternating 3 and 5 beats, then 5, 7 and 63 beats, each phase at least 990 beats per 1,000 cycles, ``<port>_data_last`` checked at each port.
    * - R3
      - A context was freed once its replicas had answered, whether its completion had gone out or not. With ``host_cpl_ready`` low for 1,200 cycles contexts are reused and their command IDs overwritten, so completions are lost or carry another write's ID. Quorum and the last ack in one cycle show the same fault.
      - serious
      - The ordering entry is cleared when every replica has answered or been fenced, but the context is freed only after its completion is accepted. Configuration and error completions wait at the head while the completion queue is full. The free list is a FIFO.
-     - Bench run backpressure with ``host_cpl_ready`` low for 2,000 cycles in mid-traffic, then random, every command ID completed once with its own ID and never before its quorum. Bench run acks with three acks for one context in one cycle.
+     - Bench run backpressure with ``host_cpl_ready`` low for 2,000 cycles in mid-traffic, then random, each command ID completed once with the right ID and not before its quorum. Bench run acks with three acks for one context in one cycle.
    * - R4
      - A slow replica misses the timeout on write A, the context retires and the block's ordering entry is cleared. Write B to the same block reaches that replica while A is still outstanding there, and the replica may apply B first. A late ack can also match a reused context whose generation has wrapped and give a false quorum.
      - serious
      - A timeout fences the port: it goes down, is flushed and skipped by later writes, its acks are dropped and counted, and only a PORT_STATUS write brings it up. Acks from ports outside the context's live mask are dropped. The generation is 4 bits, as derived in *Ilminster-RFE Specification*, section Generation width.
      - Message model of ``make model`` with a timeout, a late ack and a replica that reorders its outstanding writes. Bench run fence with ``remote1`` holding A's ack past the timeout, B to the same block never issued on ``remote1``, and the late ack dropped and counted.
    * - R5
-     - With ``remote1_data_ready`` held low its buffer fills, and the payload stalls for every write, including those of a volume that does not use ``remote1``, for good.
+     - With ``remote1_data_ready`` held low its buffer fills, and the payload stalls for all writes, including those of a volume that does not use ``remote1``, for good.
      - serious
      - A port that holds data and takes no transfer for 8 ticks is fenced as in R4, and its queue and buffer are flushed.
      - Bench run fence with two volumes, one without ``remote1``, and ``remote1``'s ready held low from mid-run. The other volume's writes all succeed and the rate recovers after the fence.
    * - R6
-     - Every macro has its pins on one short edge, so a row of control macros along the north edge cannot face south without R90, which the placer does not take.
+     - Each macro has its pins on one short edge, so a row of control macros along the north edge cannot face south without R90, which the placer does not take.
      - serious
      - Macros at R0 or MY only. The four ordering ways form a 2 x 2 block around the compare, and the context and volume macros form a facing pair beside it.
      - CI floorplan check of orientations, overlaps and die bounds, seen to fail once on a turned macro, and the flow through global placement with no illegal macro.
@@ -61,7 +61,7 @@ Rows R10 to R12 came from a second reading of the fixed plan.
      - The typical-only SRAM views ask 50 ps of hold at every corner. A scan flip-flop and the collar give about 40 ps at FF, so each of about 3,560 SRAM inputs misses hold by 15 to 25 ps.
      - minor
      - Hold buffers in the macro channels, about one per SRAM input, counted in the clock plan of the specification.
-     - Placed and routed timing at FF in every mode, with the SRAM hold paths listed before and after repair.
+     - Placed and routed timing at FF in all modes, with the SRAM hold paths listed before and after repair.
    * - R10
      - A port fenced in the middle of a write would, after bring-up, receive the rest of that write's beats (or of writes issued before the fence), which the replica would pair with a later descriptor and write at the wrong address.
      - serious
