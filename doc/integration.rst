@@ -61,7 +61,7 @@ write. The pass-through bus is not reset.
 Port budgets
 ------------
 
-Every input and output is registered at its pin. The budgets below are the
+Each input and output is registered at its pin. The budgets below are the
 delays outside the block, from the clock edge at the block's ``clk`` pin, and
 every minimum is 0 ps. Each port is driven by a BUFx2 and sees a 4 fF load.
 
@@ -93,7 +93,7 @@ every minimum is 0 ps. Each port is driven by a BUFx2 and sees a 4 fF load.
    * - ``mbist_done``, ``mbist_fail`` (func and mbist)
      -
      - 430 ps
-   * - ``scan_in``, ``scan_out`` (every mode)
+   * - ``scan_in``, ``scan_out`` (all modes)
      - 2,000 ps
      - 2,000 ps
    * - ``rst_n``, ``mbist_start`` (shift)
@@ -122,15 +122,15 @@ Scan
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 balanced within 10% of the mean length, with ``scan_en`` as the shift enable of
-every scan flip-flop and the test enable of every clock gate. Shift at up to
+the scan flip-flops and the test enable of the clock gates. Shift at up to
 100 MHz with ``scan_en`` high. The flow writes the chain list, with the length
-and order of every chain, beside the netlist.
+and order of each chain, beside the netlist.
 
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database.
+The Makefile builds the views from the routed database.
 
 .. list-table::
    :header-rows: 1
