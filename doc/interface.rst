@@ -715,7 +715,8 @@ below). A fence of port *p* in cycle *t* has these effects:
 * the FENCE_STATUS register of port *p* counts the fence and records its cause.
 
 Seen from the host, a write issued close to the fence has *p* in its failed
-mask in either case. Only a write to PORT_STATUS with bit *p* set brings the port
+mask in either case. An ack that arrives on *p* in the cycle of its fence is
+either applied or dropped and counted, so the order is free. Only a write to PORT_STATUS with bit *p* set brings the port
 up, and writes issued after that include *p* again.
 
 After a fence, the receiver must discard any descriptor it accepted and any
