@@ -109,6 +109,7 @@ module descriptor_pipeline
   // Retire pick groups
   localparam int GROUP = 16;
   localparam int GROUPS = (CONTEXTS + GROUP - 1) / GROUP;
+  localparam int GROUP_BITS = $clog2(GROUPS);
 
   // Slot phases
   localparam logic [1:0] PHASE_C0 = 2'd0;
@@ -184,6 +185,11 @@ module descriptor_pipeline
   logic                  pick_valid;
   logic [CTX_BITS-1:0]   pick_context;
   logic                  next_pick_valid;
+  logic [GROUPS*GROUP-1:0] padded_pending;
+  logic [GROUPS*GROUP-1:0] padded_upper;
+  logic [GROUPS-1:0]     group_any;
+  logic [GROUPS-1:0]     group_upper;
+  logic [GROUP_BITS-1:0] chosen_group;
   logic [CTX_BITS-1:0]   next_pick_context;
   logic                  read_valid;
   logic [CTX_BITS-1:0]   read_context;
@@ -434,49 +440,57 @@ module descriptor_pipeline
   assign reg_index = head_volume;
   assign reg_write_data = head_payload;
 
-  // Pick the next pending retire, round robin from the last one served
-  function automatic logic [CTX_BITS:0] first_pending(input logic [CONTEXTS-1:0] pending);
-    logic [GROUPS*GROUP-1:0] padded;
-    logic [GROUPS-1:0]       group_any;
-    logic [GROUP-1:0]        group_bits;
-    int                      group_index;
-    int                      bit_index;
-    padded = (GROUPS * GROUP)'(pending);
-    for (int group = 0; group < GROUPS; group++) begin
-      group_any[group] = padded[group * GROUP +: GROUP] != '0;
-    end
-    group_index = 0;
-    for (int group = GROUPS - 1; group >= 0; group--) begin
-      if (group_any[group]) begin
-        group_index = group;
+  // Pick the next pending retire, round robin from the last one served. The
+  // pick is only used in C0, so it is split over two cycles: group flags first,
+  // then the group and the bit within it. Bits are cleared only in C0, so a
+  // group flagged one cycle earlier still holds its bit.
+  function automatic logic [3:0] first_of_sixteen(input logic [GROUP-1:0] bits);
+    logic [3:0] position;
+    position = '0;
+    for (int index = GROUP - 1; index >= 0; index--) begin
+      if (bits[index]) begin
+        position = 4'(index);
       end
     end
-    group_bits = padded[group_index * GROUP +: GROUP];
-    bit_index = 0;
-    for (int position = GROUP - 1; position >= 0; position--) begin
-      if (group_bits[position]) begin
-        bit_index = position;
+    return position;
+  endfunction
+
+  function automatic logic [GROUP_BITS-1:0] first_group(input logic [GROUPS-1:0] flags);
+    logic [GROUP_BITS-1:0] position;
+    position = '0;
+    for (int index = GROUPS - 1; index >= 0; index--) begin
+      if (flags[index]) begin
+        position = GROUP_BITS'(index);
       end
     end
-    return {group_any != '0, CTX_BITS'(group_index * GROUP + bit_index)};
+    return position;
   endfunction
 
   always_comb begin
-    logic [CONTEXTS-1:0] upper;
-    logic [CTX_BITS:0]   upper_pick;
-    logic [CTX_BITS:0]   any_pick;
-    for (int index = 0; index < CONTEXTS; index++) begin
-      upper[index] = retire_pending[index] && (CTX_BITS'(index) >= retire_pointer);
+    padded_pending = (GROUPS * GROUP)'(retire_pending);
+    for (int index = 0; index < GROUPS * GROUP; index++) begin
+      padded_upper[index] = index >= int'(retire_pointer);
     end
-    upper_pick = first_pending(upper);
-    any_pick = first_pending(retire_pending);
-    if (upper_pick[CTX_BITS]) begin
-      next_pick_valid = 1'b1;
-      next_pick_context = upper_pick[CTX_BITS-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_any[group] <= padded_pending[group * GROUP +: GROUP] != '0;
+      group_upper[group] <= (padded_pending[group * GROUP +: GROUP] & padded_upper[group * GROUP +: GROUP]) != '0;
+    end
+  end
+
+  always_comb begin
+    logic [GROUP-1:0] bits;
+    if (group_upper != '0) begin
+      chosen_group = first_group(group_upper);
+      bits = padded_pending[chosen_group * GROUP +: GROUP] & padded_upper[chosen_group * GROUP +: GROUP];
     end else begin
-      next_pick_valid = any_pick[CTX_BITS];
-      next_pick_context = any_pick[CTX_BITS-1:0];
+      chosen_group = first_group(group_any);
+      bits = padded_pending[chosen_group * GROUP +: GROUP];
     end
+    next_pick_valid = group_any != '0;
+    next_pick_context = CTX_BITS'({chosen_group, first_of_sixteen(bits)});
   end
 
   always_ff @(posedge clk) begin
