@@ -1,0 +1,15 @@
+# Scan shift mode
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 32 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold scan_en high: every flip-flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Reset and MBIST pin budgets
+set control_input_max 2000
+set control_output_max 430
+
+source [file join [file dirname [info script]] interfaces.sdc]
