@@ -1,0 +1,37 @@
+# Placement stage
+
+source flow/common.tcl
+source flow/settings.tcl
+
+read_db $results/1_floorplan.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal ${signal_layer_bottom}-${signal_layer_top} -clock M4-${signal_layer_top}
+
+source flow/scan_swap.tcl
+
+# Spread the cells
+global_placement -timing_driven -density $placement_density
+source flow/scan_stitch.tcl
+save_stage 2_global
+
+# Port buffers and electrical repair
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup repair with ideal clocks at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+
+report_design_area
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 > $reports/place_func_setup.rpt
+save_stage 3_placed
