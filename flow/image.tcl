@@ -10,7 +10,5 @@ foreach master {fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeram7_128x64} 
 }
 read_def $::env(DEF)
 
-# Hide the mesh so that cells and macros show
-save_image -width 1600 \
-    -display_option {Layers/M8 false} -display_option {Layers/M9 false} -display_option {Layers/V8 false} \
-    $::env(IMAGE)
+# Hide the supply nets so that cells and macros show
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -38,7 +38,7 @@ proc place_group {prefix x y channel} {
 lassign [macro_size u_egress_local.u_buffer0.u_macro] buffer_width buffer_height
 set egress_width [expr {2 * $buffer_width + $egress_channel}]
 set egress_height [expr {2 * $buffer_height}]
-set remote_x [expr {$core_right - $east_band - $egress_width}]
+set remote_x [expr {0.432 * floor(($core_right - $east_band - $egress_width) / 0.432) - 0.432}]
 place_group u_egress_local.u_buffer $core_left $core_bottom $egress_channel
 place_group u_egress_remote1.u_buffer $remote_x $core_bottom $egress_channel
 place_group u_egress_remote0.u_buffer $remote_x [north_bottom $core_top $buffer_height] $egress_channel

@@ -18,7 +18,7 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
 # Routing
-set signal_layer_bottom M1
+set signal_layer_bottom M2
 set signal_layer_top M7
 set supply_layers {M1 M2 M3 M8 M9}
 
