@@ -1,0 +1,99 @@
+# Synthesis, floorplan and placement
+
+include tools/tools.mk
+
+FLOW_DIR = build/flow
+SYN_DIR = build/syn
+LIB_DIR = $(FLOW_DIR)/lib
+CONTEXTS ?= 256
+PYTHON ?= python3
+
+RTL_SOURCES = rtl/rfe_pkg.sv $(filter-out rtl/rfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+NETLIST = $(SYN_DIR)/ilminster_rfe.v
+FLOORPLAN_DB = $(FLOW_DIR)/1_floorplan.odb
+PLACED_DEF = $(FLOW_DIR)/3_placed.def
+FLOW_SCRIPTS = $(wildcard flow/*.tcl)
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(group)_$(vt)))
+MACROS = fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeram7_128x64
+FLOW_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) \
+  RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_DIR)/reports NETLIST=$(NETLIST)
+
+.PHONY: flow-libs synth synth-sizes place congestion check-floorplan check-slvt check-cells flow-image flow-checks
+
+# Unpacked slow-corner views for the layout tools
+flow-libs: $(LIB_DIR)/.unpacked
+$(LIB_DIR)/.unpacked:
+	mkdir -p $(LIB_DIR)
+	for group in $(SLOW_LIBS); do \
+	  for file in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$${group}_SS_nldm_*; do \
+	    case $$file in \
+	      *.gz) gunzip -c $$file > $(LIB_DIR)/$$(basename $$file .gz) ;; \
+	      *) cp $$file $(LIB_DIR)/ ;; \
+	    esac; \
+	  done; \
+	done
+	for macro in $(MACROS); do cp $(PLATFORM_DIR)/lib/NLDM/$$macro.lib $(LIB_DIR)/; done
+	touch $@
+
+# Synthesis at the chosen size
+synth: $(NETLIST)
+$(NETLIST): $(RTL_SOURCES) constraints/func.sdc constraints/interfaces.sdc tools/synth.tcl $(LIB_DIR)/.unpacked
+	mkdir -p $(SYN_DIR)
+	$(FLOW_ENV) CONTEXTS=$(CONTEXTS) SOURCES="$(RTL_SOURCES)" SDC=constraints/func.sdc \
+	  REPORT_DIR=$(SYN_DIR) NETLIST=$@ $(SYNTHESIZE) > $(SYN_DIR)/synth.log 2>&1 || (tail -20 $(SYN_DIR)/synth.log; false)
+	tail -12 $(SYN_DIR)/synth.log
+	$(PYTHON) scripts/cells_by_unit.py $@ --lib-dir $(LIB_DIR) > $(SYN_DIR)/cells_by_unit.txt
+	cat $(SYN_DIR)/cells_by_unit.txt
+
+# Cell counts at both sizes of the context store
+synth-sizes: $(LIB_DIR)/.unpacked
+	for size in 128 256; do \
+	  mkdir -p $(SYN_DIR)/contexts_$$size; \
+	  $(FLOW_ENV) CONTEXTS=$$size SOURCES="$(RTL_SOURCES)" SDC=constraints/func.sdc \
+	    REPORT_DIR=$(SYN_DIR)/contexts_$$size NETLIST=$(SYN_DIR)/contexts_$$size/ilminster_rfe.v \
+	    $(SYNTHESIZE) > $(SYN_DIR)/contexts_$$size/synth.log 2>&1 || exit 1; \
+	  $(PYTHON) scripts/cells_by_unit.py $(SYN_DIR)/contexts_$$size/ilminster_rfe.v --lib-dir $(LIB_DIR) \
+	    > $(SYN_DIR)/contexts_$$size/cells_by_unit.txt || exit 1; \
+	  echo "CONTEXTS = $$size"; cat $(SYN_DIR)/contexts_$$size/cells_by_unit.txt; \
+	done
+
+# Floorplan, grid and pins
+$(FLOORPLAN_DB): $(NETLIST) $(FLOW_SCRIPTS) constraints/func.sdc constraints/interfaces.sdc
+	mkdir -p $(FLOW_DIR)/reports
+	$(FLOW_ENV) $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; false)
+
+# Scan, global placement, stitching, repair and detailed placement
+place: $(PLACED_DEF)
+$(PLACED_DEF): $(FLOORPLAN_DB)
+	$(FLOW_ENV) $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; false)
+	for mode in func mbist; do \
+	  $(FLOW_ENV) MODE=$$mode $(LAYOUT) flow/report.tcl > $(FLOW_DIR)/report_$$mode.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/report_$$mode.log; exit 1; }; \
+	  cat $(FLOW_DIR)/reports/timing_$$mode.txt; \
+	done
+
+# Global routing estimate of the placement
+congestion: $(PLACED_DEF)
+	$(FLOW_ENV) $(LAYOUT) flow/congestion.tcl > $(FLOW_DIR)/congestion.log 2>&1 || (tail -20 $(FLOW_DIR)/congestion.log; false)
+	grep -A12 "Final congestion report" $(FLOW_DIR)/congestion.log
+	grep "Tightest area" $(FLOW_DIR)/congestion.log
+
+# Project checks on the placed design
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(PLACED_DEF) \
+	  --settings flow/settings.tcl --chains $(FLOW_DIR)/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef
+
+check-slvt: $(PLACED_DEF)
+	$(PYTHON) scripts/slvt_share.py $(PLACED_DEF)
+
+check-cells: $(NETLIST)
+	$(PYTHON) scripts/cells_by_unit.py $(NETLIST) --lib-dir $(LIB_DIR)
+
+flow-checks: check-floorplan check-slvt
+	$(PYTHON) scripts/test_checks.py
+
+# Picture of the placed layout
+flow-image: $(PLACED_DEF)
+	$(FLOW_ENV) DEF=$(PLACED_DEF) IMAGE=$(FLOW_DIR)/placed.png $(DRAW) > $(FLOW_DIR)/image.log 2>&1
+	mkdir -p runs
+	cp $(FLOW_DIR)/placed.png runs/placed.png
