@@ -26,8 +26,8 @@ set_design_rules -same_polarity
 read_rtl -top $top -parameter CONTEXTS=$::env(CONTEXTS) {*}$::env(SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-# Keep the clock gates that the RTL instantiates
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# Keep the clock gates that the RTL instantiates (the cell inside clock_gate is u_icg)
+set_dont_touch [get_cells -hierarchical *u_icg]
 
 # Build and write
 synthesize
