@@ -40,4 +40,5 @@ close $summary
 
 report_checks -path_delay max -path_group clk -group_path_count 10 -endpoint_path_count 1 > $reports/paths_$mode.rpt
 report_checks -path_delay max -path_group clk -group_path_count 200 -format end > $reports/ends_$mode.rpt
+check_setup -verbose > $reports/check_setup_$mode.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_$mode.rpt
