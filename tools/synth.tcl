@@ -22,6 +22,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Group the cells by unit for the count, with logic still optimised across the units' borders
+set_keep_hierarchy -all -across
+
 # Read the design
 read_rtl -top $top -parameter CONTEXTS=$::env(CONTEXTS) {*}$::env(SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
@@ -34,4 +37,4 @@ synthesize
 report_results
 report_cell_usage > $::env(REPORT_DIR)/cell_usage.rpt
 report_checks -path_count 20 > $::env(REPORT_DIR)/paths.rpt
-write_netlist $::env(NETLIST)
+write_netlist -flat -paths $::env(NETLIST)
