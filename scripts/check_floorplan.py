@@ -226,9 +226,9 @@ def buffered_reach(design, pin_net, net, even_only=False):
             if inst == "PIN" or pin != "A":
                 continue
             master = design.components.get(inst, {}).get("master", "")
-            if master.startswith(("BUF", "HB")):
+            if master.startswith(("BUF", "HB", "CKBUF")):
                 step = 0
-            elif master.startswith("INV"):
+            elif master.startswith(("INV", "CKINV")):
                 step = 1
             else:
                 continue
