@@ -32,8 +32,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # Keep the clock gates that the RTL instantiates (the cell inside clock_gate is u_icg)
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-# Build and write
-synthesize
+# Build and write, with the inner stages that guide the equivalence checker
+synthesize -stages $::env(REPORT_DIR)/stages
 report_results
 report_cell_usage > $::env(REPORT_DIR)/cell_usage.rpt
 report_checks -path_count 20 > $::env(REPORT_DIR)/paths.rpt
