@@ -35,3 +35,4 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 5 > $reports/place_func_setup.rpt
 save_stage 3_placed
+write_verilog $results/3_placed.v
