@@ -74,6 +74,9 @@ $(PLACED_DEF): $(FLOORPLAN_DB)
 	  cat $(FLOW_DIR)/reports/timing_$$mode.txt; \
 	done
 
+# The placed netlist comes with the placed DEF
+$(PLACED_NETLIST): $(PLACED_DEF) ;
+
 # Global routing estimate of the placement
 congestion: $(PLACED_DEF)
 	$(FLOW_ENV) $(LAYOUT) flow/congestion.tcl > $(FLOW_DIR)/congestion.log 2>&1 || (tail -20 $(FLOW_DIR)/congestion.log; false)
