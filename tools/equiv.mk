@@ -7,9 +7,8 @@ EQUIV_CLOCKS = clk
 EQUIV_THREADS ?= $(THREADS)
 EQUIV_WALL ?= 600
 
-# The last netlist of the flow, written from the placed database where the flow names none
-EQUIV_PLACED = $(EQUIV_DIR)/placed/$(EQUIV_TOP).v
-EQUIV_NETLIST ?= $(or $(PLACED_NETLIST),$(EQUIV_PLACED))
+# The last netlist of the flow, and the synthesized one for the self-test
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
 EQUIV_SELFTEST_NETLIST ?= $(NETLIST)
 
 # Scan holds still in function, and the stitched chain ends have no match in the RTL
@@ -19,8 +18,8 @@ EQUIV_REMOVED_PORTS = scan_out
 # Slow-corner cells and the macros, which are compared at their pins
 EQUIV_LIBS = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib)) $(MACROS:%=$(LIB_DIR)/%.lib)
 
-# Synthesis stages that guide the search, when synthesis writes them
-EQUIV_HINTS ?=
+# Synthesis stages guide the search, and nothing in them is taken on trust
+EQUIV_HINTS ?= $(wildcard $(SYNTH_STAGES))
 
 EQUIV_REF = $(EQUIV_DIR)/ref/$(EQUIV_TOP).v
 
@@ -35,13 +34,6 @@ $(EQUIV_REF): $(EQUIV_RTL) tools/equiv.mk $(LIB_DIR)/.unpacked
 	  > $(@D)/ref.log 2>&1 || (cat $(@D)/ref.log; false)
 	@echo "equiv: reference findings other than names"
 	@grep -v -E '^(wire|memory|module|file|box) ' $(@D)/findings.txt || echo "  none"
-
-# Placed netlist from the layout database
-$(EQUIV_PLACED): $(PLACED_DEF) tools/equiv_write.tcl
-	@echo "equiv: writing the netlist of $(PLACED_DEF:.def=.odb)"
-	mkdir -p $(@D)
-	PLACED_DB=$(PLACED_DEF:.def=.odb) PLACED_NETLIST_OUT=$@ $(LAYOUT) tools/equiv_write.tcl \
-	  > $(@D)/write.log 2>&1 || (tail -20 $(@D)/write.log; false)
 
 # Check one netlist in a real folder, with its inputs one folder below.
 # Arguments: run name, netlist, expected exit status of the checker, further options of the copy.
@@ -60,7 +52,7 @@ define equiv_check
 	set -o pipefail; status=0; cd $$(realpath -e $(EQUIV_DIR)/$(1)) && \
 	  timeout $$(( $(EQUIV_WALL) + 120 )) eqcheck --config job.yaml 2>&1 | tee run.log || status=$$?; \
 	  echo "equiv: $(1) exit status $$status, expected $(3)"; \
-	  grep -h -E "Verdict|diagnosis: suspect" run.log | sed "s/^.*\] //" | head -4 || true; \
+	  grep -h -E "Verdict|Found difference|diagnosis: suspect" run.log | sed "s/^.*\] //" | head -4 || true; \
 	  test $$status -eq $(3)
 	@echo "equiv: $(1) passed"
 endef
