@@ -19,7 +19,7 @@ module completion
   input  logic                 write_cpl_valid,
   output logic                 write_cpl_ready,
   input  logic [CTX_BITS-1:0]  write_cpl_context,
-  input  logic                 write_cpl_fault,
+  input  logic [11:0]          write_cpl_status,
   input  logic [PORTS-1:0]     write_cpl_success,
   input  logic [PORTS-1:0]     write_cpl_failed,
 
@@ -45,7 +45,7 @@ module completion
 
   typedef struct packed {
     logic [CTX_BITS-1:0] context_index;
-    logic                fault;
+    logic [11:0]         status;
     logic [PORTS-1:0]    success;
     logic [PORTS-1:0]    failed;
   } write_request_t;
@@ -80,7 +80,6 @@ module completion
   logic                 prefer_write;
   logic                 output_write;
   logic [CTX_BITS-1:0]  output_context;
-  logic [11:0]          write_status;
   logic [63:0]          write_dw;
 
   // Hold one head completion
@@ -118,7 +117,7 @@ module completion
   always_ff @(posedge clk) begin
     if (write_cpl_valid && write_cpl_ready) begin
       request.context_index <= write_cpl_context;
-      request.fault <= write_cpl_fault;
+      request.status <= write_cpl_status;
       request.success <= write_cpl_success;
       request.failed <= write_cpl_failed;
     end
@@ -195,7 +194,6 @@ module completion
 
   // Build a write completion
   always_comb begin
-    write_status = queue_out.request.fault ? STATUS_WRITE_FAULT : STATUS_SUCCESS;
     write_dw = '0;
     write_dw[PORTS-1:0] = queue_out.request.success;
     write_dw[2*PORTS-1:PORTS] = queue_out.request.failed;
@@ -212,7 +210,7 @@ module completion
 
   always_ff @(posedge clk) begin
     if (take_write) begin
-      host_cpl_data <= make_completion(queue_out.command_id, write_status, write_dw);
+      host_cpl_data <= make_completion(queue_out.command_id, queue_out.request.status, write_dw);
       output_write <= 1'b1;
       output_context <= queue_out.request.context_index;
     end else if (take_head) begin
