@@ -1,4 +1,7 @@
 -- Ilminster-RFE message model
+-- Cut down to finish within five minutes: write B has one beat, each port
+-- buffer and each replica input holds one beat, each ack stream one ack in
+-- flight, and the generation has one bit.
 
 const
   PORTS: 3;
