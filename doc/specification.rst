@@ -139,16 +139,28 @@ it, so each port sees writes in host order.
 
 A configuration write lands in C3, and the next slot's C0 reads the new entry.
 The ordering macros are idle in C1 and C2, so the retire of a finished write
-clears its entry in one of those cycles. When a lookup of the same set runs in
-that slot, it sees the old entry and the write waits one extra slot.
+clears its entry in one of those cycles. The compare in C2 uses the way data
+read in C0 and the overflow store as it stood at the start of C2, so a clear in
+C1 or C2 of the slot that reads the same entry is not seen. The write then
+waits one more slot and never passes.
 
-The live mask of a write is its volume mask AND the port up mask at issue. The
-ports of the volume mask that are down count as failed at issue. A WRITE with
-an illegal offset or length, an invalid volume or an empty live mask takes no
+The live mask of a write is sampled in C2 as its volume mask AND the port up
+mask, and the wait checks use it. In C3 it is taken again as the C2 mask AND the
+port up mask of that cycle, and the descriptor push, the beat mask, the live
+mask given to the ack collector and the failed mask all use the C3 mask. This
+keeps a fence between C2 and C3 from pushing a descriptor to the fenced port.
+The ports of the volume mask that are not in the C3 mask count as failed at
+issue.
+
+A WRITE with an illegal offset or length or an invalid volume takes no
 context, is issued to the fan-out with an empty mask so that its beats are
 consumed and dropped, and completes with an error from the head. A WRITE whose
-live ports cannot reach the quorum is issued, and its Write Fault completion is
-sent at once.
+live mask is empty at C2 still waits for a matching ordering entry and a free
+context like any write, then takes neither and completes with Invalid
+Namespace in the same way. If the mask becomes empty only at C3, the write
+keeps the context chosen at C2, completes with Invalid Namespace and retires at
+once. A WRITE whose C3 mask cannot reach the quorum is issued, and its Write
+Fault completion is sent at once.
 
 Ordering table
 ~~~~~~~~~~~~~~
@@ -187,10 +199,13 @@ at one 4-beat write per slot.
 
 The free list is a FIFO of context index and generation, filled with all
 contexts at generation 0 by the initialisation sweep. A context returns to the
-list only after every live replica has answered or been fenced and its
-completion has been accepted on ``host_cpl``, and its generation is incremented
-on the way. A held completion port therefore backs up into context allocation
-instead of overwriting a command ID.
+list only when its ordering entry has been cleared, its completion has been
+accepted on ``host_cpl`` and its last beat has been buffered at every live port
+or dropped, and its generation is incremented on the way. A held completion
+port therefore backs up into context allocation instead of overwriting a
+command ID. The beat condition is needed because ``beats_done`` names the
+context by index alone, so a context reused before the old write's last beat
+arrived could be armed by that beat and time out the replicas of the new write.
 
 Generation width
 ~~~~~~~~~~~~~~~~
@@ -198,19 +213,20 @@ Generation width
 The generation is 4 bits. A context is freed only when each of its live ports
 has answered or been fenced. A later ack from a port that answered is a repeat,
 and a later ack from a fenced port is dropped until bring-up, which software
-performs only after it has resynchronised the replica. A late ack from a correct
-replica therefore never reaches a reused context. The generation guards against
-a repeated or stray ack from a replica that is in error. Because the free list
-is a FIFO, a context is reused only after all the others, so such an ack can
-match a reused context with the same generation only after 16 x ``CONTEXTS``
-allocations (4,096 at 256 contexts, at least 16,384 cycles).
+performs only after it has resynchronised the replica. Acks already on the wire
+can still arrive after a bring-up, and the generation and answered checks drop
+them, as they do a repeated or stray ack from a replica that is in error.
+Because the free list is a FIFO, a context is reused only after all the others,
+so such an ack can match a reused context with the same generation only when
+16 x ``CONTEXTS`` allocations fall between its send and its arrival (4,096 at
+256 contexts, at least 16,384 cycles).
 
 
 Fan-out and egress
 ------------------
 
 The fan-out keeps a queue of issued writes, each with its beat count, its beat
-mask and whether the ack collector needs to hear when its beats are in. The
+mask and whether it holds a context. The
 payload moves only after the write's C3. Each beat goes to each port of the
 head write's beat mask, and ``host_pay_ready`` is high only while that write
 needs beats and all ports of its beat mask have room. A write with an empty mask
@@ -228,9 +244,10 @@ order. The buffer holds 128 beats, 64 words.
 
 When port *p* is fenced, the fan-out clears bit *p* of the beat mask of each
 write in its queue, including the one whose beats are moving, and the egress
-port flushes its descriptor queue and buffer. For a write with the ack timer in
-use, the fan-out reports ``beats_done`` once the last beat has entered the
-buffer path of all ports still in its beat mask.
+port flushes its descriptor queue and buffer. For every write that holds a
+context, the fan-out reports ``beats_done`` once the last beat has entered the
+buffer path of all ports still in its beat mask, or has been dropped because
+that mask is empty.
 
 
 Acks, completion and fencing
@@ -243,9 +260,10 @@ different contexts in one cycle, and acks for one context in one cycle are
 merged. The collector sends a completion once the successes reach the quorum,
 or a Write Fault once the quorum can no longer be reached. It asks the
 descriptor pipeline to retire the context when every live replica has answered
-or been fenced, and frees the context when that retire is done and the
-completion has been accepted. The 256-entry state is read through a pipelined
-multiplexer because the read and the update do not fit one cycle.
+or been fenced, and frees the context when that retire is done, the completion
+has been accepted and ``beats_done`` has been reported. The 256-entry state is
+read through a pipelined multiplexer because the read and the update do not fit
+one cycle.
 
 ``port_control`` holds the port up mask, the fence logic, the tick counter, the
 register file and the counters. A tick is a pulse every TIMEOUT_TICK cycles.
@@ -651,5 +669,72 @@ reset.
 Protocol model findings
 -----------------------
 
-The results of the message model and the pipeline model are recorded by their
-runs.
+The message model (``model/murphi/messages.m``) follows two writes A and B to
+one 4 KiB block through the descriptor path, the fan-out, three replicas with a
+quorum of two and the ack collector. It has two contexts, a completion queue of
+one entry and a host that may hold ``host_cpl_ready`` low. A port can be fenced
+at any point and brought up whenever it is down, and a replica applies its
+complete writes in any order or answers with an error. The pipeline model
+(``model/murphi/pipeline.m``) runs the slot cycle by cycle with two ways of one
+entry, an overflow store of one entry, four contexts on a FIFO free list and
+three keys, so every key collides in every way. ``make model`` runs both
+outside CI, and you need the ``rumur`` model checker and a C compiler for it.
+
+The run recorded in the protocol models' notes, with four threads on the
+shared build machine, gave these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 36 32
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - messages
+     - 4,367,075
+     - 167 s (65 s search, the rest liveness)
+     - no error, 8 of 8 cover cases reached
+   * - pipeline
+     - 1,725,792
+     - 39 s
+     - no error, 5 of 5 cover cases reached
+
+With any one of its protocol rules switched off, each model finds a
+counterexample within a second.
+
+The message model was cut down to finish within five minutes. A has two beats
+and B one, each buffer and replica input holds one entry, and the generation
+has one bit, so a generation wrap is not covered. Timers may fire at any point
+where their guard holds, and acks are taken one at a time, so the merge of acks
+in one cycle is left to the testbench. Configuration, invalid descriptors, the
+counters and reset are not modelled. The pipeline model leaves out the ack
+side (a retire may be asked at any time after issue), the volume lookup, the
+latency of the context word read and the waits on a full descriptor queue or
+issue queue.
+
+The first message run, with a context freed once its ordering entry was
+cleared and its completion accepted, found a counterexample. A write whose live
+replicas are all fenced before its last beat arrives retires, completes and
+frees its context while the fan-out still waits for its beats. If that
+context is allocated again before those beats arrive, the old write's last beat
+arms the timer of the new write, and a host that holds back payload can then time out healthy
+replicas. The free rule in section Contexts gained the beat condition as a
+result. A FIFO free list makes the case rare at 256 contexts, but it is not
+excluded while the issue queue of the fan-out can hold as many writes as there
+are contexts.
+
+The models also settled these rules, which are stated in the sections above:
+
+* the second sample of the live mask in C3 and the handling of a mask that is
+  empty or below the quorum there (section Descriptor slot),
+* the wait of a write whose live mask is empty at C2 (section Descriptor slot),
+* the C2 compare that does not see a clear in the same slot (section
+  Descriptor slot),
+* resynchronisation before bring-up, and the acks that may still arrive after
+  it (section Generation width).
+
+A retire clears the way or overflow slot recorded in its context word, one
+clear per cycle in C1 or C2, oldest request first. Each counterexample is
+repeated as a case of the testbench, and those that do not depend on cycle
+timing also run against the reference model.
