@@ -400,12 +400,16 @@ that received no context has DW0 equal to zero.
 
 A WRITE is checked in this order, and the first check that fails gives its
 status: offset and length, volume entry valid, live mask not empty. A WRITE
-that fails any of them takes no context and sends nothing to a replica.
+that fails any of them sends nothing to a replica. A WRITE whose live mask is
+empty still waits for an earlier write to its block and for a free context,
+like any write.
 
 A WRITE that passes them is issued with a live mask equal to its volume mask
-AND the port up mask at issue. If the ports of the live mask cannot reach the
-quorum, the write is still sent to them, and its Write Fault completion goes out
-at once. Otherwise the completion goes out as soon as the successes reach the
+AND the port up mask in the cycle of issue, so a port fenced between the
+lookup and the issue counts as failed. If that mask is empty, the write
+completes with Invalid Namespace. If the ports of the live mask cannot reach
+the quorum, the write is still sent to them, and its Write Fault completion goes
+out at once. Otherwise the completion goes out as soon as the successes reach the
 quorum (Success) or a failure makes the quorum unreachable (Write Fault),
 whichever comes first.
 
@@ -682,13 +686,17 @@ Retire against lookup
 
 Clearing an ordering entry uses a cycle of the slot in which the ordering
 macros are idle. When a write to the same block is looked up in the slot where
-the entry is cleared, it sees the entry still set and waits one extra slot.
+the entry is cleared, it sees the entry still set and waits one extra slot. It
+never passes the earlier write.
 
 Completion back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A context is freed only after every replica of its live mask has answered or
-been fenced and its completion has been accepted on ``host_cpl``. While
+A context is freed only when its ordering entry has been cleared, its
+completion has been accepted on ``host_cpl`` and its last beat has been
+buffered at every live port or dropped. The beat condition keeps a reused
+context from being armed by the old write's last beat, which could otherwise
+time out the replicas of the new write. While
 ``host_cpl_ready`` is low, completions queue inside the block, contexts stay
 taken, and writes wait at the head once no context is free. Configuration and
 error completions also wait at the head while the completion queue is full. No
@@ -722,7 +730,10 @@ up, and writes issued after that include *p* again.
 After a fence, the receiver must discard any descriptor it accepted and any
 partial write before the port is brought up, because beats of writes issued
 before the fence are never sent after it. Software resynchronises the replica
-before it brings the port up.
+before it brings the port up. Acks already on the wire can still arrive after
+the bring-up, and the generation and answered checks drop and count them. Such
+an ack can match a reused context only when 16 x ``CONTEXTS`` allocations fall
+between its send and its arrival.
 
 Ack timeout
 ~~~~~~~~~~~
