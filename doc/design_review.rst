@@ -6,7 +6,8 @@ full load, at its limits, on errors and across mode changes, and its budgets
 were recomputed. Each row below is a fault shown with its failing case. The fix
 is in *Ilminster-RFE Specification* and *Ilminster-RFE Interface*, and the last
 column names the bench run (``+test=NAME``) or the flow check that must show it.
-Rows R10 to R12 came from a second reading of the fixed plan.
+Rows R10 to R12 came from a second reading of the fixed plan, and row R13 from a
+counterexample of the protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +78,8 @@ Rows R10 to R12 came from a second reading of the fixed plan.
      - serious
      - An accepted error ack counts that replica as failed and fences its port. FENCE_STATUS counts the fence and records the cause.
      - Bench runs acks and fence, with FENCE_STATUS read back.
+   * - R13
+     - All live replicas of a write are fenced before its last beat arrives, so it retires, completes and frees its context while the fan-out still waits for its beats. The context is allocated again, and the old write's last beat reports ``beats_done`` for it and arms the new write's timer, so a host that holds back payload times out healthy replicas.
+     - serious
+     - A context is freed only when its ordering entry is cleared, its completion has been accepted and its last beat has been buffered at every live port or dropped. The ack collector already keeps the armed bit per context.
+     - Message model of ``make model`` with the ``FREE_AFTER_BEATS`` rule, which gives this counterexample when switched off. Bench run fence with A's last beat held until B to the same block has reused A's context.
