@@ -82,4 +82,4 @@ counterexample of the protocol models.
      - All live replicas of a write are fenced before its last beat arrives, so it retires, completes and frees its context while the fan-out still waits for its beats. The context is allocated again, and the old write's last beat reports ``beats_done`` for it and arms the new write's timer, so a host that holds back payload times out healthy replicas.
      - serious
      - A context is freed only when its ordering entry is cleared, its completion has been accepted and its last beat has been buffered at every live port or dropped. The ack collector already keeps the armed bit per context.
-     - Message model of ``make model`` with the ``FREE_AFTER_BEATS`` rule, which gives this counterexample when switched off. Bench run fence with A's last beat held until B to the same block has reused A's context.
+     - Message model of ``make model`` with the ``FREE_AFTER_BEATS`` rule, which gives this counterexample when switched off. Bench run fence with A's last beat held back past the fence of all its ports and the issue of B to the same block. A's context is not handed out again before that beat, and no replica of B is fenced while the host holds B's payload.
