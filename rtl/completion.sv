@@ -76,6 +76,8 @@ module completion
 
   logic                 output_free;
   logic                 take_head;
+  logic                 choose_write;
+  logic                 choose_head;
   logic                 take_write;
   logic                 prefer_write;
   logic                 output_write;
@@ -175,10 +177,14 @@ module completion
 
   // Choose the next completion
   // Head and write completions alternate when both wait, so neither starves.
+  // The choice does not depend on host_cpl_ready, which only enables the
+  // output register, to keep the input path short.
   always_comb begin
+    choose_write = queue_count != '0 && (prefer_write || !head_valid);
+    choose_head = head_valid && !choose_write;
     output_free = !host_cpl_valid || host_cpl_ready;
-    take_write = output_free && queue_count != '0 && (prefer_write || !head_valid);
-    take_head = output_free && head_valid && !take_write;
+    take_write = output_free && choose_write;
+    take_head = output_free && choose_head;
     queue_pop = take_write;
   end
 
@@ -209,13 +215,10 @@ module completion
   end
 
   always_ff @(posedge clk) begin
-    if (take_write) begin
-      host_cpl_data <= make_completion(queue_out.command_id, queue_out.request.status, write_dw);
-      output_write <= 1'b1;
+    if (output_free) begin
+      host_cpl_data <= choose_write ? make_completion(queue_out.command_id, queue_out.request.status, write_dw) : head_data;
+      output_write <= choose_write;
       output_context <= queue_out.request.context_index;
-    end else if (take_head) begin
-      host_cpl_data <= head_data;
-      output_write <= 1'b0;
     end
   end
 
