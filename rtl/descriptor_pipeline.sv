@@ -155,6 +155,7 @@ module descriptor_pipeline
   logic [PORTS-1:0]      failed;
   logic                  outcome_issue;
   logic                  outcome_drop;
+  logic                  outcome_no_replica;
   logic                  outcome_volume_write;
   logic                  outcome_register_write;
   logic [11:0]           outcome_status;
@@ -309,6 +310,7 @@ module descriptor_pipeline
   always_comb begin
     outcome_issue = 1'b0;
     outcome_drop = 1'b0;
+    outcome_no_replica = 1'b0;
     outcome_volume_write = 1'b0;
     outcome_register_write = 1'b0;
     outcome_status = STATUS_SUCCESS;
@@ -317,8 +319,12 @@ module descriptor_pipeline
       if (!head_length_ok) begin
         outcome_drop = 1'b1;
         outcome_status = STATUS_INVALID_FIELD;
-      end else if (!volume_valid || live == '0) begin
+      end else if (!volume_valid) begin
         outcome_drop = 1'b1;
+        outcome_status = STATUS_INVALID_NAMESPACE;
+      end else if (live == '0) begin
+        outcome_drop = 1'b1;
+        outcome_no_replica = 1'b1;
         outcome_status = STATUS_INVALID_NAMESPACE;
       end else begin
         outcome_issue = 1'b1;
@@ -344,9 +350,11 @@ module descriptor_pipeline
     end
   end
 
-  // Wait at the head, or go
+  // Wait at the head, or go. A write whose replicas are all down still waits
+  // for an earlier write to its block and for a free context, as a live one
+  // would, and then takes neither.
   assign wait_issue = order_match || order_full || !free_head_valid || ((live & desc_full) != '0) || issue_full;
-  assign wait_drop = head_cpl_full || (head_length_nonzero && issue_full);
+  assign wait_drop = head_cpl_full || (head_length_nonzero && issue_full) || (outcome_no_replica && (order_match || !free_head_valid));
   assign wait_completion = head_cpl_full;
   assign head_wait = outcome_issue ? wait_issue : (outcome_drop ? wait_drop : wait_completion);
   assign decide = (phase == PHASE_C2) && init_done;
