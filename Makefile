@@ -1,0 +1,40 @@
+# Ilminster-RFE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+PYTHON ?= /usr/bin/python3
+SIGNOFF_CONFIG := signoff/ilminster_rfe.toml
+
+include mk/flow.mk
+include tools/equiv.mk
+
+.PHONY: all ci model test-model bench-signoff early signoff handoff clean
+
+all: place
+
+# Protocol models, outside CI
+model:
+	bash model/run_models.sh
+
+# Reference model tests
+test-model:
+	$(PYTHON) -m pytest -q model
+
+# Lock, design description and bench, with mutants
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
+
+# Everything that runs on every landing
+ci: test-model bench-signoff place check-floorplan equiv early
+
+# Whole sign-off from a clean checkout
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/*
