@@ -11,4 +11,4 @@ foreach master {fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeram7_128x64} 
 read_def $::env(DEF)
 
 # Hide the supply nets so that cells and macros show
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

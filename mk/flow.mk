@@ -14,7 +14,8 @@ FLOORPLAN_DB = $(FLOW_DIR)/1_floorplan.odb
 PLACED_DEF = $(FLOW_DIR)/3_placed.def
 PLACED_NETLIST = $(FLOW_DIR)/3_placed.v
 SYNTH_STAGES = $(SYN_DIR)/stages
-FLOW_SCRIPTS = $(wildcard flow/*.tcl)
+FLOORPLAN_SCRIPTS = flow/common.tcl flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl
 SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(group)_$(vt)))
 MACROS = fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeram7_128x64
 FLOW_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) \
@@ -60,13 +61,13 @@ synth-sizes: $(LIB_DIR)/.unpacked
 	done
 
 # Floorplan, grid and pins
-$(FLOORPLAN_DB): $(NETLIST) $(FLOW_SCRIPTS) constraints/func.sdc constraints/interfaces.sdc
+$(FLOORPLAN_DB): $(NETLIST) $(FLOORPLAN_SCRIPTS) constraints/func.sdc constraints/interfaces.sdc
 	mkdir -p $(FLOW_DIR)/reports
 	$(FLOW_ENV) $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; false)
 
 # Scan, global placement, stitching, repair and detailed placement
 place: $(PLACED_DEF)
-$(PLACED_DEF): $(FLOORPLAN_DB)
+$(PLACED_DEF): $(FLOORPLAN_DB) $(PLACE_SCRIPTS) constraints/mbist.sdc
 	$(FLOW_ENV) $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; false)
 	for mode in func mbist; do \
 	  $(FLOW_ENV) MODE=$$mode $(LAYOUT) flow/report.tcl > $(FLOW_DIR)/report_$$mode.log 2>&1 \
@@ -98,7 +99,7 @@ flow-checks: check-floorplan check-slvt
 	$(PYTHON) scripts/test_checks.py
 
 # Picture of the placed layout
-flow-image: $(PLACED_DEF)
+flow-image: $(PLACED_DEF) flow/image.tcl
 	$(FLOW_ENV) DEF=$(PLACED_DEF) IMAGE=$(FLOW_DIR)/placed.png $(DRAW) > $(FLOW_DIR)/image.log 2>&1
 	mkdir -p runs
 	cp $(FLOW_DIR)/placed.png runs/placed.png
