@@ -12,4 +12,10 @@ set_case_analysis 0 [get_ports scan_en]
 set control_input_max 430
 set control_output_max 430
 
+# Scan pin budgets
+# The scan flip-flop's SI setup check holds whatever scan_en is, so the chain ends are timed here too and take
+# the south edge budget.
+set scan_input_max 430
+set scan_output_max 430
+
 source [file join [file dirname [info script]] interfaces.sdc]

@@ -53,7 +53,7 @@ set_output_delay {*}$outside -max $control_output_max [get_ports {mbist_done mbi
 set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail*}]
 
 # Scan pins, south edge
-set_input_delay {*}$outside -max 2000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max $scan_input_max [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_output_max [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -12,4 +12,8 @@ set_case_analysis 1 [get_ports scan_en]
 set control_input_max 2000
 set control_output_max 430
 
+# Scan pin budgets
+set scan_input_max 2000
+set scan_output_max 2000
+
 source [file join [file dirname [info script]] interfaces.sdc]
