@@ -93,7 +93,10 @@ every minimum is 0 ps. Each port is driven by a BUFx2 and sees a 4 fF load.
    * - ``mbist_done``, ``mbist_fail`` (func and mbist)
      -
      - 430 ps
-   * - ``scan_in``, ``scan_out`` (all modes)
+   * - ``scan_in``, ``scan_out`` (func and mbist)
+     - 430 ps
+     - 430 ps
+   * - ``scan_in``, ``scan_out`` (shift)
      - 2,000 ps
      - 2,000 ps
    * - ``rst_n``, ``mbist_start`` (shift)

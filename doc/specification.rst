@@ -583,8 +583,8 @@ and have these budgets. Each port has a BUFx2 driver and a 4 fF load.
      - ``scan_en``
      - held at 0 by case analysis
    * - func, mbist
-     - ``scan_in``, ``scan_out``
-     - the shift budgets below
+     - ``scan_in`` in, ``scan_out`` out
+     - 430 ps maximum, 0 minimum
    * - shift (10 ns)
      - ``scan_en``
      - held at 1 by case analysis
@@ -602,8 +602,10 @@ and have these budgets. Each port has a BUFx2 driver and a 4 fF load.
 the pin like the ``local`` ports and share the south edge with them, so they take
 the same 430 ps and close with the same hop. ``scan_en`` is static within a
 mode, so it is fixed by case analysis and needs only a buffer tree. In
-functional and MBIST modes the scan paths cannot toggle, but they keep the shift
-budgets so that no port is left without a constraint. In shift the 2,000 ps
+functional and MBIST modes the scan paths cannot toggle, but the ASAP7 scan
+flip-flop checks setup on its scan input whatever its enable holds, so the
+first and last hop of each chain are timed at the south edge budget of 430 ps.
+In shift the 2,000 ps
 leave 8 ns of the 10 ns period for the chain hops in the block, far more than
 they need, and give the chip a round figure for its test routing.
 
