@@ -7,6 +7,7 @@ module context_table #(
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
 
   // Free list fill during the initialisation sweep
   input  logic                fill_valid,
@@ -132,10 +133,24 @@ module context_table #(
   assign push_valid = fill_valid || free_valid;
   assign push_entry = fill_valid ? {GEN_BITS'(0), fill_context} : {free_generation, free_context};
 
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      free_entries[write_pointer] <= push_entry;
+  // Each entry has its own clock gate, which replaces a hold multiplexer on
+  // every stored bit.
+  for (genvar index = 0; index < CONTEXTS; index++) begin : g_free_entry
+    logic                  entry_clock;
+    logic [ENTRY_BITS-1:0] stored;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push_valid && write_pointer == CTX_BITS'(index)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= push_entry;
     end
+
+    assign free_entries[index] = stored;
   end
 
   // Move the oldest stored entry into the head register
