@@ -8,6 +8,7 @@ module order_table
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
 
   // Lookup, taken in the cycle before C0; lookup_new loads a new key
   input  logic                  lookup_valid,
@@ -54,6 +55,7 @@ module order_table
   localparam int LOCATION_WAY_LSB = 8;
 
   logic [KEY_BITS-1:0]     new_key;
+  logic                    key_clock;
   logic [KEY_BITS-1:0]     key;
   logic [PARTIAL_TAG_BITS-1:0]     tag;
   logic [7:0]              key_index [WAYS];
@@ -104,13 +106,18 @@ module order_table
   // Hash a new key as it enters the head, keep it for repeated lookups
   assign new_key = {lookup_volume, lookup_block};
 
-  always_ff @(posedge clk) begin
-    if (lookup_valid && lookup_new) begin
-      key <= new_key;
-      tag <= tag_hash(new_key);
-      for (int way = 0; way < WAYS; way++) begin
-        key_index[way] <= way_hash(way, new_key);
-      end
+  clock_gate u_key_gate (
+    .clk       (clk),
+    .enable    (lookup_valid && lookup_new),
+    .scan_en   (scan_en),
+    .gated_clk (key_clock)
+  );
+
+  always_ff @(posedge key_clock) begin
+    key <= new_key;
+    tag <= tag_hash(new_key);
+    for (int way = 0; way < WAYS; way++) begin
+      key_index[way] <= way_hash(way, new_key);
     end
   end
 
@@ -182,12 +189,24 @@ module order_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < OVERFLOW_ENTRIES; slot++) begin
-      if (!spill_valid[slot] && spill_slot == SLOT_BITS'(slot)) begin
-        spill_key[slot] <= key;
-      end
+  // The free slot named for the next insert copies the key every cycle until
+  // the insert makes it valid.
+  for (genvar slot = 0; slot < OVERFLOW_ENTRIES; slot++) begin : g_spill
+    logic                spill_clock;
+    logic [KEY_BITS-1:0] stored;
+
+    clock_gate u_spill_gate (
+      .clk       (clk),
+      .enable    (!spill_valid[slot] && spill_slot == SLOT_BITS'(slot)),
+      .scan_en   (scan_en),
+      .gated_clk (spill_clock)
+    );
+
+    always_ff @(posedge spill_clock) begin
+      stored <= key;
     end
+
+    assign spill_key[slot] = stored;
   end
 
   // Register the way macro inputs
