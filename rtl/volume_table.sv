@@ -38,11 +38,10 @@ module volume_table (
     end
   end
 
+  // Address and data only matter in a cycle with macro_ce, so they load every cycle
   always_ff @(posedge clk) begin
-    if (access_valid) begin
-      macro_addr <= access_volume;
-      macro_wdata <= access_data;
-    end
+    macro_addr <= access_volume;
+    macro_wdata <= access_data;
   end
 
   // The 128-word macro takes the low seven address bits of the shared group address.
