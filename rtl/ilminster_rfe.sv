@@ -374,6 +374,7 @@ module ilminster_rfe
   ) u_order_table (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .lookup_valid    (order_lookup_valid),
     .lookup_new      (order_lookup_new),
     .lookup_volume   (order_lookup_volume),
@@ -404,6 +405,7 @@ module ilminster_rfe
   ) u_context_table (
     .clk                  (clk),
     .reset                (reset),
+    .scan_en              (scan_en),
     .fill_valid           (context_fill_valid),
     .fill_context         (context_fill_context),
     .free_valid           (free_valid),
