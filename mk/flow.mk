@@ -5,7 +5,7 @@ include tools/tools.mk
 FLOW_DIR = build/flow
 SYN_DIR = build/syn
 LIB_DIR = $(FLOW_DIR)/lib
-CONTEXTS ?= 256
+CONTEXTS ?= 128
 PYTHON ?= python3
 
 RTL_SOURCES = rtl/rfe_pkg.sv $(filter-out rtl/rfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))

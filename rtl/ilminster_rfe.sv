@@ -3,7 +3,7 @@
 module ilminster_rfe
   import rfe_pkg::*;
 #(
-  parameter int CONTEXTS = 256
+  parameter int CONTEXTS = 128
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
