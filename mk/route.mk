@@ -1,0 +1,78 @@
+# Clock tree, routing, finishing and hand-off
+
+ROUTE_DIR = build/route
+FAST_LIB_DIR = $(ROUTE_DIR)/lib
+HANDOFF_DIR = build/handoff
+ROUTE_RESULTS ?= $(FLOW_DIR)
+ROUTE_REPORTS = $(ROUTE_RESULTS)/reports
+PLACED_DB ?= $(FLOW_DIR)/3_placed.odb
+CTS_DB = $(ROUTE_RESULTS)/4_cts.odb
+ROUTED_DB = $(ROUTE_RESULTS)/5_routed.odb
+FINAL_DB = $(ROUTE_RESULTS)/final.odb
+FINAL_DEF = $(ROUTE_RESULTS)/final.def
+FINAL_GDS = $(ROUTE_RESULTS)/final.gds
+FINAL_NETLIST = $(ROUTE_RESULTS)/final.v
+ROUTE_THREADS ?= 8
+ROUTE_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FAST_LIB_DIR=$(FAST_LIB_DIR) \
+  RESULTS_DIR=$(ROUTE_RESULTS) REPORTS_DIR=$(ROUTE_REPORTS)
+ROUTE_LAYOUT = laypnr -threads $(ROUTE_THREADS) -no_splash -exit
+
+.PHONY: route-libs cts route final handoff check-clocks test-clock-report
+
+# Fast-corner views, with the same releases as the slow ones
+route-libs: $(FAST_LIB_DIR)/.unpacked
+$(FAST_LIB_DIR)/.unpacked: $(LIB_DIR)/.unpacked
+	mkdir -p $(FAST_LIB_DIR)
+	for slow in $(LIB_DIR)/asap7sc7p5t_*_SS_*.lib; do \
+	  name=$$(basename $$slow | sed 's/_SS_/_FF_/'); \
+	  source=$(PLATFORM_DIR)/lib/NLDM/$$name; \
+	  if [ -f $$source.gz ]; then gunzip -c $$source.gz > $(FAST_LIB_DIR)/$$name; else cp $$source $(FAST_LIB_DIR)/$$name; fi; \
+	done
+	touch $@
+
+# Clock tree, timing repair at both corners and detailed placement
+cts: $(CTS_DB)
+$(CTS_DB): $(PLACED_DEF) $(FAST_LIB_DIR)/.unpacked flow/cts.tcl flow/route_common.tcl flow/route_clocks.tcl
+	mkdir -p $(ROUTE_REPORTS)
+	$(ROUTE_ENV) PLACED_DB=$(PLACED_DB) $(ROUTE_LAYOUT) flow/cts.tcl > $(ROUTE_RESULTS)/cts.log 2>&1 \
+	  || (tail -20 $(ROUTE_RESULTS)/cts.log; false)
+	cat $(ROUTE_REPORTS)/4_cts_timing.txt
+	$(PYTHON) scripts/clock_report.py $(ROUTE_REPORTS)/4_cts_clock.txt
+
+# Global and detailed routing, antennas and fill
+route: $(ROUTED_DB)
+$(ROUTED_DB): $(CTS_DB) flow/route.tcl
+	$(ROUTE_ENV) $(ROUTE_LAYOUT) flow/route.tcl > $(ROUTE_RESULTS)/route.log 2>&1 \
+	  || (tail -20 $(ROUTE_RESULTS)/route.log; false)
+	cat $(ROUTE_REPORTS)/5_routed_timing.txt
+	$(PYTHON) scripts/clock_report.py $(ROUTE_REPORTS)/5_routed_clock.txt
+
+# Final database, DEF, netlist and GDS
+final: $(FINAL_GDS)
+$(FINAL_DB): $(ROUTED_DB) flow/finish.tcl
+	$(ROUTE_ENV) $(ROUTE_LAYOUT) flow/finish.tcl > $(ROUTE_RESULTS)/finish.log 2>&1 \
+	  || (tail -20 $(ROUTE_RESULTS)/finish.log; false)
+$(FINAL_GDS): $(FINAL_DB) flow/route_gds.py
+	$(PYTHON_EXE) flow/route_gds.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) --out $@ \
+	  > $(ROUTE_RESULTS)/gds.log 2>&1 || (tail -20 $(ROUTE_RESULTS)/gds.log; false)
+	tail -4 $(ROUTE_RESULTS)/gds.log
+
+# Views for the level above: abstract, timing models per corner, netlist, parasitics, constraints and test maps
+handoff: $(FINAL_GDS) flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	$(ROUTE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) MODEL_CORNER=all $(ROUTE_LAYOUT) flow/handoff.tcl \
+	  > $(HANDOFF_DIR)/handoff.log 2>&1 || (tail -20 $(HANDOFF_DIR)/handoff.log; false)
+	for corner in ss ff; do \
+	  $(ROUTE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) MODEL_CORNER=$$corner $(ROUTE_LAYOUT) flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	ls -l $(HANDOFF_DIR)
+
+# Skew and port register spread after the tree and after routing
+check-clocks: $(ROUTED_DB)
+	$(PYTHON) scripts/clock_report.py $(ROUTE_REPORTS)/4_cts_clock.txt
+	$(PYTHON) scripts/clock_report.py $(ROUTE_REPORTS)/5_routed_clock.txt
+
+# The clock check must fail on a register moved off the mean
+test-clock-report:
+	$(PYTHON) scripts/clock_report.py --self-test
