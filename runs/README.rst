@@ -1,0 +1,46 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) in func unless a column says otherwise. Hold is at the fast
+corner. Each row names the record that gives its cause and reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - Trial synthesis
+     - 28e83f4
+     - synthesis, 128 and 256 contexts
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 70,935 and 95,675 cells
+   * - First placement, 256 contexts
+     - 28e83f4 (RTL before the clock gates on the free list)
+     - placement, ideal clocks
+     - 0 (+95 worst end)
+     - 0
+     - not timed
+     - 0 at the estimate
+     - not run
+     - 307.26 x 237.33 um
+   * - First placement, 128 contexts
+     - 28e83f4
+     - placement, ideal clocks
+     - 0 (+96.6 worst end)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 291.11 x 224.91 um
