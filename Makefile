@@ -38,3 +38,7 @@ signoff: final
 
 clean:
 	rm -rf build/*
+
+# Small picture for the README, from the placed layout picture
+runs/placed_small.png: runs/placed.png
+	convert $< -resize 560x -colors 64 $@
