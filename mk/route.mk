@@ -41,10 +41,13 @@ $(CTS_DB): $(PLACED_DEF) $(FAST_LIB_DIR)/.unpacked flow/cts.tcl flow/route_commo
 
 # Global and detailed routing, antennas and fill
 route: $(ROUTED_DB)
-$(ROUTED_DB): $(CTS_DB) flow/route.tcl
+$(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/route_map.py
 	$(ROUTE_ENV) $(ROUTE_LAYOUT) flow/route.tcl > $(ROUTE_RESULTS)/route.log 2>&1 \
-	  || (tail -20 $(ROUTE_RESULTS)/route.log; false)
-	cat $(ROUTE_REPORTS)/5_routed_timing.txt
+	  || (grep "global routing" $(ROUTE_RESULTS)/route.log; tail -20 $(ROUTE_RESULTS)/route.log; false)
+	grep "global routing" $(ROUTE_RESULTS)/route.log
+	$(PYTHON) flow/route_map.py --def $(ROUTE_RESULTS)/4_cts.def --congestion $(ROUTE_REPORTS)/5_global_congestion.rpt \
+	  --lef-dir $(PLATFORM_DIR)/lef --out $(ROUTE_RESULTS)/congestion.png
+	cat $(ROUTE_REPORTS)/5_global_timing.txt $(ROUTE_REPORTS)/5_routed_timing.txt
 	$(PYTHON) scripts/clock_report.py $(ROUTE_REPORTS)/5_routed_clock.txt
 
 # Final database, DEF, netlist and GDS
