@@ -174,14 +174,22 @@ index that way computes from the same key. A different block can match a
 partial tag only by chance, which makes a write wait but can never let two
 writes to one block pass each other.
 
+The key is the 55-bit value {volume, block}, taken as seven bytes with byte 0
+holding block bits [7:0] and byte 6 holding the volume. The index of way *w*
+(0 to 3) is the XOR of the seven bytes, byte *i* rotated left by
+*i* x (2\ *w* + 1) mod 8 bits. The 23-bit partial tag is key bits [22:0] XOR
+key bits [45:23] XOR key bits [54:46]. The hashes are computed once, when a
+descriptor enters the head, and kept for its repeated lookups.
+
 A write takes the first free one of its four candidate entries. When all four
 are taken, it goes into the overflow store, 8 entries in flip-flops that hold
-the key and context index and are compared in C2 with the four ways. With all
-256 contexts in flight the four ways are a quarter full on average, and the
-chance that four independent candidates are all taken is at most 0.25 to the
-fourth power, about 0.4%, since the product is largest when the ways are
-equally full. That puts about one write in the overflow store on average, and
-more than 8 at once is a one in a million event that costs only a wait.
+the full key and are compared in C2 with the four ways. The retire of an
+overflow entry takes its slot from the context word, so the store holds no
+context index. With all 128 contexts in flight the four ways are an eighth full
+on average, and the chance that four independent candidates are all taken is
+at most 0.125 to the fourth power, about 0.02%, since the product is largest
+when the ways are equally full. More than 8 writes in the overflow store at once
+is then far rarer than a one in a million event, and it costs only a wait.
 
 The context word records the way or overflow slot and the index of the entry,
 so a retire clears exactly that entry.
@@ -190,12 +198,37 @@ Contexts
 ~~~~~~~~
 
 A write context is one 128-bit word spread over the two 256x64 macros, which
-are read and written together. It holds the
-host command ID in bits [15:0] and the location of the ordering entry, with the
-rest of the layout kept in ``context_table``. ``CONTEXTS`` is 256 and may be set
-from 128 to 256 with these macros. At 256 contexts the store covers a replica
-round trip of 16,384 cycles at one 4 KiB write per 64 cycles, and 1,024 cycles
-at one 4-beat write per slot.
+are read and written together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - host command ID
+   * - [26:16]
+     - ordering location: bit 10 set for the overflow store, bits [9:8] the way, bits [7:0] the index or overflow slot
+   * - [31:28]
+     - generation
+   * - [38:32]
+     - volume
+   * - [41:39], [44:42]
+     - live mask, failed mask
+   * - [46:45]
+     - quorum
+   * - [53:47], [59:54]
+     - length, offset
+   * - [111:64]
+     - block number
+
+``CONTEXTS`` is 128. The trial synthesis at 128 and 256 contexts gave 70,935
+and 95,675 cells, and 128, the accepted size nearest the planned 50,000 cells,
+was chosen. The design is still about 40% over that estimate, mostly in the ack
+collector's per-context state and the egress data registers. The macros allow
+up to 256. At 128 contexts the store covers a replica round trip of 8,192
+cycles at one 4 KiB write per 64 cycles, and 512 cycles at one 4-beat write per
+slot.
 
 The free list is a FIFO of context index and generation, filled with all
 contexts at generation 0 by the initialisation sweep. A context returns to the
@@ -218,8 +251,8 @@ can still arrive after a bring-up, and the generation and answered checks drop
 them, as they do a repeated or stray ack from a replica that is in error.
 Because the free list is a FIFO, a context is reused only after all the others,
 so such an ack can match a reused context with the same generation only when
-16 x ``CONTEXTS`` allocations fall between its send and its arrival (4,096 at
-256 contexts, at least 16,384 cycles).
+16 x ``CONTEXTS`` allocations fall between its send and its arrival (2,048 at
+128 contexts, at least 8,192 cycles).
 
 
 Fan-out and egress
@@ -555,10 +588,10 @@ multiplexer, which leaves room for the hold buffers.
 
 The cell count is planned at about 50,000. A count by unit with 256 contexts of
 ack state, collars, hold buffers, port buffers and repeaters comes to about
-68,000 at 256 contexts and 54,000 at 128. Trial synthesis counts the cells of
-each unit at two values of ``CONTEXTS`` and sets it to the value nearest
-50,000, and the placement reports what repair adds. At most 35% of the cells
-may be SLVT.
+68,000 at 256 contexts and 54,000 at 128. Trial synthesis counted the cells of
+each unit at both values (70,935 at 128, 95,675 at 256) and set ``CONTEXTS`` to
+128, the value nearest 50,000. The placement reports what repair adds. At most
+35% of the cells may be SLVT.
 
 Test pins
 ~~~~~~~~~
@@ -737,6 +770,9 @@ The models also settled these rules, which are stated in the sections above:
   it (section Generation width).
 
 A retire clears the way or overflow slot recorded in its context word, one
-clear per cycle in C1 or C2, oldest request first. Each counterexample is
+clear per slot in C1 or C2. The model serves retire requests oldest first. The
+RTL keeps them in a bitmap of pending contexts and serves them round robin,
+because an oldest-first queue of every context costs far more cells, and the
+order of retires does not change what any write may do. Each counterexample is
 repeated as a case of the testbench, and those that do not depend on cycle
 timing also run against the reference model.
