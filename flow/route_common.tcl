@@ -7,12 +7,15 @@ set reports $::env(REPORTS_DIR)
 file mkdir $results $reports
 
 set macro_masters {fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeram7_128x64}
-set corners {ss ff}
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss ff}}]
 set corner_label [dict create ss SS ff FF]
+set corner_libs [dict create ss $::env(LIB_DIR) ff $::env(FAST_LIB_DIR)]
 
-# Read both corners, macros last. The SRAM views are typical only, so each corner takes the same one.
+# Read the corners, macros last. The SRAM views are typical only, so each corner takes the same one.
 define_corners {*}$corners
-foreach corner $corners lib_dir [list $::env(LIB_DIR) $::env(FAST_LIB_DIR)] label {SS FF} {
+foreach corner $corners {
+    set lib_dir [dict get $corner_libs $corner]
+    set label [dict get $corner_label $corner]
     foreach vt {RVT LVT SLVT} {
         foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${label}_*.lib]] {
             read_liberty -corner $corner $lib

@@ -61,13 +61,13 @@ $(FINAL_GDS): $(FINAL_DB) flow/route_gds.py
 	tail -4 $(ROUTE_RESULTS)/gds.log
 
 # Views for the level above: abstract, timing models per corner, netlist, parasitics, constraints and test maps
-handoff: $(FINAL_GDS) flow/handoff.tcl
+handoff: $(FINAL_GDS) flow/handoff.tcl flow/route_maps.tcl flow/route_model.tcl
 	mkdir -p $(HANDOFF_DIR)
-	$(ROUTE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) MODEL_CORNER=all $(ROUTE_LAYOUT) flow/handoff.tcl \
+	$(ROUTE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt $(ROUTE_LAYOUT) flow/handoff.tcl \
 	  > $(HANDOFF_DIR)/handoff.log 2>&1 || (tail -20 $(HANDOFF_DIR)/handoff.log; false)
 	for corner in ss ff; do \
-	  $(ROUTE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) MODEL_CORNER=$$corner $(ROUTE_LAYOUT) flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	  $(ROUTE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CORNERS=$$corner $(ROUTE_LAYOUT) flow/route_model.tcl \
+	    > $(HANDOFF_DIR)/model_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/model_$$corner.log; exit 1; }; \
 	done
 	ls -l $(HANDOFF_DIR)
 

@@ -1,0 +1,24 @@
+# Final stage
+
+source flow/route_common.tcl
+
+read_db $results/5_routed.odb
+set block [ord::get_db_block]
+
+# Check the routed layout once more
+check_placement
+detailed_route -check_only -output_drc $reports/final_drc.rpt
+set violations [detailed_route_num_drvs]
+set faults [check_wiring]
+set routed [design_is_routed -verbose]
+check_antennas -report_file $reports/final_antennas.rpt
+puts "final layout: $violations routing violations, $faults wiring faults, routed $routed"
+
+# Write the database, the DEF and the netlist without fill and taps
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $results/final.v
+puts "wrote $results/final.odb, final.def and final.v"
+if {$violations > 0 || $faults > 0 || !$routed} {
+    error "the final layout is not clean"
+}
