@@ -71,32 +71,22 @@ proc worst_slack {corner side direction pins} {
     return 1e6
 }
 
-# Place for an SRAM's clock buffer: just outside the macro edge nearest to its clock pin, in microns
-proc beside_pin {pin} {
+# Hang an SRAM on a buffer of its own beside the tree buffer whose input it shares, so that the tree net
+# gains no long wire
+proc hang_macro {pin net twin buffer_cell} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set box [[$pin getInst] getBBox]
-    lassign [pin_location $pin] x y
-    if {$x - [$box xMin] < [$box xMax] - $x} {
-        set x [expr {[$box xMin] - 3 * $dbu}]
-    } else {
-        set x [expr {[$box xMax] + 3 * $dbu}]
-    }
-    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
-}
-
-proc hang_macro {pin net buffer_cell} {
     set name [[$pin getInst] getName]
+    lassign [$twin getLocation] x y
     $pin connect $net
     set buffer [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $buffer_cell \
-        -buffer_name clock_sram -net_name clock_sram -location [beside_pin $pin]]
+        -buffer_name clock_sram -net_name clock_sram -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
     estimate_parasitics -placement
     return $buffer
 }
 
-# Hang each SRAM on a buffer of its own, fed from the input of the nearest leaf buffer or of one of the two
-# buffers above it: the lowest that gives hold_target at FF while setup at SS keeps setup_floor. Every SRAM
-# input needs 50 ps of hold, so the SRAM wants its clock a little ahead of the registers that feed it. Nets
-# higher up carry whole branches, and an SRAM there delayed hundreds of registers.
+# Hang each SRAM on the input of the nearest leaf buffer or of one of the buffers above it: the lowest that
+# gives hold_target at FF while setup at SS keeps setup_floor. Every SRAM input needs 50 ps of hold, so the
+# SRAM wants its clock a little ahead of the registers that feed it.
 proc hang_macros_on_tree {macro_pins buffer_cell hold_target setup_floor} {
     set leaves [leaf_buffers]
     puts "[llength $leaves] leaf buffers in the tree from clk"
@@ -113,41 +103,40 @@ proc hang_macros_on_tree {macro_pins buffer_cell hold_target setup_floor} {
             }
         }
 
-        # List the nets from the leaf up
+        # List the tree buffers from the leaf up
         set candidates {}
         set buffer $best
-        while {[llength $candidates] < 3} {
+        while {[llength $candidates] < 4} {
             set net [[$buffer findITerm A] getNet]
-            lappend candidates $net
+            lappend candidates [list $net $buffer]
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
             set buffer [$driver getInst]
         }
 
-        # Try each net, from the leaf up
+        # Try each, from the leaf up
         set name [[$pin getInst] getName]
         set inputs [get_pins -filter "direction == input" $name/*]
-        set chosen ""
+        set chosen [lindex $candidates 0]
         set chosen_hold -1e9
-        foreach net $candidates {
+        foreach candidate $candidates {
+            lassign $candidate net twin
             begin_trial
-            hang_macro $pin $net $buffer_cell
+            hang_macro $pin $net $twin $buffer_cell
             set hold [worst_slack ff min -to $inputs]
             set setup [expr {min([worst_slack ss max -to $inputs], [worst_slack ss max -from [get_cells $name]])}]
             end_trial -undo
-            puts [format "  %s on %s: hold at FF %.1f ps, setup at SS %.1f ps" $name [$net getName] $hold $setup]
+            puts [format "  %s beside %s: hold at FF %.1f ps, setup at SS %.1f ps" $name [$twin getName] $hold $setup]
             if {$setup < $setup_floor} break
             if {$hold > $chosen_hold} {
-                set chosen $net
+                set chosen $candidate
                 set chosen_hold $hold
             }
             if {$hold >= $hold_target} break
         }
-        if {$chosen eq ""} {
-            set chosen [lindex $candidates 0]
-        }
-        set_dont_touch [hang_macro $pin $chosen $buffer_cell]
-        puts "$name: clocked from [$chosen getName]"
+        lassign $chosen net twin
+        set_dont_touch [hang_macro $pin $net $twin $buffer_cell]
+        puts "$name: clocked beside [$twin getName] on [$net getName]"
     }
 }
 

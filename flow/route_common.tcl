@@ -35,17 +35,12 @@ proc set_wire_estimates {} {
     set_wire_rc -clock -layer M5
 }
 
-# Read the functional constraints, with port budgets from the tree once it stands
-proc read_constraints {} {
-    read_sdc constraints/func.sdc
+# Read a mode's constraints, with port budgets from the tree once it stands
+proc read_constraints {{mode func}} {
+    read_sdc constraints/$mode.sdc
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
-
-    # Keep repair off the scan pin paths. Their func budget is the shift budget, longer than the period,
-    # so no repair can meet it, and the shift constraints time them.
-    set_false_path -setup -from [get_ports scan_in*]
-    set_false_path -setup -to [get_ports scan_out*]
 }
 
 # Worst slack, total negative slack and failing count from an endpoint report

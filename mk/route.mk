@@ -52,9 +52,15 @@ $(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/route_map.py
 
 # Final database, DEF, netlist and GDS
 final: $(FINAL_GDS)
-$(FINAL_DB): $(ROUTED_DB) flow/finish.tcl
+$(FINAL_DB): $(ROUTED_DB) flow/finish.tcl flow/route_report.tcl
 	$(ROUTE_ENV) $(ROUTE_LAYOUT) flow/finish.tcl > $(ROUTE_RESULTS)/finish.log 2>&1 \
 	  || (tail -20 $(ROUTE_RESULTS)/finish.log; false)
+	grep "final layout" $(ROUTE_RESULTS)/finish.log
+	for mode in func mbist shift; do \
+	  $(ROUTE_ENV) MODE=$$mode $(ROUTE_LAYOUT) flow/route_report.tcl > $(ROUTE_RESULTS)/report_final_$$mode.log 2>&1 \
+	    || { tail -20 $(ROUTE_RESULTS)/report_final_$$mode.log; exit 1; }; \
+	  cat $(ROUTE_REPORTS)/final_$${mode}_timing.txt; \
+	done
 $(FINAL_GDS): $(FINAL_DB) flow/route_gds.py
 	$(PYTHON_EXE) flow/route_gds.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) --out $@ \
 	  > $(ROUTE_RESULTS)/gds.log 2>&1 || (tail -20 $(ROUTE_RESULTS)/gds.log; false)
