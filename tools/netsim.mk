@@ -5,8 +5,9 @@ NETSIM_BENCH = tests/netlist/netlist_tb.sv
 NETSIM_SCRIPTS = $(wildcard tests/netlist/*.py)
 NETSIM_TIMEOUT ?= 1800
 
-# The flow's last netlist with its chain list; the routed one replaces the placed one when it exists
-NETSIM_NETLIST ?= $(PLACED_NETLIST)
+# The flow's last netlist with the stitch step's chain list: the routed one where the routing stage is
+# included, otherwise the placed one
+NETSIM_NETLIST ?= $(or $(FINAL_NETLIST),$(PLACED_NETLIST))
 NETSIM_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 
 # Kit cell models read in place, their L and SL twins, and the project's macro models
