@@ -7,9 +7,11 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/ilminster_rfe.toml
 
 include mk/flow.mk
+include mk/route.mk
 include tools/equiv.mk
+include tools/netsim.mk
 
-.PHONY: all ci model test-model bench-signoff early signoff handoff clean
+.PHONY: all ci model test-model bench-signoff early signoff own-checks power-sources clean
 
 all: place
 
@@ -32,8 +34,15 @@ early: $(PLACED_DEF)
 # Everything that runs on every landing
 ci: test-model bench-signoff place check-floorplan equiv early
 
+# Feed points of the bumps, from the routed layout
+power-sources: $(FINAL_DEF)
+	$(PYTHON) scripts/bump_sources.py $(FINAL_DEF) --output signoff/power_sources.toml
+
+# The project's own checks beside the sign-off command
+own-checks: check-floorplan check-slvt check-clocks netsim netsim-selftest
+
 # Whole sign-off from a clean checkout
-signoff: final
+signoff: final handoff own-checks
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:

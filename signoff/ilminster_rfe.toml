@@ -1,11 +1,15 @@
-include = "signoff/ilminster_rfe.limits.toml"
+include = ["signoff/ilminster_rfe.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+synthesis = "build/syn"
+layout = "build/flow"
+
 [files]
-synth = "build/syn/ilminster_rfe.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$synthesis/ilminster_rfe.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes
 [[mode]]
