@@ -52,12 +52,13 @@ estimate_parasitics -placement
 report_stage 4_cts_built
 report_clock_latency -digits 1
 
-# Repair setup, then hold with a margin for routing. Hold may use the kit's delay cells.
+# Repair setup, then hold with a margin for routing. Hold may use the kit's delay cells, and pads only the
+# ends that miss the margin: padding the ends that met it narrowly cost about 2,000 more buffers here.
 repair_design
 set before_repair [instance_names]
 repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -hold_missed_only
 count_macro_hold_buffers $before_repair $reports/4_cts_sram_hold.txt
 detailed_placement
 check_placement

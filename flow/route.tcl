@@ -43,25 +43,30 @@ if {[catch {global_route -verbose -congestion_iterations 100 -congestion_report_
 }
 reserve_use $reports/5_global_congestion.rpt
 
-# Repair on the global routes
+# Repair on the global routes, padding only the ends that miss hold
 estimate_parasitics -global_routing
 report_stage 5_global
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 3 -hold_missed_only
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_repaired_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_global_repaired
 
-# Antennas on the global routes
+# Antennas on the global routes. The kit's LEF states no antenna rules and the kit has no diode cell,
+# so the check is kept for the record and repair may only bridge.
 check_antennas -report_file $reports/5_global_antennas.rpt
 repair_antennas -jumper_only
 
 # Detailed route
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $signal_layer_bottom \
     -top_routing_layer $signal_layer_top -verbose 1
+
+# Mend setup and hold on extracted wires, routing and extracting again after each round. Inputs held at
+# the global route's margin still lost up to 6 ps of hold to the final wires.
+repair_routed_timing -hold_margin 4 -hold_args -hold_missed_only -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set violations [detailed_route_num_drvs]
 puts "detailed routing left $violations violations"
 

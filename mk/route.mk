@@ -13,11 +13,15 @@ FINAL_DEF = $(ROUTE_RESULTS)/final.def
 FINAL_GDS = $(ROUTE_RESULTS)/final.gds
 FINAL_NETLIST = $(ROUTE_RESULTS)/final.v
 ROUTE_THREADS ?= 8
+PYTHON_EXE ?= /opt/eda/bin/python
 ROUTE_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FAST_LIB_DIR=$(FAST_LIB_DIR) \
   RESULTS_DIR=$(ROUTE_RESULTS) REPORTS_DIR=$(ROUTE_REPORTS)
-ROUTE_LAYOUT = laypnr -threads $(ROUTE_THREADS) -no_splash -exit
+ROUTE_LAYOUT = $(LAYOUT)
 
 .PHONY: route-libs cts route final handoff check-clocks test-clock-report
+
+# Layout runs of these stages take eight threads
+$(CTS_DB) $(ROUTED_DB) $(FINAL_DB) handoff: THREADS = $(ROUTE_THREADS)
 
 # Fast-corner views, with the same releases as the slow ones
 route-libs: $(FAST_LIB_DIR)/.unpacked
@@ -84,4 +88,4 @@ check-clocks: $(ROUTED_DB)
 
 # The clock check must fail on a register moved off the mean
 test-clock-report:
-	$(PYTHON) scripts/clock_report.py --self-test
+	$(PYTHON) scripts/clock_report.py --self-test $(ROUTE_REPORTS)/5_routed_clock.txt
