@@ -54,7 +54,7 @@ report_clock_latency -digits 1
 
 # Repair setup, then hold with a margin for routing. Hold may use the kit's delay cells, and pads only the
 # ends that miss the margin: padding the ends that met it narrowly cost about 2,000 more buffers here.
-repair_design
+repair_design_with_scan_enable
 set before_repair [instance_names]
 repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

@@ -46,7 +46,7 @@ reserve_use $reports/5_global_congestion.rpt
 # Repair on the global routes, padding only the ends that miss hold
 estimate_parasitics -global_routing
 report_stage 5_global
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3 -hold_missed_only
 global_route -start_incremental

@@ -43,6 +43,15 @@ proc read_constraints {{mode func}} {
     }
 }
 
+# Repair slew and load with scan_en free. Every mode holds scan_en by case analysis, which hides its tree
+# from repair, while sign-off still holds that tree's edges to the limits. The margin covers sign-off's
+# slews, which read up to a quarter longer there.
+proc repair_design_with_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 30
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # Worst slack, total negative slack and failing count from an endpoint report
 proc slack_summary {corner side} {
     with_output_to_variable text {
