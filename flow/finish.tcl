@@ -1,6 +1,7 @@
 # Final stage
 
 source flow/route_common.tcl
+source flow/route_clocks.tcl
 
 read_db $results/5_routed.odb
 set block [ord::get_db_block]
@@ -13,6 +14,11 @@ set faults [check_wiring]
 set routed [design_is_routed -verbose]
 check_antennas -report_file $reports/final_antennas.rpt
 puts "final layout: $violations routing violations, $faults wiring faults, routed $routed"
+
+# Count the hold buffers of all stages, and those that serve SRAM inputs alone
+set hold_cells [lmap inst [$block getInsts] { expr {[string match hold* [$inst getName]] ? $inst : [continue]} }]
+set sram_cells [lmap inst $hold_cells { expr {[llength [macros_served $inst]] ? $inst : [continue]} }]
+puts "final layout: [llength $hold_cells] hold buffers, [llength $sram_cells] of them in front of SRAM inputs alone"
 
 # Write the database, the DEF and the netlist without fill and taps
 write_db $results/final.odb

@@ -148,7 +148,25 @@ proc instance_names {} {
     return $names
 }
 
-# Count the new cells whose every endpoint is an SRAM input: the hold buffers that the SRAMs cost
+# SRAMs that a cell serves alone: empty unless every endpoint of its output is an SRAM pin
+proc macros_served {inst} {
+    set block [ord::get_db_block]
+    set output [output_net $inst]
+    if {$output eq "NULL"} {
+        return {}
+    }
+    set macros {}
+    foreach pin [get_fanout -from [get_nets [$output getName]] -endpoints_only] {
+        set cell [$block findInst [get_full_name [$pin instance]]]
+        if {$cell eq "NULL" || ![[$cell getMaster] isBlock]} {
+            return {}
+        }
+        dict set macros [$cell getName] 1
+    }
+    dict keys $macros
+}
+
+# Count the new cells that serve SRAM inputs alone: the hold buffers that the SRAMs cost
 proc count_macro_hold_buffers {before file_name} {
     set block [ord::get_db_block]
     set added 0
@@ -157,21 +175,11 @@ proc count_macro_hold_buffers {before file_name} {
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]]} continue
         incr added
-        set output [output_net $inst]
-        if {$output eq "NULL"} continue
-        set macros {}
-        foreach pin [get_fanout -from [get_nets [$output getName]] -endpoints_only] {
-            set cell [$block findInst [get_full_name [$pin instance]]]
-            if {$cell eq "NULL" || ![[$cell getMaster] isBlock]} {
-                set macros {}
-                break
-            }
-            dict set macros [$cell getName] 1
-        }
-        foreach macro [dict keys $macros] {
+        set macros [macros_served $inst]
+        foreach macro $macros {
             dict incr by_macro $macro
         }
-        if {[dict size $macros]} {
+        if {[llength $macros]} {
             incr sram_buffers
         }
     }
