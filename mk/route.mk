@@ -65,6 +65,7 @@ $(FINAL_DB): $(ROUTED_DB) flow/finish.tcl flow/route_report.tcl
 	    || { tail -20 $(ROUTE_RESULTS)/report_final_$$mode.log; exit 1; }; \
 	  cat $(ROUTE_REPORTS)/final_$${mode}_timing.txt; \
 	done
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB) ;
 $(FINAL_GDS): $(FINAL_DB) flow/route_gds.py
 	$(PYTHON_EXE) flow/route_gds.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) --out $@ \
 	  > $(ROUTE_RESULTS)/gds.log 2>&1 || (tail -20 $(ROUTE_RESULTS)/gds.log; false)
