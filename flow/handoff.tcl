@@ -23,7 +23,7 @@ foreach sdc [glob constraints/*.sdc] {
 }
 puts "copied [llength [glob constraints/*.sdc]] constraint files"
 
-# Parasitics: ASAP7 has one rule set, so both corners get the same extraction
+# Extract the parasitics once and give each corner a copy, since ASAP7 has one rule set
 set ::clock_tree_built 1
 read_sdc $handoff/sdc/func.sdc
 set_propagated_clock [all_clocks]
@@ -33,10 +33,10 @@ foreach corner $corners {
 }
 puts "wrote the parasitics for [join $corners {, }]"
 
-# Netlist
+# Write the netlist
 write_verilog -remove_cells {FILLER* TAPCELL*} $handoff/$top.v
 
-# Abstract, with its pins in the order of the module's ports
+# Write the abstract with its pins in the order of the module's ports
 proc port_order {netlist} {
     set in [open $netlist]
     set text [read $in]

@@ -55,12 +55,12 @@ global_route -end_incremental -congestion_report_file $reports/5_global_repaired
 estimate_parasitics -global_routing
 report_stage 5_global_repaired
 
-# Antennas on the global routes. The kit's LEF states no antenna rules and the kit has no diode cell,
+# Check antennas on the global routes. The kit's LEF states no antenna rules and the kit has no diode cell,
 # so the check is kept for the record and repair may only bridge.
 check_antennas -report_file $reports/5_global_antennas.rpt
 repair_antennas -jumper_only
 
-# Detailed route
+# Route in detail
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $signal_layer_bottom \
     -top_routing_layer $signal_layer_top -verbose 1
 

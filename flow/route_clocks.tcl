@@ -27,7 +27,7 @@ proc pin_location {pin} {
     list $x $y
 }
 
-# Buffers of the ungated tree from clk that drive register clock pins
+# Find the buffers of the ungated tree from clk that drive register clock pins
 proc leaf_buffers {} {
     set block [ord::get_db_block]
     set leaves {}
@@ -58,7 +58,7 @@ proc leaf_buffers {} {
     return $leaves
 }
 
-# Worst slack of the paths to or from some pins at one corner
+# Find the worst slack of the paths to or from some pins at one corner
 proc worst_slack {corner side direction pins} {
     with_output_to_variable text {
         report_checks -path_delay $side -scenes $corner $direction $pins -group_path_count 1 -format end
@@ -148,7 +148,7 @@ proc instance_names {} {
     return $names
 }
 
-# SRAMs that a cell serves alone: empty unless every endpoint of its output is an SRAM pin
+# List the SRAMs that a cell serves alone, or none where an endpoint of its output is no SRAM pin
 proc macros_served {inst} {
     set block [ord::get_db_block]
     set output [output_net $inst]
@@ -192,7 +192,7 @@ proc count_macro_hold_buffers {before file_name} {
     puts "timing repair added $added cells, $sram_buffers of them in front of SRAM inputs alone (by SRAM in $file_name)"
 }
 
-# Registers on port paths: those that take an input and those that drive an output, clock and scan enable aside
+# Find the registers that take an input or drive an output, clock and scan enable aside
 proc port_registers {} {
     set names {}
     set inputs [get_ports -filter "direction == input" *]

@@ -26,10 +26,10 @@ foreach corner $corners {
     }
 }
 
-# Cells kept out of repair and out of the clock tree
+# Keep these cells out of repair and out of the clock tree
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
-# Wire estimates: the platform's layers, with clock wires priced on M5 where the tree runs
+# Price wires by the platform's layers, and clock wires on M5 where the tree runs
 proc set_wire_estimates {} {
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer M5
@@ -52,7 +52,7 @@ proc repair_design_with_scan_enable {} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# Worst slack, total negative slack and failing count from an endpoint report
+# Sum the worst slack, total negative slack and failing ends of one corner
 proc slack_summary {corner side} {
     with_output_to_variable text {
         report_checks -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1 \

@@ -4,7 +4,7 @@ proc passes_signal {inst} {
     regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 
-# Scan inputs and scan_out ports that a net reaches through buffers and inverters
+# Find the scan inputs and scan_out ports that a net reaches through buffers and inverters
 proc scan_loads {net} {
     set found {}
     set nets [list $net]
