@@ -65,8 +65,9 @@ detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $signa
     -top_routing_layer $signal_layer_top -verbose 1
 
 # Mend setup and hold on extracted wires, routing and extracting again after each round. Inputs held at
-# the global route's margin still lost up to 6 ps of hold to the final wires.
-repair_routed_timing -hold_margin 4 -hold_args -hold_missed_only -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+# the global route's margin still lost up to 6 ps of hold to the final wires, and sign-off read FF hold up
+# to 3 ps below this flow's figure.
+repair_routed_timing -hold_margin 7 -hold_args -hold_missed_only -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set violations [detailed_route_num_drvs]
 puts "detailed routing left $violations violations"
 
