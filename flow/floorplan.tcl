@@ -33,8 +33,13 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
+set sized_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
+set sized_width [expr {$site_width * round($sized_height * $core_aspect / $site_width)}]
+puts [format "outline from the synthesized area: core %.3f x %.3f um" $sized_width $sized_height]
+
+# Keep the outline frozen at RTL freeze, sized then from the synthesized area at 52% and 1.3:1
+set core_width 286.794
+set core_height 220.590
 puts [format "cell area %.1f um2, macro area %.1f um2, core %.2f x %.2f um at %.1f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
