@@ -23,9 +23,9 @@ model:
 test-model:
 	$(PYTHON) -m pytest -q model
 
-# Lock, design description and bench, with mutants
+# Lock, design description and bench, with mutants and coverage
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)

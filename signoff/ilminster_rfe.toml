@@ -139,3 +139,67 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 0.430]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Inputs that the interface reserves or ignores
+[[allow]]
+what = "unread_input"
+names = [
+  "host_desc_data[4]", "host_desc_data[5]", "host_desc_data[6]", "host_desc_data[7]", "host_desc_data[96]",
+  "host_desc_data[97]", "host_desc_data[98]", "host_desc_data[99]", "host_desc_data[100]",
+  "host_desc_data[101]", "host_desc_data[102]", "host_desc_data[103]", "host_desc_data[104]",
+  "host_desc_data[105]", "host_desc_data[106]", "host_desc_data[107]", "host_desc_data[108]",
+  "host_desc_data[109]", "host_desc_data[110]", "host_desc_data[111]", "host_desc_data[112]",
+  "host_desc_data[113]", "host_desc_data[114]", "host_desc_data[115]", "host_desc_data[116]",
+  "host_desc_data[117]", "host_desc_data[118]", "host_desc_data[119]", "host_desc_data[120]",
+  "host_desc_data[121]", "host_desc_data[122]", "host_desc_data[123]", "host_desc_data[124]",
+  "host_desc_data[125]", "host_desc_data[126]", "host_desc_data[127]",
+]
+reason = "the descriptor's bits [7:4] are reserved and ignored, and [127:96] are unused by every opcode (a WRITE ends at bit 92, a CONFIG_WRITE's data at bit 95), as the interface description's descriptor format states; the block reads none of them"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "local_ack_data[24]", "local_ack_data[25]", "local_ack_data[26]", "local_ack_data[27]",
+  "local_ack_data[28]", "local_ack_data[29]", "local_ack_data[30]", "local_ack_data[31]",
+  "local_ack_data[32]", "local_ack_data[33]", "local_ack_data[34]", "local_ack_data[35]",
+  "local_ack_data[36]", "local_ack_data[37]", "local_ack_data[38]", "local_ack_data[39]",
+  "local_ack_data[40]", "local_ack_data[41]", "local_ack_data[42]", "local_ack_data[43]",
+  "local_ack_data[44]", "local_ack_data[45]", "local_ack_data[46]", "local_ack_data[47]",
+  "local_ack_data[48]", "local_ack_data[49]", "local_ack_data[50]", "local_ack_data[51]",
+  "local_ack_data[52]", "local_ack_data[53]", "local_ack_data[54]", "local_ack_data[55]",
+  "local_ack_data[56]", "local_ack_data[57]", "local_ack_data[58]", "local_ack_data[59]",
+  "local_ack_data[60]", "local_ack_data[61]", "local_ack_data[62]", "local_ack_data[63]",
+]
+reason = "bits [63:24] of an ack from local are ignored, as the interface description's ack format states: only the context tag [15:0] and the status [23:16] are read"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "remote0_ack_data[24]", "remote0_ack_data[25]", "remote0_ack_data[26]", "remote0_ack_data[27]",
+  "remote0_ack_data[28]", "remote0_ack_data[29]", "remote0_ack_data[30]", "remote0_ack_data[31]",
+  "remote0_ack_data[32]", "remote0_ack_data[33]", "remote0_ack_data[34]", "remote0_ack_data[35]",
+  "remote0_ack_data[36]", "remote0_ack_data[37]", "remote0_ack_data[38]", "remote0_ack_data[39]",
+  "remote0_ack_data[40]", "remote0_ack_data[41]", "remote0_ack_data[42]", "remote0_ack_data[43]",
+  "remote0_ack_data[44]", "remote0_ack_data[45]", "remote0_ack_data[46]", "remote0_ack_data[47]",
+  "remote0_ack_data[48]", "remote0_ack_data[49]", "remote0_ack_data[50]", "remote0_ack_data[51]",
+  "remote0_ack_data[52]", "remote0_ack_data[53]", "remote0_ack_data[54]", "remote0_ack_data[55]",
+  "remote0_ack_data[56]", "remote0_ack_data[57]", "remote0_ack_data[58]", "remote0_ack_data[59]",
+  "remote0_ack_data[60]", "remote0_ack_data[61]", "remote0_ack_data[62]", "remote0_ack_data[63]",
+]
+reason = "bits [63:24] of an ack from remote0 are ignored, as the interface description's ack format states: only the context tag [15:0] and the status [23:16] are read"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "remote1_ack_data[24]", "remote1_ack_data[25]", "remote1_ack_data[26]", "remote1_ack_data[27]",
+  "remote1_ack_data[28]", "remote1_ack_data[29]", "remote1_ack_data[30]", "remote1_ack_data[31]",
+  "remote1_ack_data[32]", "remote1_ack_data[33]", "remote1_ack_data[34]", "remote1_ack_data[35]",
+  "remote1_ack_data[36]", "remote1_ack_data[37]", "remote1_ack_data[38]", "remote1_ack_data[39]",
+  "remote1_ack_data[40]", "remote1_ack_data[41]", "remote1_ack_data[42]", "remote1_ack_data[43]",
+  "remote1_ack_data[44]", "remote1_ack_data[45]", "remote1_ack_data[46]", "remote1_ack_data[47]",
+  "remote1_ack_data[48]", "remote1_ack_data[49]", "remote1_ack_data[50]", "remote1_ack_data[51]",
+  "remote1_ack_data[52]", "remote1_ack_data[53]", "remote1_ack_data[54]", "remote1_ack_data[55]",
+  "remote1_ack_data[56]", "remote1_ack_data[57]", "remote1_ack_data[58]", "remote1_ack_data[59]",
+  "remote1_ack_data[60]", "remote1_ack_data[61]", "remote1_ack_data[62]", "remote1_ack_data[63]",
+]
+reason = "bits [63:24] of an ack from remote1 are ignored, as the interface description's ack format states: only the context tag [15:0] and the status [23:16] are read"
