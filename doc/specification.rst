@@ -402,8 +402,12 @@ placed count will replace this figure.
 Power grid
 ----------
 
-Standard-cell rows get M1 and M2 followpins. M8 and M9 carry a mesh for power
-only, and stacked vias take it down to the macros' M4 supply pins. The feed
+Standard-cell rows get M1 and M2 followpins. Each of M5 to M9 carries straps
+of both nets, each layer joined only to the next, so that no via stack crosses
+a layer whose pad would break the maximum width of M4 or M6: M5 0.12 um, M6
+0.288 um and M7 0.544 um straps at 10.8 um a net, and the M8 (1.6 um, 10.8 um)
+and M9 (1.0 um, 5.4 um) mesh. Over each SRAM, M5 straps at 2.16 um cross its M4
+supply pins and join the M6 straps above. M8 and M9 carry power only. The feed
 points are C4 bumps on a 40 um square grid over the die, VDD and VSS alternating
 in a checkerboard, each a 16 um square pad on M9 that feeds the M9 straps under
 it. A die of about 275 x 211 um holds about 35 bumps, roughly half on each
@@ -422,8 +426,10 @@ Floorplan
 
 The outline is a rectangle 1.3 times wider than high at 52% starting
 utilisation. It is fixed at RTL freeze from the synthesized cell area and the
-macro area. The freeze has not happened yet, and the figures in this section are
-planning figures.
+macro area. RTL freeze is declared at the RTL of commit 28e83f4: the frozen
+outline is a die of 291.114 x 224.910 um (65,474 um2) around a core of
+286.794 x 220.590 um, 52% utilized by the synthesized cells and the macros at
+1.3:1. The figures below from before the freeze are planning figures.
 
 .. list-table:: Macro area from the platform LEF sizes
    :header-rows: 1

@@ -65,8 +65,8 @@ ir,drc,lvs,grid,slack,electrical``:
 
 The flow's own reports for run B's layout: 0 routing violations; setup
 +25.8 ps at SS and hold +7.1 ps at FF on extracted wires; 6,290 hold
-buffers, against 3,434 with the old grid, since the new straps on M5 to M7
-take routing tracks and lengthen some short paths less than before.
+buffers, against 3,434 with the old grid. The cause of the rise has not
+been read from the paths yet.
 
 What limits the drop now: the worst points lie at the north edge of the
 die, 2 to 6 um inside it, where the nearest bumps are 20 um in and the

@@ -44,3 +44,21 @@ corner. Each row names the record that gives its cause and reports.
      - not run
      - not run
      - 291.11 x 224.91 um
+   * - First sign-off, run A
+     - f194d3b
+     - routed, GDS, whole sign-off
+     - +33.5 (sign-off)
+     - 0
+     - +3.6 (sign-off, FF)
+     - none
+     - 10,041 grid markers
+     - 291.11 x 224.91 um
+   * - Rebuilt grid, run B
+     - d699e28
+     - routed, GDS, ir, drc, lvs, grid, slack, electrical
+     - +47.5 (sign-off)
+     - 0
+     - +4.1 (sign-off, FF)
+     - none
+     - none
+     - 291.11 x 224.91 um
