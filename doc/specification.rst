@@ -377,6 +377,16 @@ the floorplan and stitches 16 chains by location after global placement, each
 within 10% of the mean length, and writes the chain list. The pass-through
 stages and the port registers are on the chains like the other flip-flops.
 
+Once the clock tree is built, the flow orders each chain again, keeping its
+members and its first and last flip-flop. It visits the flip-flops one clock
+net at a time, in the order in which the stitched chain first reaches each
+net, so that a shift path seldom joins two leaves of the tree. A shift path has
+no logic, and where the capturing leaf is clocked later it needs hold buffers.
+Chains stitched by location alone crossed between leaves about 13,400 times
+and took about half of all hold buffers. Ordered by leaf they cross about
+1,400 times. The flow writes the new order as a second chain list, which the
+netlist checks and the hand-off use.
+
 
 Clock
 -----

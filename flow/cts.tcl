@@ -46,6 +46,9 @@ set ::clock_tree_built 1
 hang_macros_on_tree $sram_clock_pins $clock_buffer 15 100
 detailed_placement
 
+# Order each scan chain by clock leaf
+source flow/scan_reorder.tcl
+
 # Time against the tree, with the port budgets that follow it
 read_constraints
 estimate_parasitics -placement

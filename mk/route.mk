@@ -21,7 +21,8 @@ ROUTE_LAYOUT = $(LAYOUT)
 .PHONY: route-libs cts route final handoff check-clocks test-clock-report
 
 # Layout runs of these stages take eight threads
-$(CTS_DB) $(ROUTED_DB) $(FINAL_DB) handoff: THREADS = $(ROUTE_THREADS)
+# The setting is private, so that synthesis and placement keep their own count when make builds them on the way.
+$(CTS_DB) $(ROUTED_DB) $(FINAL_DB) handoff: private THREADS = $(ROUTE_THREADS)
 
 # Fast-corner views, with the same releases as the slow ones
 route-libs: $(FAST_LIB_DIR)/.unpacked
@@ -36,7 +37,7 @@ $(FAST_LIB_DIR)/.unpacked: $(LIB_DIR)/.unpacked
 
 # Clock tree, timing repair at both corners and detailed placement
 cts: $(CTS_DB)
-$(CTS_DB): $(PLACED_DEF) $(FAST_LIB_DIR)/.unpacked flow/cts.tcl flow/route_common.tcl flow/route_clocks.tcl
+$(CTS_DB): $(PLACED_DEF) $(FAST_LIB_DIR)/.unpacked flow/cts.tcl flow/route_common.tcl flow/route_clocks.tcl flow/scan_reorder.tcl
 	mkdir -p $(ROUTE_REPORTS)
 	$(ROUTE_ENV) PLACED_DB=$(PLACED_DB) $(ROUTE_LAYOUT) flow/cts.tcl > $(ROUTE_RESULTS)/cts.log 2>&1 \
 	  || (tail -20 $(ROUTE_RESULTS)/cts.log; false)
@@ -74,7 +75,7 @@ $(FINAL_GDS): $(FINAL_DB) flow/route_gds.py
 # Views for the level above: abstract, timing models per corner, netlist, parasitics, constraints and test maps
 handoff: $(FINAL_GDS) flow/handoff.tcl flow/route_maps.tcl flow/route_model.tcl
 	mkdir -p $(HANDOFF_DIR)
-	$(ROUTE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt $(ROUTE_LAYOUT) flow/handoff.tcl \
+	$(ROUTE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) SCAN_CHAINS=$(FLOW_DIR)/scan_chains_cts.txt $(ROUTE_LAYOUT) flow/handoff.tcl \
 	  > $(HANDOFF_DIR)/handoff.log 2>&1 || (tail -20 $(HANDOFF_DIR)/handoff.log; false)
 	for corner in ss ff; do \
 	  $(ROUTE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CORNERS=$$corner $(ROUTE_LAYOUT) flow/route_model.tcl \
