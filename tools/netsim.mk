@@ -5,10 +5,10 @@ NETSIM_BENCH = tests/netlist/netlist_tb.sv
 NETSIM_SCRIPTS = $(wildcard tests/netlist/*.py)
 NETSIM_TIMEOUT ?= 1800
 
-# The flow's last netlist with the stitch step's chain list: the routed one where the routing stage is
-# included, otherwise the placed one
+# The flow's last netlist with its chain list: the routed one, whose chains the clock tree stage ordered by
+# leaf, where the routing stage is included, otherwise the placed one
 NETSIM_NETLIST ?= $(or $(FINAL_NETLIST),$(PLACED_NETLIST))
-NETSIM_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+NETSIM_CHAINS ?= $(if $(FINAL_NETLIST),$(FLOW_DIR)/scan_chains_cts.txt,$(FLOW_DIR)/scan_chains.txt)
 
 # Kit cell models read in place, their L and SL twins, and the project's macro models
 NETSIM_CELL_DIR = $(PLATFORM_DIR)/verilog/stdcell
