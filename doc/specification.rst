@@ -414,14 +414,38 @@ Power grid
 
 Standard-cell rows get M1 and M2 followpins. Each of M5 to M9 carries straps
 of both nets, each layer joined only to the next, so that no via stack crosses
-a layer whose pad would break the maximum width of M4 or M6: M5 0.12 um, M6
-0.288 um and M7 0.544 um straps at 10.8 um a net, and the M8 (1.6 um, 10.8 um)
-and M9 (1.0 um, 5.4 um) mesh. Over each SRAM, M5 straps at 2.16 um cross its M4
-supply pins and join the M6 straps above. M8 and M9 carry power only. The feed
-points are C4 bumps on a 40 um square grid over the die, VDD and VSS alternating
-in a checkerboard, each a 16 um square pad on M9 that feeds the M9 straps under
-it. A die of about 275 x 211 um holds about 35 bumps, roughly half on each
-rail.
+a layer whose pad would break the maximum width of M4 or M6.
+
+=====  ==========  ================  ==========================================
+Layer  Width (um)  Pitch a net (um)  Joined to
+=====  ==========  ================  ==========================================
+M1     0.018       row               M2
+M2     0.018       row               M1, M5
+M5     0.216       5.4               M2, M6
+M6     0.288       10.8              M5, M7
+M7     0.544       10.8              M6, M8
+M8     1.6         5.4               M7, M9
+M9     1.6         5.4               M8, bumps
+=====  ==========  ================  ==========================================
+
+Over each SRAM, 0.216 um M5 straps at 2.16 um cross its M4 supply pins and join
+the M6 straps above. M8 and M9 carry power only.
+
+Two parts of the drop set these sizes. The followpins are 0.018 um wide, so a
+cell's current runs along its rail to the nearest M5 strap of its net at about
+28 ohm/um. A cluster of clock buffers that draws 60 uA 2.7 um from a strap
+loses about 4.5 mV on its rail, which is why the M5 straps stand twice as close
+as those of M6. From each bump the current spreads through M9 and M8 first, and
+M9 has 0.4 ohm a square, so the mesh is as wide as the deck's spacing of 1.0 um
+between wide straps allows.
+
+The feed points are C4 bumps on a 40 um square grid centred on the die, VDD
+and VSS alternating in a checkerboard, each a 16 um square pad on M9 that feeds
+the M9 straps under it along the 16 um it covers. The frozen die of 291.1 x 224.9 um
+holds 7 x 6 whole pads, 21 on each rail, whose outer rows and columns stand
+12.5 um and 25.6 um inside the die edges. The grid is centred because the
+chip's bump map continues past the block's edges, so that cells at the edges
+lie no further from a bump row than cells inside the grid.
 
 Static drop must stay within 2% per rail (12.6 mV at 0.63 V) at the slow
 corner, with each 64x256 macro at 2.0 mW and every other macro at 1.0 mW, which

@@ -24,8 +24,8 @@ set supply_layers {M1 M2 M5 M6 M7 M8 M9}
 
 # Power grid: straps of each net on M5 to M9 (width, pitch of one net, offset), macro straps on M5,
 # and the cut pitch of each via array between straps
-set strap_m5_width 0.12
-set strap_m5_pitch 10.8
+set strap_m5_width 0.216
+set strap_m5_pitch 5.4
 set strap_m5_offset 2.7
 set strap_m6_width 0.288
 set strap_m6_pitch 10.8
@@ -34,13 +34,13 @@ set strap_m7_width 0.544
 set strap_m7_pitch 10.8
 set strap_m7_offset 1.35
 set mesh_m8_width 1.6
-set mesh_m8_pitch 10.8
+set mesh_m8_pitch 5.4
 set mesh_m8_offset 2.0
-set mesh_m9_width 1.0
+set mesh_m9_width 1.6
 set mesh_m9_pitch 5.4
 set mesh_m9_offset 1.0
 set macro_grid_halo 0.54
-set macro_m5_width 0.12
+set macro_m5_width 0.216
 set macro_m5_pitch 2.16
 set macro_m5_offset 0.54
 set cut_pitch_v5 0.1

@@ -6,9 +6,8 @@ import re
 import sys
 
 BUMP_PITCH_UM = 40.0
-BUMP_OFFSET_UM = 20.0
 PAD_UM = 16.0
-FEED_ROWS_UM = (-6.0, 0.0, 6.0)
+FEED_STEP_UM = 2.0
 
 
 def read_straps(path, layer):
@@ -63,25 +62,30 @@ def main():
     print(f"bump_sources: die {width:.2f} x {height:.2f} um, {len(straps[arguments.power])} + "
           f"{len(straps[arguments.ground])} straps on {arguments.layer}")
 
-    # Place the bumps on a checkerboard, keeping whole pads inside the die
+    # Centre the bump grid on the die, keeping whole pads inside it
+    columns = int((width - PAD_UM) // BUMP_PITCH_UM) + 1
+    rows = int((height - PAD_UM) // BUMP_PITCH_UM) + 1
+    x_first = (width - (columns - 1) * BUMP_PITCH_UM) / 2
+    y_first = (height - (rows - 1) * BUMP_PITCH_UM) / 2
+    print(f"bump_sources: {columns} x {rows} bumps, first at ({x_first:.3f}, {y_first:.3f}) um")
+
+    # Feed each strap of the pad's net along the length that the pad covers
+    steps = int(PAD_UM // FEED_STEP_UM)
+    feed = [-PAD_UM / 2 + index * FEED_STEP_UM for index in range(steps + 1)]
     points = {arguments.power: [], arguments.ground: []}
     bumps = {arguments.power: 0, arguments.ground: 0}
-    column = 0
-    while BUMP_OFFSET_UM + column * BUMP_PITCH_UM + PAD_UM / 2 <= width:
-        row = 0
-        while BUMP_OFFSET_UM + row * BUMP_PITCH_UM + PAD_UM / 2 <= height:
-            x = BUMP_OFFSET_UM + column * BUMP_PITCH_UM
-            y = BUMP_OFFSET_UM + row * BUMP_PITCH_UM
+    for column in range(columns):
+        for row in range(rows):
+            x = x_first + column * BUMP_PITCH_UM
+            y = y_first + row * BUMP_PITCH_UM
             net = arguments.power if (column + row) % 2 == 0 else arguments.ground
             bumps[net] += 1
             for _, x0, y0, x1, y1 in straps[net]:
                 vertical = x0 == x1
                 if vertical and abs(x0 - x) <= PAD_UM / 2 and min(y0, y1) <= y <= max(y0, y1):
-                    points[net] += [[arguments.layer, round(x0, 3), round(y + step, 3)] for step in FEED_ROWS_UM]
+                    points[net] += [[arguments.layer, round(x0, 3), round(y + step, 3)] for step in feed]
                 elif not vertical and abs(y0 - y) <= PAD_UM / 2 and min(x0, x1) <= x <= max(x0, x1):
-                    points[net] += [[arguments.layer, round(x + step, 3), round(y0, 3)] for step in FEED_ROWS_UM]
-            row += 1
-        column += 1
+                    points[net] += [[arguments.layer, round(x + step, 3), round(y0, 3)] for step in feed]
 
     # Write the sources
     for net in points:
