@@ -164,10 +164,13 @@ The Makefile builds the views from the routed database.
 Power
 -----
 
-The block takes its supply from C4 bumps on a 40 um square grid over its area,
-VDD and VSS alternating in a checkerboard, each bump a 16 um square pad on M9
-over the block's M9 straps. Its static drop is signed off within 2% of 0.63 V
-per rail, measured from those bumps, with each 64x256 macro at 2.0 mW and
+The block takes its supply from C4 bumps on a 40 um square grid centred on its
+area (7 x 6 bumps, the first at 25.557, 12.455 um from the lower left corner),
+VDD and VSS alternating in a checkerboard with VDD at the lower left, each bump
+a 16 um square pad on M9 over the block's M9 straps. The chip's bump map must
+put its bumps there, or the block's drop must be analysed again from the
+bumps it does get. Its static drop is signed off within 2% of 0.63 V per rail,
+measured from those bumps, with each 64x256 macro at 2.0 mW and
 every other macro at 1.0 mW. Drops of the block and of the chip's supply
 network add, so this 2% is the block's share, and the package and bump network
 must stay within the rest of the chip's IR-drop budget.

@@ -402,11 +402,18 @@ scan flip-flop and the collar give about 40 ps at FF, which with the 8 ps of
 hold uncertainty leaves each SRAM input 15 to 25 ps short. The plan meets this
 with hold buffers in the macro channels, between the collar and the macro pin.
 The buffers spend setup slack on paths that have the whole cycle less one
-multiplexer, and the SRAM clock pins stay balanced with the registers instead
-of being clocked early. The macros have 3,557 inputs (12 x 264, 4 x 42, 2 x 74
+multiplexer, and the SRAM clock pins stay on the register tree instead of
+being clocked early by a fixed amount. The macros have 3,557 inputs (12 x 264, 4 x 42, 2 x 74
 and 73). HB4xp67 adds about 34 to 42 ps at FF for a light load, so one per
-input covers the shortfall, which gives about 3,560 buffers and 360 um2. The
-placed count will replace this figure.
+input covers the shortfall, which gives about 3,560 buffers and 360 um2 at
+most. The clock tree stage hangs each SRAM clock pin, through a buffer of its
+own, on the input of its nearest leaf buffer or of one above it: the lowest
+that gives 15 ps of hold at FF while setup at SS keeps 100 ps. So the SRAM is
+clocked a little ahead of the registers that feed it, and most inputs meet
+hold without a buffer. The stage counts the hold buffers in front of SRAM
+inputs alone. The layout of commit ba349a3 has 627 of them, nearly all at
+three of the remote0 buffers, out of 3,061 hold buffers in all. The
+count follows the tree and has ranged from 139 to 627 between layouts.
 
 
 Power grid

@@ -62,3 +62,12 @@ corner. Each row names the record that gives its cause and reports.
      - none
      - none
      - 291.11 x 224.91 um
+   * - Static drop closed, chains by leaf
+     - ba349a3
+     - routed, GDS, ir, drc, lvs, grid, slack, electrical, routing
+     - +68.7 (sign-off)
+     - 0
+     - +2.9 (sign-off, FF)
+     - none
+     - none
+     - 291.11 x 224.91 um
