@@ -71,3 +71,12 @@ corner. Each row names the record that gives its cause and reports.
      - none
      - none
      - 291.11 x 224.91 um
+   * - Whole sign-off, SIGNOFF PASS
+     - ba349a3
+     - routed, GDS, whole sign-off, recorded
+     - +68.7 (sign-off)
+     - 0
+     - +2.9 (sign-off, FF)
+     - none
+     - none
+     - 291.11 x 224.91 um

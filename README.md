@@ -12,7 +12,7 @@ with 19 SRAM macros, memory BIST and full scan.
 
 ![Routed layout at 128 contexts](runs/routed_small.png)
 
-The picture is the routed design of commit d699e28 (`flow/image.tcl` on the
+The picture is the routed design of commit ba349a3 (`flow/image.tcl` on the
 final DEF); the full-size picture is `runs/routed.png`.
 
 **RTL freeze** is declared at commit 28e83f4, the last change of `rtl/`. The
@@ -23,31 +23,30 @@ test.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in
-[runs/](runs/README.rst). The design is **not signed off**: the last whole
-sign-off run failed on static drop, grid DRC, unread inputs and its record
-row; the first three have since been mended or improved as below, and the
-static drop is still over its limit.
+The design is **signed off**: the whole sign-off run of commit ba349a3 ended
+in SIGNOFF PASS, and its figures stand in `runs/signoff.csv`. Figures come
+from that run unless the last column says otherwise, and the records in
+[runs/](runs/README.rst) give the reports.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, func and mbist, SS 0.63 V 100 C | 1.0666 ns, uncertainty 32 ps | +47.5 ps sign-off slack | sign-off run B, d699e28 |
-| Hold, all modes and corners | 0 or better | +4.1 ps sign-off slack (FF) | sign-off run B, d699e28 |
-| Shift at 100 MHz | setup and hold | setup +7.6 ns, hold as above | sign-off run A, f194d3b |
-| Sustained payload rate | at least 990 beats per 1,000 cycles | 1,000 | bench run workload, sign-off run A |
-| Sustained descriptor rate | at least 247 per 1,000 cycles | 250 | bench run workload, sign-off run A |
-| MBIST, all 19 macros | at most 40,000 cycles | 2,566 on the RTL | bench run mbist, sign-off run A |
-| Coverage | 90% of lines and branches | 99.8% and 99.3% | sign-off run A, f194d3b |
-| Mutants | 85% all, 70% control | 93.3% and 90% (two survivors each, listed below) | sign-off run A, f194d3b |
-| Cells | about 50,000 planned, ceiling 100,000 | 70,935 synthesized at `CONTEXTS` = 128 | sign-off run A, f194d3b |
-| Clock tree | port registers within 30 ps of the mean | 16 ps at SS, skew 34 ps, slew 31 ps | sign-off run A, f194d3b |
-| SLVT share | at most 35% of cells | 6.8% placed | first placement, 28e83f4 |
-| Outline | 52% starting utilization, 1.3:1 | 52.0%, 291.114 x 224.910 um (1.294:1) | first placement, 28e83f4 |
-| Scan | 16 chains within 10% | 16 chains of 1,473 or 1,474 | first placement, 28e83f4 |
-| Routing | M1 to M7 signal, M8 and M9 power, no violations | 0 router violations; routing check passes | sign-off run A; flow, d699e28 |
-| DRC and LVS | no marker beyond stock; every pin on its net | pass | sign-off run B, d699e28 |
-| Static IR drop | 2% per rail | **3.58% VDD, 3.38% VSS** (open) | sign-off run B, d699e28 |
-| Power | reported | 115.9 mW on the workload at SS | sign-off run A, f194d3b |
+| Setup, func and mbist, SS 0.63 V 100 C | 1.0666 ns, uncertainty 32 ps | +68.7 ps | whole sign-off, ba349a3 |
+| Hold, all modes and corners | 0 or better | +2.9 ps (FF), +12.8 ps (SS) | whole sign-off, ba349a3 |
+| Shift at 100 MHz | setup and hold | setup +7.6 ns, hold as above | whole sign-off, ba349a3 |
+| Sustained payload rate | at least 990 beats per 1,000 cycles | 1,000 | bench run workload |
+| Sustained descriptor rate | at least 247 per 1,000 cycles | 250 | bench run workload |
+| MBIST, all 19 macros | at most 40,000 cycles | 2,566 on the RTL and on the routed netlist | bench run mbist; netlist memory test |
+| Coverage | 90% of lines and branches | 99.8% and 99.3% | whole sign-off, ba349a3 |
+| Mutants | 85% all, 70% control | 96.7% and 90% (three survivors, listed below) | whole sign-off, ba349a3 |
+| Cells | about 50,000 planned, ceiling 100,000 | 70,935 synthesized at `CONTEXTS` = 128 | whole sign-off, ba349a3 |
+| Clock tree | port registers within 30 ps of the mean | 14 ps at SS, skew 29.7 ps, slew 33 ps | whole sign-off and clock report, ba349a3 |
+| SLVT share | at most 35% of cells | 5.6% placed | own check, ba349a3 |
+| Outline | 52% starting utilization, 1.3:1 | 52.0%, 291.114 x 224.910 um (1.294:1) | own check, ba349a3 |
+| Scan | 16 chains within 10% | 16 chains of 1,473 or 1,474, shift simulation passes | own checks, ba349a3 |
+| Routing | M1 to M7 signal, M8 and M9 power, no violations | 0 opens, shorts or violations | whole sign-off, ba349a3 |
+| DRC and LVS | no marker beyond stock; every pin on its net | pass | whole sign-off, ba349a3 |
+| Static IR drop | 2% per rail | 1.50% VDD, 1.05% VSS | whole sign-off, ba349a3 |
+| Power | reported | 115.8 mW on the workload at SS | whole sign-off, ba349a3 |
 
 The design is 42% over its planned 50,000 cells at the smallest accepted
 context count. The trial synthesis record gives the count by unit.
@@ -59,31 +58,25 @@ This block is flat: flat timing across a hierarchy does not apply to it.
 Closed: the specification and interface, the protocol models, the reference
 model, the RTL of every unit (frozen), the testbench with its twelve runs,
 coverage and mutants, the constraints of the three modes, synthesis, scan,
-the clock tree, routing, GDS, equivalence of the netlist with the RTL, and
-in the sign-off command every check of run A but structure, drc, ir and
-record. Structure passes on run A's netlist with the reserved bits listed
-(commit 965399b); drc, lvs, grid, slack and electrical pass on the rebuilt
-grid (run B).
+the clock tree, routing, GDS, equivalence of the netlist with the RTL, the
+hand-off views, every check of the sign-off command (SIGNOFF PASS on commit
+ba349a3, recorded) and the project's own checks on the same build.
+`signoff/pending` is empty.
 
-Open, each in `signoff/pending` where the sign-off command judges it:
+Open and known weak points:
 
-- Static drop: 3.58% on VDD and 3.38% on VSS against 2%, at the north edge.
-- The record row of `runs/signoff.csv`, which needs a whole passing run.
-- No whole sign-off run has been made on commit d699e28 or later: run B
-  covered ir, drc, lvs, grid, slack and electrical only.
-- Hold buffers rose from 3,434 to 6,290 with the new grid; the cause has
-  not been read.
-- Mutant survivors: in the memory test data generator
-  (`rtl/mbist_controller.sv` line 101), in the reset output of the top
-  (`rtl/ilminster_rfe.sv` line 260), in the 256x32 wrapper's test select
-  (`rtl/sram_256x32.sv` line 24), and in the volume table's reset enable
-  (`rtl/volume_table.sv` line 32). The bench has no run that fails on them
-  yet.
-- `make handoff` and the netlist simulations (scan shift, four-state reset,
-  netlist MBIST) ran in an earlier build of the same flow; they have not
-  been rerun on the rebuilt grid.
-- `.ci/run` has not been run from a fresh clone since coverage joined the
-  bench step.
+- Hold at FF passes by 2.9 ps at sign-off. The flow repairs to 5 ps on its
+  own extraction and sign-off reads about 4 ps less, so a change to the
+  layout must be judged on sign-off's figure.
+- Three mutants survive in the memory test path: the ordering group's data
+  generator stuck at 1 (`rtl/mbist_controller.sv` line 101), which only a
+  fault in an ordering way would show, while the one fault run plants its
+  fault in a remote1 egress buffer; and two extra-read mutants of the
+  256x32 wrapper and the volume table that change no port. The testbench
+  guide gives the reasons.
+- The design is 42% over the planned cell count, as above.
+- The drc check samples 138 of the die's 690 windows; the whole die has not
+  been run through the deck. Dynamic drop has not been analysed.
 
 ## Using the repository
 
