@@ -50,7 +50,7 @@
       "+test=workload",
       "+test=packing",
       "+test=mbist",
-      "+test=mbist_fault +mbist_fault=u_egress_remote1.u_buffer2",
+      "+test=mbist_fault +mbist_fault=u_egress_remote1.u_buffer2,u_order_table.u_way1",
       "+test=ordering",
       "+test=config",
       "+test=acks",

@@ -559,9 +559,10 @@ and initialisation sequence above.
 
 Within a group the bits follow the order of the list, so
 ``u_egress_remote1.u_buffer2`` is ``mbist_fail[17]``. The macro models of the
-testbench take the plusarg ``+mbist_fault=<text>``. A model whose hierarchical
-name contains ``<text>`` keeps bit 0 of word 5 stuck at 1, and the test must then
-set exactly that macro's fail bit.
+testbench take the plusarg ``+mbist_fault=<text>``, or a comma-separated list
+of such texts. A model whose hierarchical name contains one of them keeps bit 0
+of word 5 stuck at 1, and the test must then set exactly the fail bits of those
+macros.
 
 
 Scan

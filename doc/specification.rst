@@ -724,7 +724,7 @@ twelve runs, chosen with ``+test=NAME``. Each run ends with ``BENCH PASS`` or
    * - mbist
      - The memory test of all 19 macros with no fault, ``mbist_done`` and ``mbist_fail``, the reset that follows, and ``mbist_cycles``
    * - mbist_fault
-     - The same test with ``+mbist_fault=u_egress_remote1.u_buffer2``, which must set ``mbist_fail[17]`` alone
+     - The same test with ``+mbist_fault=u_egress_remote1.u_buffer2,u_order_table.u_way1``, a fault in each of two groups, which must set ``mbist_fail[17]`` and ``mbist_fail[1]`` alone
    * - ordering
      - Back-to-back writes to one block, same block numbers in different volumes, full candidate sets and the overflow store, retire against lookup, and host order at each port
    * - config

@@ -12,16 +12,26 @@ module fakeram7_128x64 (
   logic [63:0] memory [128];
   logic stuck_bit;
   string fault_text;
+  string fault_name;
   string instance_path;
+  int name_start;
 
-  // Plant a stuck-at-1 fault on bit 0 of word 5
+  // Plant a stuck-at-1 fault on bit 0 of word 5 where a name of the comma-separated list matches
   initial begin
     stuck_bit = 1'b0;
     instance_path = $sformatf("%m");
     if ($value$plusargs("mbist_fault=%s", fault_text) && fault_text.len() > 0) begin
-      for (int start = 0; start + fault_text.len() <= instance_path.len(); start++) begin
-        if (instance_path.substr(start, start + fault_text.len() - 1) == fault_text) begin
-          stuck_bit = 1'b1;
+      fault_text = {fault_text, ","};
+      name_start = 0;
+      for (int index = 0; index < fault_text.len(); index++) begin
+        if (fault_text[index] == ",") begin
+          fault_name = fault_text.substr(name_start, index - 1);
+          name_start = index + 1;
+          for (int start = 0; fault_name.len() > 0 && start + fault_name.len() <= instance_path.len(); start++) begin
+            if (instance_path.substr(start, start + fault_name.len() - 1) == fault_name) begin
+              stuck_bit = 1'b1;
+            end
+          end
         end
       end
     end

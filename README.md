@@ -37,7 +37,7 @@ from that run unless the last column says otherwise, and the records in
 | Sustained descriptor rate | at least 247 per 1,000 cycles | 250 | bench run workload |
 | MBIST, all 19 macros | at most 40,000 cycles | 2,566 on the RTL and on the routed netlist | bench run mbist; netlist memory test |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | whole sign-off, ba349a3 |
-| Mutants | 85% all, 70% control | 96.7% and 90% (three survivors, listed below) | whole sign-off, ba349a3 |
+| Mutants | 85% all, 70% control | 100% and 90% (two control survivors, listed below) | bench, mutants and coverage run of the commit after ba349a3's records (96.7% in the whole sign-off) |
 | Cells | about 50,000 planned, ceiling 100,000 | 70,935 synthesized at `CONTEXTS` = 128 | whole sign-off, ba349a3 |
 | Clock tree | port registers within 30 ps of the mean | 14 ps at SS, skew 29.7 ps, slew 33 ps | whole sign-off and clock report, ba349a3 |
 | SLVT share | at most 35% of cells | 5.6% placed | own check, ba349a3 |
@@ -68,12 +68,11 @@ Open and known weak points:
 - Hold at FF passes by 2.9 ps at sign-off. The flow repairs to 5 ps on its
   own extraction and sign-off reads about 4 ps less, so a change to the
   layout must be judged on sign-off's figure.
-- Three mutants survive in the memory test path: the ordering group's data
-  generator stuck at 1 (`rtl/mbist_controller.sv` line 101), which only a
-  fault in an ordering way would show, while the one fault run plants its
-  fault in a remote1 egress buffer; and two extra-read mutants of the
-  256x32 wrapper and the volume table that change no port. The testbench
-  guide gives the reasons.
+- Two control mutants survive in the memory test path: extra reads of the
+  256x32 wrapper and of the volume table that change no port. The testbench
+  guide gives the reasons. A third, the ordering group's data generator
+  stuck at 1, survived the whole sign-off run and is now caught, since the
+  fault run plants a stuck-at-1 bit in an ordering way as well.
 - The design is 42% over the planned cell count, as above.
 - The drc check samples 138 of the die's 690 windows; the whole die has not
   been run through the deck. Dynamic drop has not been analysed.
