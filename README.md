@@ -37,7 +37,7 @@ from that run unless the last column says otherwise, and the records in
 | Sustained descriptor rate | at least 247 per 1,000 cycles | 250 | bench run workload |
 | MBIST, all 19 macros | at most 40,000 cycles | 2,566 on the RTL and on the routed netlist | bench run mbist; netlist memory test |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | whole sign-off, ba349a3 |
-| Mutants | 85% all, 70% control | 100% and 90% (two control survivors, listed below) | bench, mutants and coverage run of the commit after ba349a3's records (96.7% in the whole sign-off) |
+| Mutants | 85% all, 70% control | 100% and 90% (two control survivors, listed below) | bench, mutants and coverage run, 88f2d0c (96.7% in the whole sign-off of ba349a3) |
 | Cells | about 50,000 planned, ceiling 100,000 | 70,935 synthesized at `CONTEXTS` = 128 | whole sign-off, ba349a3 |
 | Clock tree | port registers within 30 ps of the mean | 14 ps at SS, skew 29.7 ps, slew 33 ps | whole sign-off and clock report, ba349a3 |
 | SLVT share | at most 35% of cells | 5.6% placed | own check, ba349a3 |
