@@ -57,3 +57,23 @@ passed.
 
 Three mutants survive in the memory test path (see the testbench guide). The
 drc check samples 138 of the die's 690 windows.
+
+After the run
+-------------
+
+Of the three surviving mutants, the ordering group's data generator stuck at
+1 could be shown at the ports. The fault run now plants a stuck-at-1 bit in
+``u_order_table.u_way1`` as well as in ``u_egress_remote1.u_buffer2``
+(commit 88f2d0c), and ``signoff run --only lock,design,bench,mutants,coverage``
+on that commit gave:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 77 s
+   PASS  coverage     3 of 3 items passed, 80 s
+   PASS  mutants      2 of 2 items passed, 338 s
+         100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+         90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The netlist memory test, which plants a single fault, passes with the new
+models, and its self-test still fails on a missing fault.
