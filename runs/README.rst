@@ -80,3 +80,12 @@ corner. Each row names the record that gives its cause and reports.
      - none
      - none
      - 291.11 x 224.91 um
+   * - Clean rebuild, ``make signoff``
+     - 88c645e
+     - synthesis to GDS from a clean clone, hand-off, own checks, whole sign-off
+     - +68.7 (sign-off)
+     - 0
+     - +2.9 (sign-off, FF)
+     - none
+     - none
+     - 291.11 x 224.91 um

@@ -24,7 +24,9 @@ test.
 ## Targets and results
 
 The design is **signed off**: the whole sign-off run of commit ba349a3 ended
-in SIGNOFF PASS, and its figures stand in `runs/signoff.csv`. Figures come
+in SIGNOFF PASS, and its figures stand in `runs/signoff.csv`. `make signoff`
+from a clean clone of commit 88c645e rebuilt the same netlist and DEF bit for
+bit and again ended in SIGNOFF PASS, with every figure matching the record. Figures come
 from that run unless the last column says otherwise, and the records in
 [runs/](runs/README.rst) give the reports.
 
