@@ -26,8 +26,8 @@ test.
 The design is **signed off**: the whole sign-off run of commit ba349a3 ended
 in SIGNOFF PASS, and its figures stand in `runs/signoff.csv`. `make signoff`
 from a clean clone of commit 88c645e rebuilt the same netlist and DEF bit for
-bit and again ended in SIGNOFF PASS, with every figure matching the record. Figures come
-from that run unless the last column says otherwise, and the records in
+bit and again ended in SIGNOFF PASS, with every figure matching the record.
+Each figure below names its run in the last column, and the records in
 [runs/](runs/README.rst) give the reports.
 
 | Target | Limit | Measured | Run |
