@@ -30,3 +30,9 @@ the clock report, the scan shift, four-state and memory test simulations of the
 routed netlist, and their self-test on broken netlists. The CI run of the
 same commit (``.ci/run`` in a fresh clone with an empty HOME) passed in about
 20 minutes.
+
+Two more draws of the drc check's windows ran on the same layout (``signoff
+run --only drc --seed 2`` and ``--seed 3``). Each passed on its 138 windows,
+with 145,305 and 140,577 markers in the 13 rules that stock blocks break too.
+How far the three draws overlap was not read, so at most 414 of the 690
+windows have been through the deck.

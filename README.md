@@ -76,8 +76,8 @@ Open and known weak points:
   stuck at 1, survived the whole sign-off run and is now caught, since the
   fault run plants a stuck-at-1 bit in an ordering way as well.
 - The design is 42% over the planned cell count, as above.
-- The drc check samples 138 of the die's 690 windows; the whole die has not
-  been run through the deck. Dynamic drop has not been analysed.
+- The drc check samples 138 of the die's 690 windows. Three draws passed,
+  so at most 414 windows have been through the deck, not the whole die. Dynamic drop has not been analysed.
 
 ## Using the repository
 
