@@ -10,6 +10,7 @@ include mk/flow.mk
 include mk/route.mk
 include tools/equiv.mk
 include tools/netsim.mk
+include tools/enable.mk
 
 .PHONY: all ci model test-model bench-signoff early signoff own-checks power-sources clean
 
@@ -32,14 +33,14 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
 
 # Everything that runs on every landing
-ci: test-model bench-signoff place check-floorplan equiv early
+ci: test-model bench-signoff enable-check enable-selftest place check-floorplan equiv early
 
 # Feed points of the bumps, from the routed layout
 power-sources: $(FINAL_DEF)
 	$(PYTHON) scripts/bump_sources.py $(FINAL_DEF) --output signoff/power_sources.toml
 
 # The project's own checks beside the sign-off command
-own-checks: check-floorplan check-slvt check-clocks netsim netsim-selftest
+own-checks: check-floorplan check-slvt check-clocks netsim netsim-selftest enable-check enable-selftest
 
 # Whole sign-off from a clean checkout
 signoff: final handoff own-checks

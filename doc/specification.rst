@@ -327,6 +327,13 @@ valid and ready outputs stay low until the sweep ends. The two pass-through
 stages have no reset. While ``mbist_start`` is high the functional logic is
 held in reset, and when it falls the block runs the same sweep.
 
+A macro is enabled only in a cycle that reads or writes it for the function
+or the memory test, since each access costs the macro's read or write energy.
+Three rising edges in a row with ``rst_n`` sampled low put the functional
+logic and the memory test in reset, so from the next rising edge no macro
+acts, up to and including the first edge at which ``rst_n`` is sampled high
+again.
+
 
 Memory BIST
 -----------
@@ -363,7 +370,9 @@ longest group of 256 words takes 2,560 operation cycles, about 2,600 with the
 read pipeline and the turns between elements, against the limit of 40,000.
 The controller drives the collar from registers and compares from the
 wrapper's capture register, so the test runs at speed through the same read
-path as the function.
+path as the function. A controller that has finished its last element
+leaves its macros disabled, so no macro acts at a rising edge that follows
+one with ``mbist_start`` and ``mbist_done`` sampled high.
 
 
 Scan
@@ -741,6 +750,11 @@ twelve runs, chosen with ``+test=NAME``. Each run ends with ``BENCH PASS`` or
      - ``pass_out`` against ``pass_in`` two cycles earlier in all phases
    * - random
      - A random mix of all descriptors, ack timing, faults and back-pressure under a scoreboard
+
+The testbench sees the ports alone. The macro enable rules of the Reset and
+Memory BIST sections are checked apart from it: every run of the testbench is
+repeated on the RTL with a monitor bound into each macro model, which fails
+the run when a macro is enabled in reset or after ``mbist_done``.
 
 The same testbench runs on the synthesized and routed netlists. A scan shift
 simulation passes a pattern through every chain of the stitched netlist, and a
