@@ -89,3 +89,12 @@ corner. Each row names the record that gives its cause and reports.
      - none
      - none
      - 291.11 x 224.91 um
+   * - Macro enable check
+     - e52d376
+     - RTL simulation, twelve runs and two broken copies
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - unchanged

@@ -40,6 +40,7 @@ Each figure below names its run in the last column, and the records in
 | MBIST, all 19 macros | at most 40,000 cycles | 2,566 on the RTL and on the routed netlist | bench run mbist; netlist memory test |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | whole sign-off, ba349a3 |
 | Mutants | 85% all, 70% control | 100% and 90% (two control survivors, listed below) | bench, mutants and coverage run, 88f2d0c (96.7% in the whole sign-off of ba349a3) |
+| Macro enables | none in reset or after the memory test | 12 of 12 runs clean; both surviving control mutants caught | own check, e52d376 |
 | Cells | about 50,000 planned, ceiling 100,000 | 70,935 synthesized at `CONTEXTS` = 128 | whole sign-off, ba349a3 |
 | Clock tree | port registers within 30 ps of the mean | 14 ps at SS, skew 29.7 ps, slew 33 ps | whole sign-off and clock report, ba349a3 |
 | SLVT share | at most 35% of cells | 5.6% placed | own check, ba349a3 |
@@ -62,19 +63,26 @@ model, the RTL of every unit (frozen), the testbench with its twelve runs,
 coverage and mutants, the constraints of the three modes, synthesis, scan,
 the clock tree, routing, GDS, equivalence of the netlist with the RTL, the
 hand-off views, every check of the sign-off command (SIGNOFF PASS on commit
-ba349a3, recorded) and the project's own checks on the same build.
-`signoff/pending` is empty.
+ba349a3, recorded) and the project's own checks on the same build. The
+macro enable check, added later and run on the RTL alone, passes at commit
+e52d376. `signoff/pending` is empty.
 
 Open and known weak points:
 
 - Hold at FF passes by 2.9 ps at sign-off. The flow repairs to 5 ps on its
   own extraction and sign-off reads about 4 ps less, so a change to the
   layout must be judged on sign-off's figure.
-- Two control mutants survive in the memory test path: extra reads of the
-  256x32 wrapper and of the volume table that change no port. The testbench
-  guide gives the reasons. A third, the ordering group's data generator
-  stuck at 1, survived the whole sign-off run and is now caught, since the
-  fault run plants a stuck-at-1 bit in an ordering way as well.
+- Two control mutants survive sign-off's mutation check in the memory test
+  path: extra reads of an ordering way after the memory test and of the volume
+  macro in reset, which change no port. Sign-off bars a bench that reaches
+  inside the block, and its proof that would set such mutants aside ends at
+  its time limit at this size. The project's macro enable check
+  (`make enable-check`) holds the macro enables to the specification's rule
+  and fails on both mutants (`make enable-selftest`), but the mutation figure
+  still counts them. The testbench guide gives the details. A third, the
+  ordering group's data generator stuck at 1, survived the whole sign-off run
+  and is now caught, since the fault run plants a stuck-at-1 bit in an
+  ordering way as well.
 - The design is 42% over the planned cell count, as above.
 - The drc check samples 138 of the die's 690 windows. Three draws passed,
   so at most 414 windows have been through the deck, not the whole die. Dynamic drop has not been analysed.
@@ -92,7 +100,8 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the reference model's tests, `signoff run --only
-lock,design,bench,mutants,coverage`, synthesis and the flow through placement, the
+lock,design,bench,mutants,coverage`, the macro enable check and its
+self-test, synthesis and the flow through placement, the
 floorplan and scan target check, the equivalence check of the placed netlist
 against the RTL, and `signoff run --early` on the placed design.
 
@@ -102,6 +111,7 @@ against the RTL, and `signoff run --early` on the placed design.
 | `make place` | floorplan, grid, pins, scan, placement, placed timing |
 | `make check-floorplan` | the floorplan and scan target check |
 | `make equiv` | equivalence of the placed netlist with the RTL |
+| `make enable-check` | the testbench runs on the RTL with the macro enable monitor |
 | `make model` | the two protocol models, outside CI |
 | `make final` | clock tree, routing, final database, DEF, netlist and GDS |
 | `make handoff` | abstract, timing models per corner, parasitics, constraints, test maps |
