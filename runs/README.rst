@@ -98,3 +98,12 @@ corner. Each row names the record that gives its cause and reports.
      - not run
      - not run
      - unchanged
+   * - Whole sign-off, SIGNOFF PASS, and seven DRC draws
+     - d3734cf
+     - whole sign-off on the layout of ba349a3, drc seeds 1 to 7
+     - +68.7 (sign-off)
+     - 0
+     - +2.9 (sign-off, FF)
+     - none
+     - none in 379 of 690 windows
+     - 291.11 x 224.91 um
