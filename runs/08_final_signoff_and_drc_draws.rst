@@ -86,3 +86,21 @@ fewer windows: 311 windows, 228 of them beside or between the macros' black
 boxes, have not been through the deck. The script fails when a clip does not
 sit on the grid: given the whole GDS as its only clip, it stopped with
 ``vias in (0.036,0.036;291.078,224.864) lie in no window of the grid``.
+
+Clean rebuild of commit e0e86d9
+-------------------------------
+
+``make signoff`` then ran in a fresh clone of commit e0e86d9 with an empty
+build folder, in 52 minutes: synthesis, the whole flow to GDS, the hand-off
+views, the project's own checks (the macro enable check and its self-test
+among them) and the whole sign-off. The synthesized netlist and the final DEF
+have the same MD5 sums as the build judged above (``final.def``
+``d3c915a05f78e61942e3ca97aed3b1af``). The clone has no copy of the locked
+limits beside it, so its lock check had nothing to compare.
+
+.. code-block:: text
+
+   enable: enable-check PASS
+   enable: enable-selftest PASS, every broken copy failed
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ilminster_rfe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

@@ -107,3 +107,12 @@ corner. Each row names the record that gives its cause and reports.
      - none
      - none in 379 of 690 windows
      - 291.11 x 224.91 um
+   * - Clean rebuild, ``make signoff``
+     - e0e86d9
+     - synthesis to GDS from a clean clone, hand-off, own checks, whole sign-off
+     - +68.7 (sign-off)
+     - 0
+     - +2.9 (sign-off, FF)
+     - none
+     - none
+     - 291.11 x 224.91 um

@@ -28,8 +28,8 @@ The design is **signed off**: the whole sign-off run of commit d3734cf ended
 in SIGNOFF PASS (29 checks passed, the lock and the record among them). The
 layout is the one that commit ba349a3 built, whose whole sign-off run wrote
 the figures of `runs/signoff.csv`; `make signoff` from a clean clone of commit
-88c645e rebuilt the same netlist and DEF bit for bit and again ended in
-SIGNOFF PASS. The design RTL, the constraints and the flow have not changed since.
+e0e86d9 rebuilt the same netlist and DEF bit for bit, passed the project's own
+checks and again ended in SIGNOFF PASS. The design RTL, the constraints and the flow have not changed since.
 Each figure below names its run in the last column, and the records in
 [runs/](runs/README.rst) give the reports.
 
