@@ -11,18 +11,6 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal ${signal_layer_bottom}-${signal_layer_top} -clock M4-${signal_layer_top}
 
-# Keep the clock pin inside the die and on an M5 track. The floorplan centres it on the die edge, and the
-# router flags the half that lies outside.
-set dbu [$block getDbUnitsPerMicron]
-set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
-if {[$clock_box yMin] < 0} {
-    set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
-    place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.5} -force_to_die_boundary
-    set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
-    puts [format "moved the clock pin to %.3f %.3f - %.3f %.3f um" [expr {[$clock_box xMin] / double($dbu)}] \
-        [expr {[$clock_box yMin] / double($dbu)}] [expr {[$clock_box xMax] / double($dbu)}] [expr {[$clock_box yMax] / double($dbu)}]]
-}
-
 # Buffer the scan enable port. buffer_ports leaves inputs under case analysis alone.
 insert_buffer -net scan_en -buffer_cell BUFx6f_ASAP7_75t_R -buffer_name scan_en_port -net_name scan_en_port
 

@@ -21,7 +21,7 @@ MACROS = fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeram7_128x64
 FLOW_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) \
   RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_DIR)/reports NETLIST=$(NETLIST)
 
-.PHONY: flow-libs synth synth-sizes place congestion check-floorplan check-slvt check-cells flow-image flow-checks
+.PHONY: flow-libs synth synth-sizes place congestion check-floorplan check-slvt check-cells check-pins check-pins-selftest flow-image flow-checks
 
 # Unpacked slow-corner views for the layout tools
 flow-libs: $(LIB_DIR)/.unpacked
@@ -94,6 +94,14 @@ check-slvt: $(PLACED_DEF)
 
 check-cells: $(NETLIST)
 	$(PYTHON) scripts/cells_by_unit.py $(NETLIST) --lib-dir $(LIB_DIR)
+
+# Pin order, layers and pitch against the pin plan
+check-pins: $(PLACED_DEF) $(NETLIST)
+	$(PYTHON) scripts/check_pin_order.py --def $(PLACED_DEF) --netlist $(NETLIST)
+
+# The pin check must fail on broken copies of the placed pins
+check-pins-selftest: $(PLACED_DEF) $(NETLIST)
+	$(PYTHON) scripts/check_pin_order.py --self-test --def $(PLACED_DEF) --netlist $(NETLIST) --work $(FLOW_DIR)/pin_order
 
 flow-checks: check-floorplan check-slvt
 	$(PYTHON) scripts/test_checks.py
