@@ -3,8 +3,12 @@
 source flow/route_common.tcl
 source flow/route_clocks.tcl
 
-read_db $results/5_routed.odb
+read_db $results/6_eco.odb
 set block [ord::get_db_block]
+
+# Fill the rows and connect the supplies
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
 
 # Check the routed layout once more
 check_placement

@@ -64,26 +64,14 @@ repair_antennas -jumper_only
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $signal_layer_bottom \
     -top_routing_layer $signal_layer_top -verbose 1
 
-# Mend setup and hold on extracted wires, routing and extracting again after each round. Inputs held at
-# the global route's margin still lost up to 6 ps of hold to the final wires, and sign-off read FF hold up
-# to 3 ps below this flow's figure.
-repair_routed_timing -hold_margin 7 -hold_args -hold_missed_only -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set violations [detailed_route_num_drvs]
 puts "detailed routing left $violations violations"
-
-# Fill the rows and connect the supplies
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement
 check_antennas -report_file $reports/5_routed_antennas.rpt
 save_stage 5_routed
 
-# Time on extracted wires, each corner with its own copy of the parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_routed.spef
-foreach corner $corners {
-    read_spef -corner $corner $results/5_routed.spef
-}
+# Time on extracted wires, each corner with its own copy of the parasitics, and the constraints read again
+# after them, so that the port budgets count from the clock arrivals on the extracted tree
+read_extracted_timing $results/5_routed.spef
 report_stage 5_routed
 write_clock_arrivals $reports/5_routed_clock.txt
 if {$violations > 0} {

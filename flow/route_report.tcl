@@ -5,14 +5,9 @@ source flow/route_common.tcl
 set mode $::env(MODE)
 read_db $results/final.odb
 set ::clock_tree_built 1
-read_constraints $mode
 
-# Extract the final wires and give each corner its own copy
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final_$mode.spef
-foreach corner $corners {
-    read_spef -corner $corner $results/final_$mode.spef
-}
+# Extract the final wires, give each corner its own copy, and read the constraints after them
+read_extracted_timing $results/final_$mode.spef $mode
 file delete $results/final_$mode.spef
 
 report_stage final_$mode

@@ -8,6 +8,7 @@ ROUTE_REPORTS = $(ROUTE_RESULTS)/reports
 PLACED_DB ?= $(FLOW_DIR)/3_placed.odb
 CTS_DB = $(ROUTE_RESULTS)/4_cts.odb
 ROUTED_DB = $(ROUTE_RESULTS)/5_routed.odb
+ECO_DB = $(ROUTE_RESULTS)/6_eco.odb
 FINAL_DB = $(ROUTE_RESULTS)/final.odb
 FINAL_DEF = $(ROUTE_RESULTS)/final.def
 FINAL_GDS = $(ROUTE_RESULTS)/final.gds
@@ -18,11 +19,11 @@ ROUTE_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FAST_LIB_DIR=$(F
   RESULTS_DIR=$(ROUTE_RESULTS) REPORTS_DIR=$(ROUTE_REPORTS)
 ROUTE_LAYOUT = $(LAYOUT)
 
-.PHONY: route-libs cts route final handoff check-clocks test-clock-report
+.PHONY: route-libs cts route eco final handoff check-clocks test-clock-report check-pins-final
 
 # Layout runs of these stages take eight threads
 # The setting is private, so that synthesis and placement keep their own count when make builds them on the way.
-$(CTS_DB) $(ROUTED_DB) $(FINAL_DB) handoff: private THREADS = $(ROUTE_THREADS)
+$(CTS_DB) $(ROUTED_DB) $(ECO_DB) $(FINAL_DB) handoff: private THREADS = $(ROUTE_THREADS)
 
 # Fast-corner views, with the same releases as the slow ones
 route-libs: $(FAST_LIB_DIR)/.unpacked
@@ -55,9 +56,18 @@ $(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/route_map.py
 	cat $(ROUTE_REPORTS)/5_global_timing.txt $(ROUTE_REPORTS)/5_routed_timing.txt
 	$(PYTHON) scripts/clock_report.py $(ROUTE_REPORTS)/5_routed_clock.txt
 
+# ECO stage: the last repairs on the routed database, only where its reports call for them
+eco: $(ECO_DB)
+$(ECO_DB): $(ROUTED_DB) flow/eco.tcl flow/route_common.tcl flow/route_clocks.tcl
+	$(ROUTE_ENV) $(ROUTE_LAYOUT) flow/eco.tcl > $(ROUTE_RESULTS)/eco.log 2>&1 \
+	  || (tail -20 $(ROUTE_RESULTS)/eco.log; false)
+	grep "^ECO:" $(ROUTE_RESULTS)/eco.log
+	cat $(ROUTE_REPORTS)/6_eco_input_timing.txt $(ROUTE_REPORTS)/6_eco_timing.txt
+	$(PYTHON) scripts/clock_report.py $(ROUTE_REPORTS)/6_eco_clock.txt
+
 # Final database, DEF, netlist and GDS
 final: $(FINAL_GDS)
-$(FINAL_DB): $(ROUTED_DB) flow/finish.tcl flow/route_report.tcl
+$(FINAL_DB): $(ECO_DB) flow/finish.tcl flow/route_report.tcl
 	$(ROUTE_ENV) $(ROUTE_LAYOUT) flow/finish.tcl > $(ROUTE_RESULTS)/finish.log 2>&1 \
 	  || (tail -20 $(ROUTE_RESULTS)/finish.log; false)
 	grep "final layout" $(ROUTE_RESULTS)/finish.log
@@ -84,10 +94,30 @@ handoff: $(FINAL_GDS) flow/handoff.tcl flow/route_maps.tcl flow/route_model.tcl
 	ls -l $(HANDOFF_DIR)
 
 # Skew and port register spread after the tree and after routing
-check-clocks: $(ROUTED_DB)
+check-clocks: $(ECO_DB)
 	$(PYTHON) scripts/clock_report.py $(ROUTE_REPORTS)/4_cts_clock.txt
 	$(PYTHON) scripts/clock_report.py $(ROUTE_REPORTS)/5_routed_clock.txt
+	$(PYTHON) scripts/clock_report.py $(ROUTE_REPORTS)/6_eco_clock.txt
 
 # The clock check must fail on a register moved off the mean
 test-clock-report:
 	$(PYTHON) scripts/clock_report.py --self-test $(ROUTE_REPORTS)/5_routed_clock.txt
+
+# Pins of the final layout and of its abstract against the pin plan
+check-pins-final: $(FINAL_DEF) $(NETLIST)
+	$(PYTHON) scripts/check_pin_order.py --def $(FINAL_DEF) --netlist $(NETLIST) --lef $(HANDOFF_DIR)/ilminster_rfe.lef
+
+# Scan chains and memory test map of the hand-off against its own netlist
+HANDOFF_NETLIST = $(HANDOFF_DIR)/ilminster_rfe.v
+HANDOFF_TESTS = build/handoff_tests
+.PHONY: check-handoff-maps check-handoff-maps-selftest
+check-handoff-maps:
+	$(PYTHON) scripts/check_scan_chains.py --netlist $(HANDOFF_NETLIST) --chains $(HANDOFF_DIR)/scan_chains.txt
+	$(PYTHON) scripts/check_mbist_map.py --netlist $(HANDOFF_NETLIST) --map $(HANDOFF_DIR)/mbist_map.txt --rtl-dir rtl
+
+# Both map checks must fail on broken copies of the hand-off maps
+check-handoff-maps-selftest:
+	$(PYTHON) scripts/check_scan_chains.py --self-test --netlist $(HANDOFF_NETLIST) --chains $(HANDOFF_DIR)/scan_chains.txt \
+	  --work $(HANDOFF_TESTS)
+	$(PYTHON) scripts/check_mbist_map.py --self-test --netlist $(HANDOFF_NETLIST) --map $(HANDOFF_DIR)/mbist_map.txt \
+	  --rtl-dir rtl --work $(HANDOFF_TESTS)
