@@ -104,8 +104,11 @@ file delete $lef_file.unsorted
 if {[llength $pins] != [llength [$block getBTerms]]} {
     error "the abstract has [llength $pins] pins for [llength [$block getBTerms]] ports"
 }
+mark_generated $lef_file "# "
 puts "wrote $lef_file with [llength $pins] pins in port order"
 
 source flow/route_maps.tcl
 write_scan_chains $handoff/scan_chains.txt $::env(SCAN_CHAINS)
+mark_generated $handoff/scan_chains.txt "# "
 write_mbist_map $handoff/mbist_map.txt
+mark_generated $handoff/mbist_map.txt "# "
