@@ -10,36 +10,45 @@ time and test the block at chip level. The ports and their behaviour are in
 Pins
 ----
 
-The pins sit on the edges that face the block's neighbours. Within an edge the
-groups follow the order below, and the bits of a bus run from bit 0 in the
-same direction.
+The pins sit on the edges that face the block's neighbours. Each edge is read
+in ascending coordinate, west to east on the north and south edges and south
+to north on the east and west edges. The interfaces follow each other in that
+direction, and within an interface the ports follow the module's port list,
+with each bus from bit 0 upwards.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 20 68
+   :widths: 10 18 40 32
 
    * - Edge
      - Direction
-     - Pin groups in order
+     - Interfaces in order
+     - Layer and pins
    * - north
      - west to east
-     - ``host_desc_*``, ``host_pay_*``, ``host_cpl_*``
+     - ``host_desc``, ``host_pay``, ``host_cpl``
+     - M5, 774
    * - south
      - west to east
-     - ``local_desc_*``, ``local_data_*``, ``local_ack_*`` in the western half, then ``clk`` at the middle of the edge, ``rst_n`` and the test pins (``scan_en``, ``scan_in``, ``scan_out``, ``mbist_start``, ``mbist_done``, ``mbist_fail``)
+     - ``local_desc``, ``local_data``, ``local_ack``, then ``clk``, then
+       ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_start``,
+       ``mbist_done``, ``mbist_fail``
+     - M5, 711, 1 and 55
    * - east
-     - north to south
-     - ``remote0_*``, ``remote1_*``, ``pass_out``
+     - south to north
+     - ``remote1_*``, ``pass_out``, ``remote0_*``
+     - M4, 711, 528 and 711
    * - west
-     - north to south
+     - south to north
      - ``pass_in``
+     - M4, 528
 
-The edges carry 774 pins on the north, 767 on the south, 1,950 on the east and
-528 on the west. The plan puts the pins on the horizontal layers M4 and M6 on
-the east and west edges and on the vertical layers M5 and M7 on the north and
-south edges, and the LEF abstract gives their exact layers and positions. M8
-and M9 over the block carry its power mesh, so the chip cannot route signals
-across the block above M7.
+Pins of one layer stand 96 nm apart at least (two tracks). The pin plan in
+*Ilminster-RFE Specification* (Floorplan, Pin order) gives the region of each
+interface, and the LEF abstract gives every pin's layer and rectangle.
+``make check-pins-final`` holds the final DEF and the LEF abstract to that
+order. M8 and M9 over the block carry its power mesh, so the chip cannot route
+signals across the block above M7.
 
 
 Clock and reset

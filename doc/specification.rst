@@ -587,9 +587,81 @@ Pins are placed by edge. The counts follow from the port list:
      - 528
      - 400 nm
 
-The east edge is the tightest. Its horizontal pin layers M4 (48 nm pitch) and
-M6 (64 nm pitch) offer about 3,800 sites on alternate tracks along 211 um, so
-the east pins take about half of them.
+The east edge is the tightest. Its 1,950 pins fit on M4 alone, two tracks
+(96 nm) apart, in 187 um of its 221 um between the corner keep-outs.
+
+Pin order
+~~~~~~~~~
+
+Each edge is read in ascending coordinate: west to east on the north and south
+edges, south to north on the east and west edges. The interfaces of an edge
+follow each other in that direction, each in a region of its own, so that no
+two interfaces interleave. Within an interface the ports follow the module's
+port list (each channel's ``valid``, ``ready``, data bits and ``last``), and a
+bus runs from bit 0 upwards in the edge's direction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 22 10 28
+
+   * - Edge
+     - Interface, in order
+     - Region along the edge (um)
+     - Pins
+     - Order within the interface
+   * - north
+     - host
+     - 58.223 to 232.891
+     - 774
+     - ``host_desc``, ``host_pay``, ``host_cpl``
+   * - south
+     - local
+     - 12.160 to 141.557
+     - 711
+     - ``local_desc``, ``local_data``, ``local_ack``
+   * - south
+     - ``clk``
+     - 145.548
+     - 1
+     -
+   * - south
+     - reset and test
+     - 149.557 to 173.984
+     - 55
+     - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_start``, ``mbist_done``, ``mbist_fail``
+   * - east
+     - remote1
+     - 2.000 to 80.000
+     - 711
+     - ``remote1_desc``, ``remote1_data``, ``remote1_ack``
+   * - east
+     - pass-through out
+     - 82.000 to 141.000
+     - 528
+     - ``pass_out[0]`` to ``pass_out[527]``
+   * - east
+     - remote0
+     - 143.000 to 222.910
+     - 711
+     - ``remote0_desc``, ``remote0_data``, ``remote0_ack``
+   * - west
+     - pass-through in
+     - 112.455 to 213.664
+     - 528
+     - ``pass_in[0]`` to ``pass_in[527]``
+
+The east edge keeps ``remote1`` low and ``remote0`` high because their buffer
+groups sit in the south-east and north-east corners, and the pass-through
+outputs between them face the channel that the pass-through crosses.
+
+Every interface lies on one layer, with its pins at least two tracks apart.
+The pin placer picks the layer and the position inside the region for the
+shortest wires, so the north and south pins may use M5 or M7 and the east and
+west pins M4 or M6, and the pitch is 96 nm on M4 and M5 and 128 nm on M6 and
+M7. ``clk`` is on M5 on the track nearest the middle of the south edge. VDD and
+VSS are pins on M9 over the block's straps. ``make check-pins`` holds the
+placed DEF to this order, and ``make check-pins-final`` holds the final DEF and
+the LEF abstract to it.
 
 
 Budgets
@@ -648,6 +720,34 @@ ack state, collars, hold buffers, port buffers and repeaters comes to about
 each unit at both values (70,935 at 128, 95,675 at 256) and set ``CONTEXTS`` to
 128, the value nearest 50,000. The placement reports what repair adds. At most
 35% of the cells may be SLVT.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow repairs timing on its own extraction, with both corners loaded in one
+session, while sign-off extracts the layout again and times each mode and
+corner in a session of its own. The two were compared at the 20 worst setup
+and the 20 worst hold endpoints of each corner (the timing correlation record),
+and two differences were found.
+
+* The port budgets count from the register clock pin nearest the mean clock
+  arrival, which the constraints pick when they are read. The flow read them
+  before the parasitics, so it picked the pin from unextracted wires and read
+  fast-corner hold of port paths up to 7.3 ps above sign-off. Every stage that
+  times extracted wires now reads the constraints after the parasitics.
+* The router's extraction gives wires up to about 13% more capacitance than
+  sign-off's (``pass_in[147]``: 0.233 fF against 0.206 fF). Data paths look
+  slower, so the flow reads hold above sign-off and setup below it. With
+  sign-off's parasitics read into the flow, hold agrees within 0.6 ps.
+
+With the constraints read after the parasitics, the flow reads hold at most
+3.6 ps above sign-off at FF and 8.0 ps above it at SS (on pass-through inputs,
+which sign-off reads at 14.7 ps or more there), and setup at most 2.7 ps above
+sign-off. The ECO stage therefore repairs hold to 8 ps and setup to 3 ps. At
+FF that is 4 ps for the extraction difference and 4 ps that sign-off must
+still read, and at SS it covers the whole difference. The margins of the earlier stages (setup 10 ps
+and hold 5 ps after the clock tree, setup 5 ps and hold 3 ps on the global
+routes) only keep the paths near their goal until the wires are known.
 
 Test pins
 ~~~~~~~~~

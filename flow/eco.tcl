@@ -6,15 +6,15 @@
 # A later functional or metal-only change starts from the same database and uses the same stage.
 #
 # Margins, derived in the specification's timing closure section from the timing correlation record:
-# the flow reads fast-corner hold up to 3.5 ps above sign-off and setup below it, so hold is repaired to
-# 8 ps (4 ps for that difference and 4 ps for sign-off) and setup to 0 ps.
+# the flow reads hold up to 3.6 ps above sign-off at FF and 8.0 ps at SS, and setup up to 2.7 ps above it,
+# so hold is repaired to 8 ps and setup to 3 ps.
 
 source flow/route_common.tcl
 source flow/settings.tcl
 source flow/route_clocks.tcl
 
 set input_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_routed"}]
-set setup_margin 0
+set setup_margin 3
 set hold_margin 8
 
 read_db $results/$input_db.odb
