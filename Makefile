@@ -33,18 +33,19 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
 
 # Everything that runs on every landing
-ci: test-model bench-signoff enable-check enable-selftest place check-floorplan equiv early
+ci: test-model bench-signoff enable-check enable-selftest place check-floorplan check-pins check-pins-selftest equiv early
 
 # Feed points of the bumps, from the routed layout
 power-sources: $(FINAL_DEF)
 	$(PYTHON) scripts/bump_sources.py $(FINAL_DEF) --output signoff/power_sources.toml
 
 # The project's own checks beside the sign-off command
-own-checks: check-floorplan check-slvt check-clocks netsim netsim-selftest enable-check enable-selftest
+own-checks: check-floorplan check-slvt check-clocks check-pins-final check-pins-selftest check-handoff-maps \
+  check-handoff-maps-selftest netsim netsim-selftest enable-check enable-selftest
 
-# Whole sign-off from a clean checkout
+# Whole sign-off from a clean checkout, with the release bars
 signoff: final handoff own-checks
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --release
 
 clean:
 	rm -rf build/*

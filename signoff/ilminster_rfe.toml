@@ -203,3 +203,275 @@ names = [
   "remote1_ack_data[60]", "remote1_ack_data[61]", "remote1_ack_data[62]", "remote1_ack_data[63]",
 ]
 reason = "bits [63:24] of an ack from remote1 are ignored, as the interface description's ack format states: only the context tag [15:0] and the status [23:16] are read"
+
+# Faults of the project's own checks, each planted in a copy of the project and its build
+
+# Way 2 memory test enable stuck at 1, caught by the macro enable check in its mbist run
+[[fault]]
+patch = "tests/enable/faults/way2_bist_enable_stuck.patch"
+command = "make enable-check"
+says = "enable: mbist: simulator exit status 1, bench verdict FAIL"
+
+# Volume macro enable register without its reset, caught by the macro enable check in its reset run
+[[fault]]
+patch = "tests/enable/faults/volume_enable_no_reset.patch"
+command = "make enable-check"
+says = "enable: reset: simulator exit status 1, bench verdict FAIL"
+
+# Egress macro turned by 90 degrees, caught by the floorplan check
+[[fault]]
+name = "turned_macro"
+build = "python3 tests/faults/break_placement.py turned-macro build/flow/3_placed.def"
+command = "python3 scripts/check_floorplan.py --floorplan build/flow/1_floorplan.def --placed build/flow/3_placed.def --settings flow/settings.tcl --chains build/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef"
+says = "FAIL orientation u_egress_local.u_buffer0.u_macro"
+needs = ["build/flow/1_floorplan.def", "build/flow/3_placed.def", "build/flow/scan_chains.txt"]
+
+# Host pin on the south edge, caught by the floorplan check
+[[fault]]
+name = "host_pin_south"
+build = "python3 tests/faults/break_placement.py pin-south build/flow/3_placed.def"
+command = "python3 scripts/check_floorplan.py --floorplan build/flow/1_floorplan.def --placed build/flow/3_placed.def --settings flow/settings.tcl --chains build/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef"
+says = "FAIL pin sides"
+needs = ["build/flow/1_floorplan.def", "build/flow/3_placed.def", "build/flow/scan_chains.txt"]
+
+# Inverter placed in a macro halo, caught by the floorplan check
+[[fault]]
+name = "cell_in_halo"
+build = "python3 tests/faults/break_placement.py cell-in-halo build/flow/3_placed.def --lef-dir $FLOW_HOME/platforms/asap7/lef"
+command = "python3 scripts/check_floorplan.py --floorplan build/flow/1_floorplan.def --placed build/flow/3_placed.def --settings flow/settings.tcl --chains build/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef"
+says = "FAIL halos"
+needs = ["build/flow/1_floorplan.def", "build/flow/3_placed.def", "build/flow/scan_chains.txt"]
+
+# Floorplan die 40 um wider, caught by the floorplan check's utilization target
+[[fault]]
+name = "larger_die"
+build = "python3 tests/faults/break_placement.py larger-die build/flow/1_floorplan.def"
+command = "python3 scripts/check_floorplan.py --floorplan build/flow/1_floorplan.def --placed build/flow/3_placed.def --settings flow/settings.tcl --chains build/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef"
+says = "FAIL utilization"
+needs = ["build/flow/1_floorplan.def", "build/flow/3_placed.def", "build/flow/scan_chains.txt"]
+
+# Chain 0 cut short by 200 flip-flops, caught by the floorplan check's chain balance
+[[fault]]
+name = "short_chain"
+build = "python3 tests/faults/break_placement.py short-chain build/flow/scan_chains.txt"
+command = "python3 scripts/check_floorplan.py --floorplan build/flow/1_floorplan.def --placed build/flow/3_placed.def --settings flow/settings.tcl --chains build/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef"
+says = "FAIL chain balance"
+needs = ["build/flow/1_floorplan.def", "build/flow/3_placed.def", "build/flow/scan_chains.txt"]
+
+# Half the placed cells swapped to SLVT, caught by the SLVT share check
+[[fault]]
+name = "slvt_heavy"
+build = "python3 tests/faults/break_placement.py slvt-heavy build/flow/3_placed.def"
+command = "python3 scripts/slvt_share.py build/flow/3_placed.def"
+says = "FAIL SLVT share"
+needs = ["build/flow/3_placed.def"]
+
+# Behavioural line in the synthesized netlist, refused by the cell count
+[[fault]]
+name = "unreadable_netlist"
+build = "python3 tests/faults/break_placement.py unreadable-netlist build/syn/ilminster_rfe.v"
+command = "python3 scripts/cells_by_unit.py build/syn/ilminster_rfe.v"
+says = "FAIL cannot run: cannot read"
+needs = ["build/syn/ilminster_rfe.v"]
+
+# Port register 40 ps after the mean at SS after the ECO stage, caught by the clock report
+[[fault]]
+name = "port_register_late"
+build = "python3 tests/faults/break_clock_report.py moved-register build/flow/reports/6_eco_clock.txt"
+command = "python3 scripts/clock_report.py build/flow/reports/4_cts_clock.txt && python3 scripts/clock_report.py build/flow/reports/5_routed_clock.txt && python3 scripts/clock_report.py build/flow/reports/6_eco_clock.txt"
+says = "port registers more than 30 ps from the mean"
+needs = ["build/flow/reports/4_cts_clock.txt", "build/flow/reports/5_routed_clock.txt", "build/flow/reports/6_eco_clock.txt"]
+
+# Unreadable line in the clock tree arrivals, refused by the clock report
+[[fault]]
+name = "unreadable_clock_report"
+build = "python3 tests/faults/break_clock_report.py unreadable-line build/flow/reports/4_cts_clock.txt"
+command = "python3 scripts/clock_report.py build/flow/reports/4_cts_clock.txt && python3 scripts/clock_report.py build/flow/reports/5_routed_clock.txt && python3 scripts/clock_report.py build/flow/reports/6_eco_clock.txt"
+says = "cannot read 'port half a line'"
+needs = ["build/flow/reports/4_cts_clock.txt", "build/flow/reports/5_routed_clock.txt", "build/flow/reports/6_eco_clock.txt"]
+
+# Two host bits swapped in the final DEF, caught by the pin order check
+[[fault]]
+name = "pins_swapped_bits"
+build = "python3 tests/faults/break_pins.py swapped-bits build/flow/final.def --netlist build/syn/ilminster_rfe.v"
+command = "python3 scripts/check_pin_order.py --def build/flow/final.def --netlist build/syn/ilminster_rfe.v --lef build/handoff/ilminster_rfe.lef"
+says = "is not beyond host_desc_data[1]"
+needs = ["build/flow/final.def", "build/syn/ilminster_rfe.v", "build/handoff/ilminster_rfe.lef"]
+
+# West pin mirrored onto the east edge, caught by the pin order check
+[[fault]]
+name = "pins_wrong_edge"
+build = "python3 tests/faults/break_pins.py wrong-edge build/flow/final.def --netlist build/syn/ilminster_rfe.v"
+command = "python3 scripts/check_pin_order.py --def build/flow/final.def --netlist build/syn/ilminster_rfe.v --lef build/handoff/ilminster_rfe.lef"
+says = "is on the east edge, the plan puts pass_in on the west"
+needs = ["build/flow/final.def", "build/syn/ilminster_rfe.v", "build/handoff/ilminster_rfe.lef"]
+
+# North pin on M4, caught by the pin order check
+[[fault]]
+name = "pins_wrong_layer"
+build = "python3 tests/faults/break_pins.py wrong-layer build/flow/final.def --netlist build/syn/ilminster_rfe.v"
+command = "python3 scripts/check_pin_order.py --def build/flow/final.def --netlist build/syn/ilminster_rfe.v --lef build/handoff/ilminster_rfe.lef"
+says = "is on M4, the north edge takes M5 or M7"
+needs = ["build/flow/final.def", "build/syn/ilminster_rfe.v", "build/handoff/ilminster_rfe.lef"]
+
+# Last remote1 pin exchanged with the first pass_out pin, caught by the pin order check
+[[fault]]
+name = "pins_interleaved"
+build = "python3 tests/faults/break_pins.py interleaved build/flow/final.def --netlist build/syn/ilminster_rfe.v"
+command = "python3 scripts/check_pin_order.py --def build/flow/final.def --netlist build/syn/ilminster_rfe.v --lef build/handoff/ilminster_rfe.lef"
+says = "remote1 and pass_out interleave on the east edge"
+needs = ["build/flow/final.def", "build/syn/ilminster_rfe.v", "build/handoff/ilminster_rfe.lef"]
+
+# rst_n dropped from the final DEF, caught by the pin order check
+[[fault]]
+name = "pins_missing"
+build = "python3 tests/faults/break_pins.py missing-pin build/flow/final.def --netlist build/syn/ilminster_rfe.v"
+command = "python3 scripts/check_pin_order.py --def build/flow/final.def --netlist build/syn/ilminster_rfe.v --lef build/handoff/ilminster_rfe.lef"
+says = "rst_n is missing from the DEF"
+needs = ["build/flow/final.def", "build/syn/ilminster_rfe.v", "build/handoff/ilminster_rfe.lef"]
+
+# Unreadable pin statement in the final DEF, refused by the pin order check
+[[fault]]
+name = "pins_unreadable"
+build = "python3 tests/faults/break_pins.py unreadable-pin build/flow/final.def --netlist build/syn/ilminster_rfe.v"
+command = "python3 scripts/check_pin_order.py --def build/flow/final.def --netlist build/syn/ilminster_rfe.v --lef build/handoff/ilminster_rfe.lef"
+says = "FAIL cannot read"
+needs = ["build/flow/final.def", "build/syn/ilminster_rfe.v", "build/handoff/ilminster_rfe.lef"]
+
+# East pin moved two tracks in the abstract, caught by the pin order check
+[[fault]]
+name = "lef_pin_moved"
+build = "python3 tests/faults/break_pins.py lef-moved build/handoff/ilminster_rfe.lef --netlist build/syn/ilminster_rfe.v"
+command = "python3 scripts/check_pin_order.py --def build/flow/final.def --netlist build/syn/ilminster_rfe.v --lef build/handoff/ilminster_rfe.lef"
+says = "remote0_desc_valid differs from the DEF"
+needs = ["build/flow/final.def", "build/syn/ilminster_rfe.v", "build/handoff/ilminster_rfe.lef"]
+
+# East pin dropped from the abstract, caught by the pin order check
+[[fault]]
+name = "lef_pin_dropped"
+build = "python3 tests/faults/break_pins.py lef-dropped build/handoff/ilminster_rfe.lef --netlist build/syn/ilminster_rfe.v"
+command = "python3 scripts/check_pin_order.py --def build/flow/final.def --netlist build/syn/ilminster_rfe.v --lef build/handoff/ilminster_rfe.lef"
+says = "remote0_desc_valid is missing from the LEF"
+needs = ["build/flow/final.def", "build/syn/ilminster_rfe.v", "build/handoff/ilminster_rfe.lef"]
+
+# Two flip-flops of chain 1 swapped in the hand-off list, caught by the scan chain list check
+[[fault]]
+name = "chains_swapped"
+build = "python3 tests/faults/break_handoff_maps.py chains swapped build/handoff/scan_chains.txt"
+command = "python3 scripts/check_scan_chains.py --netlist build/handoff/ilminster_rfe.v --chains build/handoff/scan_chains.txt"
+says = "differs from the netlist at position 4"
+needs = ["build/handoff/ilminster_rfe.v", "build/handoff/scan_chains.txt"]
+
+# Flip-flop dropped from chain 1 of the hand-off list, caught by the scan chain list check
+[[fault]]
+name = "chains_dropped"
+build = "python3 tests/faults/break_handoff_maps.py chains dropped build/handoff/scan_chains.txt"
+command = "python3 scripts/check_scan_chains.py --netlist build/handoff/ilminster_rfe.v --chains build/handoff/scan_chains.txt"
+says = "differs from the netlist at position 8"
+needs = ["build/handoff/ilminster_rfe.v", "build/handoff/scan_chains.txt"]
+
+# Chain 1 header one flip-flop too long, caught by the scan chain list check
+[[fault]]
+name = "chains_length"
+build = "python3 tests/faults/break_handoff_maps.py chains length build/handoff/scan_chains.txt"
+command = "python3 scripts/check_scan_chains.py --netlist build/handoff/ilminster_rfe.v --chains build/handoff/scan_chains.txt"
+says = "header says length"
+needs = ["build/handoff/ilminster_rfe.v", "build/handoff/scan_chains.txt"]
+
+# Hand-off chain list without chains, refused by the scan chain list check
+[[fault]]
+name = "chains_empty"
+build = "python3 tests/faults/break_handoff_maps.py chains empty build/handoff/scan_chains.txt"
+command = "python3 scripts/check_scan_chains.py --netlist build/handoff/ilminster_rfe.v --chains build/handoff/scan_chains.txt"
+says = "lists no chains"
+needs = ["build/handoff/ilminster_rfe.v", "build/handoff/scan_chains.txt"]
+
+# Unreadable line in the hand-off chain list, refused by the scan chain list check
+[[fault]]
+name = "chains_unreadable"
+build = "python3 tests/faults/break_handoff_maps.py chains unreadable build/handoff/scan_chains.txt"
+command = "python3 scripts/check_scan_chains.py --netlist build/handoff/ilminster_rfe.v --chains build/handoff/scan_chains.txt"
+says = "cannot read '  half a line"
+needs = ["build/handoff/ilminster_rfe.v", "build/handoff/scan_chains.txt"]
+
+# Two order ways swapped in the hand-off memory test map, caught by the map check against the RTL
+[[fault]]
+name = "map_swapped"
+build = "python3 tests/faults/break_handoff_maps.py map swapped build/handoff/mbist_map.txt"
+command = "python3 scripts/check_mbist_map.py --netlist build/handoff/ilminster_rfe.v --map build/handoff/mbist_map.txt --rtl-dir rtl"
+says = "but the RTL assigns it to"
+needs = ["build/handoff/ilminster_rfe.v"]
+
+# Row of bit 9 dropped from the memory test map, caught by the map check
+[[fault]]
+name = "map_missing"
+build = "python3 tests/faults/break_handoff_maps.py map missing build/handoff/mbist_map.txt"
+command = "python3 scripts/check_mbist_map.py --netlist build/handoff/ilminster_rfe.v --map build/handoff/mbist_map.txt --rtl-dir rtl"
+says = "is missing from the map"
+needs = ["build/handoff/ilminster_rfe.v"]
+
+# Bit 0 given to the wrong controller in the memory test map, caught by the map check
+[[fault]]
+name = "map_controller"
+build = "python3 tests/faults/break_handoff_maps.py map controller build/handoff/mbist_map.txt"
+command = "python3 scripts/check_mbist_map.py --netlist build/handoff/ilminster_rfe.v --map build/handoff/mbist_map.txt --rtl-dir rtl"
+says = "but the RTL connects u_mbist_order"
+needs = ["build/handoff/ilminster_rfe.v"]
+
+# Memory test map without rows, refused by the map check
+[[fault]]
+name = "map_empty"
+build = "python3 tests/faults/break_handoff_maps.py map empty build/handoff/mbist_map.txt"
+command = "python3 scripts/check_mbist_map.py --netlist build/handoff/ilminster_rfe.v --map build/handoff/mbist_map.txt --rtl-dir rtl"
+says = "maps no bits"
+needs = ["build/handoff/ilminster_rfe.v"]
+
+# Unreadable row in the memory test map, refused by the map check
+[[fault]]
+name = "map_unreadable"
+build = "python3 tests/faults/break_handoff_maps.py map unreadable build/handoff/mbist_map.txt"
+command = "python3 scripts/check_mbist_map.py --netlist build/handoff/ilminster_rfe.v --map build/handoff/mbist_map.txt --rtl-dir rtl"
+says = "cannot read '19 u_mbist_order'"
+needs = ["build/handoff/ilminster_rfe.v"]
+
+# Order fail bits behind a signal of their own in the RTL, refused by the map check
+[[fault]]
+patch = "tests/faults/order_fail_bits_indirect.patch"
+command = "python3 scripts/check_mbist_map.py --netlist build/handoff/ilminster_rfe.v --map build/handoff/mbist_map.txt --rtl-dir rtl"
+says = "RTL not derived"
+needs = ["build/handoff/ilminster_rfe.v"]
+
+# Two scan inputs of chain 5 swapped in the routed netlist, caught by the scan shift simulation
+[[fault]]
+name = "netlist_chain_swap"
+build = "python3 tests/netlist/break_netlist.py build/flow/final.v build/flow/final_broken.v --models $FLOW_HOME/platforms/asap7/verilog/stdcell --chains build/flow/scan_chains_cts.txt --swap 5 100 200 && mv build/flow/final_broken.v build/flow/final.v"
+command = "make -o build/flow/final.v -o build/flow/scan_chains_cts.txt scan-sim"
+says = "scan_chains: FAIL"
+needs = ["build/flow/final.v", "build/flow/scan_chains_cts.txt"]
+release = true
+
+# Scan input of chain 3 tied to 0 in the routed netlist, caught by the scan shift simulation
+[[fault]]
+name = "netlist_scan_in_tied"
+build = "python3 tests/netlist/break_netlist.py build/flow/final.v build/flow/final_broken.v --models $FLOW_HOME/platforms/asap7/verilog/stdcell --chains build/flow/scan_chains_cts.txt --tie-scan-in 3 && mv build/flow/final_broken.v build/flow/final.v"
+command = "make -o build/flow/final.v -o build/flow/scan_chains_cts.txt scan-sim"
+says = "scan_in[3] reaches nothing"
+needs = ["build/flow/final.v", "build/flow/scan_chains_cts.txt"]
+release = true
+
+# Reset cut before the host_cpl_valid register of the routed netlist, caught by the X check after reset
+[[fault]]
+name = "netlist_reset_cut"
+build = "python3 tests/netlist/break_netlist.py build/flow/final.v build/flow/final_broken.v --models $FLOW_HOME/platforms/asap7/verilog/stdcell --cut-reset host_cpl_valid && mv build/flow/final_broken.v build/flow/final.v"
+command = "make -o build/flow/final.v xcheck-netlist"
+says = "host_cpl_valid is x during reset"
+needs = ["build/flow/final.v"]
+release = true
+
+# Stuck bit in every egress buffer model, caught by the memory test on the routed netlist
+[[fault]]
+patch = "tests/faults/egress_sram_stuck_bit.patch"
+command = "make -o build/flow/final.v mbist-sim"
+says = "netsim: mbist simulator exit status 1, bench verdict FAIL"
+needs = ["build/flow/final.v"]
+release = true
