@@ -1,4 +1,4 @@
-# Power feed points under the C4 bumps, written by scripts/bump_sources.py from the routed DEF
+# Power feed points under the copper pillar bumps, written by scripts/bump_sources.py from the routed DEF
 
 [power]
 sources.VDD = [["M9", 32.86, 4.455], ["M9", 32.86, 6.455], ["M9", 32.86, 8.455], ["M9", 32.86, 10.455], ["M9", 32.86, 12.455], ["M9", 32.86, 14.455], ["M9", 32.86, 16.455], ["M9", 32.86, 18.455], ["M9", 32.86, 20.455], ["M9", 27.46, 4.455], ["M9", 27.46, 6.455], ["M9", 27.46, 8.455], ["M9", 27.46, 10.455], ["M9", 27.46, 12.455], ["M9", 27.46, 14.455], ["M9", 27.46, 16.455], ["M9", 27.46, 18.455], ["M9", 27.46, 20.455], ["M9", 22.06, 4.455], ["M9", 22.06, 6.455], ["M9", 22.06, 8.455], ["M9", 22.06, 10.455], ["M9", 22.06, 12.455], ["M9", 22.06, 14.455], ["M9", 22.06, 16.455], ["M9", 22.06, 18.455], ["M9", 22.06, 20.455], ["M9", 32.86, 84.455], ["M9", 32.86, 86.455], ["M9", 32.86, 88.455], ["M9", 32.86, 90.455], ["M9", 32.86, 92.455], ["M9", 32.86, 94.455], ["M9", 32.86, 96.455], ["M9", 32.86, 98.455], ["M9", 32.86, 100.455], ["M9", 27.46, 84.455], ["M9", 27.46, 86.455], ["M9", 27.46, 88.455], ["M9", 27.46, 90.455], ["M9", 27.46, 92.455], ["M9", 27.46, 94.455], ["M9", 27.46, 96.455], ["M9", 27.46, 98.455], ["M9", 27.46, 100.455], ["M9", 22.06, 84.455], ["M9", 22.06, 86.455], ["M9", 22.06, 88.455], ["M9", 22.06, 90.455], ["M9", 22.06, 92.455], ["M9", 22.06, 94.455], ["M9", 22.06, 96.455], ["M9", 22.06, 98.455], ["M9", 22.06, 100.455], ["M9", 32.86, 164.455], ["M9", 32.86, 166.455], ["M9", 32.86, 168.455], ["M9", 32.86, 170.455], ["M9", 32.86, 172.455], ["M9", 32.86, 174.455], ["M9", 32.86, 176.455], ["M9", 32.86, 178.455], ["M9", 32.86, 180.455], ["M9", 27.46, 164.455], ["M9", 27.46, 166.455], ["M9", 27.46, 168.455], ["M9", 27.46, 170.455], ["M9", 27.46, 172.455], ["M9", 27.46, 174.455], ["M9", 27.46, 176.455], ["M9", 27.46, 178.455], ["M9", 27.46, 180.455], ["M9", 22.06, 164.455], ["M9", 22.06, 166.455], ["M9", 22.06, 168.455], ["M9", 22.06, 170.455], ["M9", 22.06, 172.455], ["M9", 22.06, 174.455], ["M9", 22.06, 176.455], ["M9", 22.06, 178.455], ["M9", 22.06, 180.455], ["M9", 70.66, 44.455], ["M9", 70.66, 46.455], ["M9", 70.66, 48.455], ["M9", 70.66, 50.455], ["M9", 70.66, 52.455], ["M9", 70.66, 54.455], ["M9", 70.66, 56.455], ["M9", 70.66, 58.455], ["M9", 70.66, 60.455], ["M9", 65.26, 44.455], ["M9", 65.26, 46.455], ["M9", 65.26, 48.455], ["M9", 65.26, 50.455], ["M9", 65.26, 52.455], ["M9", 65.26, 54.455], ["M9", 65.26, 56.455], ["M9", 65.26, 58.455], ["M9", 65.26, 60.455], ["M9", 59.86, 44.455], ["M9", 59.86, 46.455], ["M9", 59.86, 48.455], ["M9", 59.86, 50.455], ["M9", 59.86, 52.455], ["M9", 59.86, 54.455], ["M9", 59.86, 56.455], ["M9", 59.86, 58.455], ["M9", 59.86, 60.455], ["M9", 70.66, 124.455], ["M9", 70.66, 126.455], ["M9", 70.66, 128.455], ["M9", 70.66, 130.455], ["M9", 70.66, 132.455], ["M9", 70.66, 134.455], ["M9", 70.66, 136.455], ["M9", 70.66, 138.455], ["M9", 70.66, 140.455], ["M9", 65.26, 124.455], ["M9", 65.26, 126.455], ["M9", 65.26, 128.455], ["M9", 65.26, 130.455], ["M9", 65.26, 132.455], ["M9", 65.26, 134.455], ["M9", 65.26, 136.455], ["M9", 65.26, 138.455], ["M9", 65.26, 140.455], ["M9", 59.86, 124.455], ["M9", 59.86, 126.455], ["M9", 59.86, 128.455], ["M9", 59.86, 130.455], ["M9", 59.86, 132.455], ["M9", 59.86, 134.455], ["M9", 59.86, 136.455], ["M9", 59.86, 138.455], ["M9", 59.86, 140.455], ["M9", 70.66, 204.455], ["M9", 70.66, 206.455], ["M9", 70.66, 208.455], ["M9", 70.66, 210.455], ["M9", 70.66, 212.455], ["M9", 70.66, 214.455], ["M9", 70.66, 216.455], ["M9", 70.66, 218.455], ["M9", 70.66, 220.455], ["M9", 65.26, 204.455], ["M9", 65.26, 206.455], ["M9", 65.26, 208.455], ["M9", 65.26, 210.455], ["M9", 65.26, 212.455], ["M9", 65.26, 214.455], ["M9", 65.26, 216.455], ["M9", 65.26, 218.455], ["M9", 65.26, 220.455], ["M9", 59.86, 204.455], ["M9", 59.86, 206.455], ["M9", 59.86, 208.455], ["M9", 59.86, 210.455], ["M9", 59.86, 212.455], ["M9", 59.86, 214.455], ["M9", 59.86, 216.455], ["M9", 59.86, 218.455], ["M9", 59.86, 220.455], ["M9", 108.46, 4.455], ["M9", 108.46, 6.455], ["M9", 108.46, 8.455], ["M9", 108.46, 10.455], ["M9", 108.46, 12.455], ["M9", 108.46, 14.455], ["M9", 108.46, 16.455], ["M9", 108.46, 18.455], ["M9", 108.46, 20.455], ["M9", 103.06, 4.455], ["M9", 103.06, 6.455], ["M9", 103.06, 8.455], ["M9", 103.06, 10.455], ["M9", 103.06, 12.455], ["M9", 103.06, 14.455], ["M9", 103.06, 16.455], ["M9", 103.06, 18.455], ["M9", 103.06, 20.455], ["M9", 97.66, 4.455], ["M9", 97.66, 6.455], ["M9", 97.66, 8.455], ["M9", 97.66, 10.455], ["M9", 97.66, 12.455], ["M9", 97.66, 14.455], ["M9", 97.66, 16.455], ["M9", 97.66, 18.455], ["M9", 97.66, 20.455], ["M9", 108.46, 84.455], ["M9", 108.46, 86.455], ["M9", 108.46, 88.455], ["M9", 108.46, 90.455], ["M9", 108.46, 92.455], ["M9", 108.46, 94.455], ["M9", 108.46, 96.455], ["M9", 108.46, 98.455], ["M9", 108.46, 100.455], ["M9", 103.06, 84.455], ["M9", 103.06, 86.455], ["M9", 103.06, 88.455], ["M9", 103.06, 90.455], ["M9", 103.06, 92.455], ["M9", 103.06, 94.455], ["M9", 103.06, 96.455], ["M9", 103.06, 98.455], ["M9", 103.06, 100.455], ["M9", 97.66, 84.455], ["M9", 97.66, 86.455], ["M9", 97.66, 88.455], ["M9", 97.66, 90.455], ["M9", 97.66, 92.455], ["M9", 97.66, 94.455], ["M9", 97.66, 96.455], ["M9", 97.66, 98.455], ["M9", 97.66, 100.455], ["M9", 108.46, 164.455], ["M9", 108.46, 166.455], ["M9", 108.46, 168.455], ["M9", 108.46, 170.455], ["M9", 108.46, 172.455], ["M9", 108.46, 174.455], ["M9", 108.46, 176.455], ["M9", 108.46, 178.455], ["M9", 108.46, 180.455], ["M9", 103.06, 164.455], ["M9", 103.06, 166.455], ["M9", 103.06, 168.455], ["M9", 103.06, 170.455], ["M9", 103.06, 172.455], ["M9", 103.06, 174.455], ["M9", 103.06, 176.455], ["M9", 103.06, 178.455], ["M9", 103.06, 180.455], ["M9", 97.66, 164.455], ["M9", 97.66, 166.455], ["M9", 97.66, 168.455], ["M9", 97.66, 170.455], ["M9", 97.66, 172.455], ["M9", 97.66, 174.455], ["M9", 97.66, 176.455], ["M9", 97.66, 178.455], ["M9", 97.66, 180.455], ["M9", 151.66, 44.455], ["M9", 151.66, 46.455], ["M9", 151.66, 48.455], ["M9", 151.66, 50.455], ["M9", 151.66, 52.455], ["M9", 151.66, 54.455], ["M9", 151.66, 56.455], ["M9", 151.66, 58.455], ["M9", 151.66, 60.455], ["M9", 146.26, 44.455], ["M9", 146.26, 46.455], ["M9", 146.26, 48.455], ["M9", 146.26, 50.455], ["M9", 146.26, 52.455], ["M9", 146.26, 54.455], ["M9", 146.26, 56.455], ["M9", 146.26, 58.455], ["M9", 146.26, 60.455], ["M9", 140.86, 44.455], ["M9", 140.86, 46.455], ["M9", 140.86, 48.455], ["M9", 140.86, 50.455], ["M9", 140.86, 52.455], ["M9", 140.86, 54.455], ["M9", 140.86, 56.455], ["M9", 140.86, 58.455], ["M9", 140.86, 60.455], ["M9", 151.66, 124.455], ["M9", 151.66, 126.455], ["M9", 151.66, 128.455], ["M9", 151.66, 130.455], ["M9", 151.66, 132.455], ["M9", 151.66, 134.455], ["M9", 151.66, 136.455], ["M9", 151.66, 138.455], ["M9", 151.66, 140.455], ["M9", 146.26, 124.455], ["M9", 146.26, 126.455], ["M9", 146.26, 128.455], ["M9", 146.26, 130.455], ["M9", 146.26, 132.455], ["M9", 146.26, 134.455], ["M9", 146.26, 136.455], ["M9", 146.26, 138.455], ["M9", 146.26, 140.455], ["M9", 140.86, 124.455], ["M9", 140.86, 126.455], ["M9", 140.86, 128.455], ["M9", 140.86, 130.455], ["M9", 140.86, 132.455], ["M9", 140.86, 134.455], ["M9", 140.86, 136.455], ["M9", 140.86, 138.455], ["M9", 140.86, 140.455], ["M9", 151.66, 204.455], ["M9", 151.66, 206.455], ["M9", 151.66, 208.455], ["M9", 151.66, 210.455], ["M9", 151.66, 212.455], ["M9", 151.66, 214.455], ["M9", 151.66, 216.455], ["M9", 151.66, 218.455], ["M9", 151.66, 220.455], ["M9", 146.26, 204.455], ["M9", 146.26, 206.455], ["M9", 146.26, 208.455], ["M9", 146.26, 210.455], ["M9", 146.26, 212.455], ["M9", 146.26, 214.455], ["M9", 146.26, 216.455], ["M9", 146.26, 218.455], ["M9", 146.26, 220.455], ["M9", 140.86, 204.455], ["M9", 140.86, 206.455], ["M9", 140.86, 208.455], ["M9", 140.86, 210.455], ["M9", 140.86, 212.455], ["M9", 140.86, 214.455], ["M9", 140.86, 216.455], ["M9", 140.86, 218.455], ["M9", 140.86, 220.455], ["M9", 189.46, 4.455], ["M9", 189.46, 6.455], ["M9", 189.46, 8.455], ["M9", 189.46, 10.455], ["M9", 189.46, 12.455], ["M9", 189.46, 14.455], ["M9", 189.46, 16.455], ["M9", 189.46, 18.455], ["M9", 189.46, 20.455], ["M9", 184.06, 4.455], ["M9", 184.06, 6.455], ["M9", 184.06, 8.455], ["M9", 184.06, 10.455], ["M9", 184.06, 12.455], ["M9", 184.06, 14.455], ["M9", 184.06, 16.455], ["M9", 184.06, 18.455], ["M9", 184.06, 20.455], ["M9", 178.66, 4.455], ["M9", 178.66, 6.455], ["M9", 178.66, 8.455], ["M9", 178.66, 10.455], ["M9", 178.66, 12.455], ["M9", 178.66, 14.455], ["M9", 178.66, 16.455], ["M9", 178.66, 18.455], ["M9", 178.66, 20.455], ["M9", 189.46, 84.455], ["M9", 189.46, 86.455], ["M9", 189.46, 88.455], ["M9", 189.46, 90.455], ["M9", 189.46, 92.455], ["M9", 189.46, 94.455], ["M9", 189.46, 96.455], ["M9", 189.46, 98.455], ["M9", 189.46, 100.455], ["M9", 184.06, 84.455], ["M9", 184.06, 86.455], ["M9", 184.06, 88.455], ["M9", 184.06, 90.455], ["M9", 184.06, 92.455], ["M9", 184.06, 94.455], ["M9", 184.06, 96.455], ["M9", 184.06, 98.455], ["M9", 184.06, 100.455], ["M9", 178.66, 84.455], ["M9", 178.66, 86.455], ["M9", 178.66, 88.455], ["M9", 178.66, 90.455], ["M9", 178.66, 92.455], ["M9", 178.66, 94.455], ["M9", 178.66, 96.455], ["M9", 178.66, 98.455], ["M9", 178.66, 100.455], ["M9", 189.46, 164.455], ["M9", 189.46, 166.455], ["M9", 189.46, 168.455], ["M9", 189.46, 170.455], ["M9", 189.46, 172.455], ["M9", 189.46, 174.455], ["M9", 189.46, 176.455], ["M9", 189.46, 178.455], ["M9", 189.46, 180.455], ["M9", 184.06, 164.455], ["M9", 184.06, 166.455], ["M9", 184.06, 168.455], ["M9", 184.06, 170.455], ["M9", 184.06, 172.455], ["M9", 184.06, 174.455], ["M9", 184.06, 176.455], ["M9", 184.06, 178.455], ["M9", 184.06, 180.455], ["M9", 178.66, 164.455], ["M9", 178.66, 166.455], ["M9", 178.66, 168.455], ["M9", 178.66, 170.455], ["M9", 178.66, 172.455], ["M9", 178.66, 174.455], ["M9", 178.66, 176.455], ["M9", 178.66, 178.455], ["M9", 178.66, 180.455], ["M9", 232.66, 44.455], ["M9", 232.66, 46.455], ["M9", 232.66, 48.455], ["M9", 232.66, 50.455], ["M9", 232.66, 52.455], ["M9", 232.66, 54.455], ["M9", 232.66, 56.455], ["M9", 232.66, 58.455], ["M9", 232.66, 60.455], ["M9", 227.26, 44.455], ["M9", 227.26, 46.455], ["M9", 227.26, 48.455], ["M9", 227.26, 50.455], ["M9", 227.26, 52.455], ["M9", 227.26, 54.455], ["M9", 227.26, 56.455], ["M9", 227.26, 58.455], ["M9", 227.26, 60.455], ["M9", 221.86, 44.455], ["M9", 221.86, 46.455], ["M9", 221.86, 48.455], ["M9", 221.86, 50.455], ["M9", 221.86, 52.455], ["M9", 221.86, 54.455], ["M9", 221.86, 56.455], ["M9", 221.86, 58.455], ["M9", 221.86, 60.455], ["M9", 232.66, 124.455], ["M9", 232.66, 126.455], ["M9", 232.66, 128.455], ["M9", 232.66, 130.455], ["M9", 232.66, 132.455], ["M9", 232.66, 134.455], ["M9", 232.66, 136.455], ["M9", 232.66, 138.455], ["M9", 232.66, 140.455], ["M9", 227.26, 124.455], ["M9", 227.26, 126.455], ["M9", 227.26, 128.455], ["M9", 227.26, 130.455], ["M9", 227.26, 132.455], ["M9", 227.26, 134.455], ["M9", 227.26, 136.455], ["M9", 227.26, 138.455], ["M9", 227.26, 140.455], ["M9", 221.86, 124.455], ["M9", 221.86, 126.455], ["M9", 221.86, 128.455], ["M9", 221.86, 130.455], ["M9", 221.86, 132.455], ["M9", 221.86, 134.455], ["M9", 221.86, 136.455], ["M9", 221.86, 138.455], ["M9", 221.86, 140.455], ["M9", 232.66, 204.455], ["M9", 232.66, 206.455], ["M9", 232.66, 208.455], ["M9", 232.66, 210.455], ["M9", 232.66, 212.455], ["M9", 232.66, 214.455], ["M9", 232.66, 216.455], ["M9", 232.66, 218.455], ["M9", 232.66, 220.455], ["M9", 227.26, 204.455], ["M9", 227.26, 206.455], ["M9", 227.26, 208.455], ["M9", 227.26, 210.455], ["M9", 227.26, 212.455], ["M9", 227.26, 214.455], ["M9", 227.26, 216.455], ["M9", 227.26, 218.455], ["M9", 227.26, 220.455], ["M9", 221.86, 204.455], ["M9", 221.86, 206.455], ["M9", 221.86, 208.455], ["M9", 221.86, 210.455], ["M9", 221.86, 212.455], ["M9", 221.86, 214.455], ["M9", 221.86, 216.455], ["M9", 221.86, 218.455], ["M9", 221.86, 220.455], ["M9", 270.46, 4.455], ["M9", 270.46, 6.455], ["M9", 270.46, 8.455], ["M9", 270.46, 10.455], ["M9", 270.46, 12.455], ["M9", 270.46, 14.455], ["M9", 270.46, 16.455], ["M9", 270.46, 18.455], ["M9", 270.46, 20.455], ["M9", 265.06, 4.455], ["M9", 265.06, 6.455], ["M9", 265.06, 8.455], ["M9", 265.06, 10.455], ["M9", 265.06, 12.455], ["M9", 265.06, 14.455], ["M9", 265.06, 16.455], ["M9", 265.06, 18.455], ["M9", 265.06, 20.455], ["M9", 259.66, 4.455], ["M9", 259.66, 6.455], ["M9", 259.66, 8.455], ["M9", 259.66, 10.455], ["M9", 259.66, 12.455], ["M9", 259.66, 14.455], ["M9", 259.66, 16.455], ["M9", 259.66, 18.455], ["M9", 259.66, 20.455], ["M9", 270.46, 84.455], ["M9", 270.46, 86.455], ["M9", 270.46, 88.455], ["M9", 270.46, 90.455], ["M9", 270.46, 92.455], ["M9", 270.46, 94.455], ["M9", 270.46, 96.455], ["M9", 270.46, 98.455], ["M9", 270.46, 100.455], ["M9", 265.06, 84.455], ["M9", 265.06, 86.455], ["M9", 265.06, 88.455], ["M9", 265.06, 90.455], ["M9", 265.06, 92.455], ["M9", 265.06, 94.455], ["M9", 265.06, 96.455], ["M9", 265.06, 98.455], ["M9", 265.06, 100.455], ["M9", 259.66, 84.455], ["M9", 259.66, 86.455], ["M9", 259.66, 88.455], ["M9", 259.66, 90.455], ["M9", 259.66, 92.455], ["M9", 259.66, 94.455], ["M9", 259.66, 96.455], ["M9", 259.66, 98.455], ["M9", 259.66, 100.455], ["M9", 270.46, 164.455], ["M9", 270.46, 166.455], ["M9", 270.46, 168.455], ["M9", 270.46, 170.455], ["M9", 270.46, 172.455], ["M9", 270.46, 174.455], ["M9", 270.46, 176.455], ["M9", 270.46, 178.455], ["M9", 270.46, 180.455], ["M9", 265.06, 164.455], ["M9", 265.06, 166.455], ["M9", 265.06, 168.455], ["M9", 265.06, 170.455], ["M9", 265.06, 172.455], ["M9", 265.06, 174.455], ["M9", 265.06, 176.455], ["M9", 265.06, 178.455], ["M9", 265.06, 180.455], ["M9", 259.66, 164.455], ["M9", 259.66, 166.455], ["M9", 259.66, 168.455], ["M9", 259.66, 170.455], ["M9", 259.66, 172.455], ["M9", 259.66, 174.455], ["M9", 259.66, 176.455], ["M9", 259.66, 178.455], ["M9", 259.66, 180.455]]
