@@ -91,6 +91,7 @@ handoff: $(FINAL_GDS) flow/handoff.tcl flow/route_maps.tcl flow/route_model.tcl
 	  $(ROUTE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CORNERS=$$corner $(ROUTE_LAYOUT) flow/route_model.tcl \
 	    > $(HANDOFF_DIR)/model_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/model_$$corner.log; exit 1; }; \
 	done
+	$(MAKE) --no-print-directory ir-report
 	ls -l $(HANDOFF_DIR)
 
 # Skew and port register spread after the tree and after routing
@@ -121,3 +122,52 @@ check-handoff-maps-selftest:
 	  --work $(HANDOFF_TESTS)
 	$(PYTHON) scripts/check_mbist_map.py --self-test --netlist $(HANDOFF_NETLIST) --map $(HANDOFF_DIR)/mbist_map.txt \
 	  --rtl-dir rtl --work $(HANDOFF_TESTS)
+
+# Static drop report for chip integration, with information runs at coarser bump pitches
+# A coarse run reads a copy of the sign-off configuration with only its sources include swapped, because included files can't override one another's sources.
+# A coarse run may fail the drop limit (exit 1) and still hold its figures, and ir_report.py fails on a check that did not run.
+# The sign-off grid and the coarse grids run side by side, and only the sign-off grid must pass.
+# The DEF's digest is compared after the runs, because the sign-off command records its inputs' digests only at the end of a run.
+IR_RUN = build/signoff-ir-report
+IR_PITCHES = 50 80 160
+.PHONY: ir-report
+ir-report:
+	mkdir -p $(HANDOFF_DIR) $(IR_RUN)-pitch
+	sha256sum $(FINAL_DEF) > $(IR_RUN)-pitch/final.def.sha256
+	for pitch in $(IR_PITCHES); do \
+	  folder=$(IR_RUN)-pitch/$$pitch; \
+	  mkdir -p $$folder; \
+	  $(PYTHON) scripts/bump_sources.py $(FINAL_DEF) --pitch $$pitch --output $$folder/power_sources.toml; \
+	  sed "s|\"signoff/power_sources.toml\"|\"$$folder/power_sources.toml\"|" $(SIGNOFF_CONFIG) > $$folder/ilminster_rfe.toml; \
+	  grep -q "\"$$folder/power_sources.toml\"" $$folder/ilminster_rfe.toml || { echo "no sources include in $(SIGNOFF_CONFIG)"; exit 1; }; \
+	done
+	signoff run $(SIGNOFF_CONFIG) --only ir --out $(IR_RUN) > $(IR_RUN)-pitch/40.log 2>&1 & runs="$$!:40"; \
+	for pitch in $(IR_PITCHES); do \
+	  signoff run $(IR_RUN)-pitch/$$pitch/ilminster_rfe.toml --only ir --out $(IR_RUN)-$$pitch > $(IR_RUN)-pitch/$$pitch.log 2>&1 & \
+	  runs="$$runs $$!:$$pitch"; \
+	done; \
+	failed=0; for run in $$runs; do \
+	  status=0; wait $${run%%:*} || status=$$?; pitch=$${run##*:}; \
+	  echo "ir-report: run at $$pitch um pitch ended with exit status $$status"; tail -3 $(IR_RUN)-pitch/$$pitch.log; \
+	  if [ $$pitch = 40 ] && [ $$status -ne 0 ]; then failed=1; fi; \
+	  if [ $$status -gt 1 ]; then failed=1; fi; \
+	done; test $$failed -eq 0
+	sha256sum --check --quiet $(IR_RUN)-pitch/final.def.sha256 || { echo "$(FINAL_DEF) changed during the runs"; exit 1; }
+	$(PYTHON) scripts/ir_report.py --config $(SIGNOFF_CONFIG) --run $(IR_RUN) \
+	  $(foreach pitch,$(IR_PITCHES),--coarse $(pitch) $(IR_RUN)-pitch/$(pitch)/ilminster_rfe.toml $(IR_RUN)-$(pitch)) \
+	  --text $(HANDOFF_DIR)/ir_report.txt --picture $(HANDOFF_DIR)/ir_drop.png
+
+# Picture of the routed layout, for the README
+.PHONY: route-image
+route-image: $(FINAL_DEF) flow/image.tcl
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) IMAGE=$(ROUTE_RESULTS)/routed.png $(DRAW) > $(ROUTE_RESULTS)/image_routed.log 2>&1 \
+	  || (tail -20 $(ROUTE_RESULTS)/image_routed.log; false)
+	cp $(ROUTE_RESULTS)/routed.png runs/routed.png
+	convert runs/routed.png -resize 560x -colors 64 runs/routed_small.png
+
+# Copy the text views that integration reads into handoff/, for a commit; the sign-off proves them equal to a rebuild
+HANDOFF_VIEWS = ilminster_rfe.lef ilminster_rfe_ss.lib ilminster_rfe_ff.lib scan_chains.txt mbist_map.txt ir_report.txt ir_drop.png
+.PHONY: handoff-views
+handoff-views:
+	mkdir -p handoff
+	for view in $(HANDOFF_VIEWS); do cp $(HANDOFF_DIR)/$$view handoff/$$view; done

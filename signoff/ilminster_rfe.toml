@@ -11,6 +11,27 @@ synth = "$synthesis/ilminster_rfe.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# Hand-off views, committed and rebuilt from the routed layout by make handoff
+[[rebuilt]]
+committed = "handoff/ilminster_rfe.lef"
+built = "build/handoff/ilminster_rfe.lef"
+
+[[rebuilt]]
+committed = "handoff/ilminster_rfe_*.lib"
+built = "build/handoff/ilminster_rfe_*.lib"
+
+[[rebuilt]]
+committed = "handoff/scan_chains.txt"
+built = "build/handoff/scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/mbist_map.txt"
+built = "build/handoff/mbist_map.txt"
+
+[[rebuilt]]
+committed = "handoff/ir_report.txt"
+built = "build/handoff/ir_report.txt"
+
 # Modes
 [[mode]]
 name = "func"
