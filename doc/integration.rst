@@ -70,7 +70,10 @@ write. The pass-through bus is not reset.
 Port budgets
 ------------
 
-Each input and output is registered at its pin. The budgets below are the
+Every output and every input other than a ready is registered at its pin. The
+ready inputs (``host_cpl_ready`` and each egress interface's ``desc_ready`` and
+``data_ready``) are used in the cycle they arrive and drive a few gate levels
+inside the block. The budgets below are the
 delays outside the block, from the clock edge at the block's ``clk`` pin, and
 every minimum is 0 ps. Each port is driven by a BUFx2 and sees a 4 fF load.
 
@@ -135,51 +138,138 @@ Scan
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 balanced within 10% of the mean length, with ``scan_en`` as the shift enable of
 the scan flip-flops and the test enable of the clock gates. Shift at up to
-100 MHz with ``scan_en`` high. The flow writes the chain list, with the length
-and order of each chain, beside the netlist.
+100 MHz with ``scan_en`` high. The chain list in ``handoff/scan_chains.txt``
+gives the order of each chain from ``scan_in`` to ``scan_out``. The scan
+flip-flops have only an inverted output, and chains 0, 5 and 10 invert the data
+they shift while the other 13 do not (counted by ``make check-handoff-maps``).
 
 
 Hand-off views
 --------------
 
-The Makefile builds the views from the routed database.
+``make handoff`` builds the views from the routed database into
+``build/handoff``. The text views that integration reads are committed in
+``handoff/``, each with a first line that names the make target that wrote it,
+and the whole sign-off proves each equal to the view rebuilt from the routed
+database (``[[rebuilt]]`` in the sign-off configuration). The GDS, the netlist
+and the SPEF are too large to commit. The sign-off's drc and lvs checks cover
+the GDS, and its equivalence check proves the netlist equal to the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 30 48
 
    * - View
-     - Use
-   * - GDS
-     - Layout for the chip merge
+     - File
+     - Use, and what proves it
    * - LEF abstract
-     - Outline, pins in the order above, and obstructions for chip placement and routing
+     - ``handoff/ilminster_rfe.lef``
+     - Outline, pins in the order above and obstructions. Rebuilt by the
+       sign-off, and ``make check-pins-final`` holds its pins to the pin plan
+       and to the final DEF.
    * - Liberty, SS and FF
-     - Timing model of the block at each corner
+     - ``handoff/ilminster_rfe_ss.lib``, ``handoff/ilminster_rfe_ff.lib``
+     - Timing model of the block at each corner. Rebuilt by the sign-off,
+       within 1% or 0.5 ps.
+   * - Scan chain list
+     - ``handoff/scan_chains.txt``
+     - The 16 chains with their flip-flops in shift order.
+       ``make check-handoff-maps`` traces each chain in the netlist.
+   * - MBIST map
+     - ``handoff/mbist_map.txt``
+     - The macro and controller of each ``mbist_fail`` bit.
+       ``make check-handoff-maps`` holds it to the 19 macros of the netlist and
+       to the RTL's connections.
+   * - IR report
+     - ``handoff/ir_report.txt``, ``handoff/ir_drop.png``
+     - Static drop per rail at the slow corner, below
+   * - GDS
+     - ``build/flow/final.gds``
+     - Layout for the chip merge, checked by the sign-off's drc and lvs
    * - Netlist
-     - Gate-level netlist with scan inserted, for chip simulation and equivalence
-   * - SPEF
+     - ``build/handoff/ilminster_rfe.v``
+     - Gate-level netlist with scan inserted, proved equal to the RTL by the
+       sign-off's equivalence check
+   * - SPEF, SS and FF
+     - ``build/handoff/ilminster_rfe_*.spef``
      - Parasitics of the routed block for flat chip timing
    * - SDC, one per mode
-     - The constraints of func, mbist and shift, for chip timing
-   * - Scan chain list
-     - Chains with their flip-flops in shift order
-   * - MBIST map
-     - Macros of each controller and their ``mbist_fail`` bits
-   * - IR report
-     - Static drop per rail at the slow corner
+     - ``build/handoff/sdc/``
+     - The constraints of func, mbist and shift, the same files as
+       ``constraints/``
+
+The Liberty models time mode func: ``scan_en`` is held at 0, so the shift
+paths, the scan inputs' shift budgets and the mbist mode's settings are not
+in them. Time shift and mbist at chip level flat, with the netlist, the SPEF
+and the SDC of the mode. The models are written without ``set_driving_cell``
+on the ports, so that the clock port's driver is not counted into every arc,
+and each corner in a session of its own.
+
+The clock insertion delay from ``clk`` to the registers is given in the models
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` of pin ``clk``. Balance
+the chip's clock against these figures, at a clock slew of 20 ps on ``clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Earliest arrival (early derate)
+     - Latest arrival (late derate)
+   * - SS
+     - 238 ps
+     - 394 ps
+   * - FF
+     - 136 ps
+     - 224 ps
 
 
 Power
 -----
 
-The block takes its supply from C4 bumps on a 40 um square grid centred on its
-area (7 x 6 bumps, the first at 25.557, 12.455 um from the lower left corner),
-VDD and VSS alternating in a checkerboard with VDD at the lower left, each bump
-a 16 um square pad on M9 over the block's M9 straps. The chip's bump map must
-put its bumps there, or the block's drop must be analysed again from the
-bumps it does get. Its static drop is signed off within 2% of 0.63 V per rail,
-measured from those bumps, with each 64x256 macro at 2.0 mW and
-every other macro at 1.0 mW. Drops of the block and of the chip's supply
-network add, so this 2% is the block's share, and the package and bump network
-must stay within the rest of the chip's IR-drop budget.
+The block takes its supply from fine-pitch copper pillar bumps (micro-bumps)
+on a 40 um square grid centred on its area (7 x 6 bumps, the first at 25.557,
+12.455 um from the lower left corner), VDD and VSS alternating in a
+checkerboard with VDD at the lower left, each bump a 16 um square pad on M9
+over the block's M9 straps. C4 bumps, at 130 um pitch and more, cannot give
+this grid. The chip's bump map must put its bumps there, or the block's drop
+must be analysed again from the bumps it does get. Its static drop is signed
+off within 2% of 0.63 V per rail, measured from those bumps, with each 64x256
+macro at 2.0 mW and every other macro at 1.0 mW. Drops of the block and of the
+chip's supply network add, so this 2% is the block's share, and the package
+and bump network must stay within the rest of the chip's IR-drop budget.
+
+``handoff/ir_report.txt`` gives the source model, the macro powers, the worst
+drop of each rail and where it lies, and the drop by 40 um tile, and
+``handoff/ir_drop.png`` maps the drop of both rails. As information for the
+bump map, and not as sign-off figures, the report also gives the drop of the
+same layout and grid fed from coarser grids of the same pattern:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Bump pitch
+     - VDD
+     - VSS
+     - Within 2%
+   * - 40 um (signed off)
+     - 1.53%
+     - 1.04%
+     - yes
+   * - 50 um
+     - 1.74%
+     - 1.47%
+     - yes
+   * - 80 um
+     - 2.97%
+     - 2.52%
+     - no
+   * - 160 um
+     - 8.89%
+     - 8.62%
+     - no
+
+To stay within 2%, the block needs bumps of both rails at 50 um pitch or
+finer over its whole area, each with a 16 um pad over the M9 straps of its
+net. Pitches between 50 and 80 um were not analysed.

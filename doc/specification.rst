@@ -420,9 +420,10 @@ own, on the input of its nearest leaf buffer or of one above it: the lowest
 that gives 15 ps of hold at FF while setup at SS keeps 100 ps. So the SRAM is
 clocked a little ahead of the registers that feed it, and most inputs meet
 hold without a buffer. The stage counts the hold buffers in front of SRAM
-inputs alone. The layout of commit ba349a3 has 627 of them, nearly all at
-three of the remote0 buffers, out of 3,061 hold buffers in all. The
-count follows the tree and has ranged from 139 to 627 between layouts.
+inputs alone. The layout of commit ba349a3 has 625 of them, nearly all at
+three of the remote0 buffers, out of 3,061 hold buffers in all, and the layout
+of commit 93377f8 none, out of 1,403. The count follows the tree and has ranged
+from 0 to 627 between layouts.
 
 
 Power grid
@@ -455,12 +456,14 @@ as those of M6. From each bump the current spreads through M9 and M8 first, and
 M9 has 0.4 ohm a square, so the mesh is as wide as the deck's spacing of 1.0 um
 between wide straps allows.
 
-The feed points are C4 bumps on a 40 um square grid centred on the die, VDD
-and VSS alternating in a checkerboard, each a 16 um square pad on M9 that feeds
-the M9 straps under it along the 16 um it covers. The frozen die of 291.1 x 224.9 um
-holds 7 x 6 whole pads, 21 on each rail, whose outer rows and columns stand
-12.5 um and 25.6 um inside the die edges. The grid is centred because the
-chip's bump map continues past the block's edges, so that cells at the edges
+The feed points are fine-pitch copper pillar bumps (micro-bumps) on a 40 um
+square grid centred on the die, VDD and VSS alternating in a checkerboard, each
+a 16 um square pad on M9 that feeds the M9 straps under it along the 16 um it
+covers. C4 bumps, at 130 um pitch and more, cannot give this grid. The frozen
+die of 291.1 x 224.9 um holds 7 x 6 whole pads, 21 on each rail, whose outer
+rows and columns stand 12.5 um and 25.6 um inside the die edges. The grid is
+centred because the chip's bump map continues past the block's edges, so that
+cells at the edges
 lie no further from a bump row than cells inside the grid.
 
 Static drop must stay within 2% per rail (12.6 mV at 0.63 V) at the slow
@@ -674,8 +677,12 @@ SRAM views take a 10% derate.
 
 Each port budget leaves a hop inside the block from the pin to the first
 register, or from the last register to the pin, of the period less the
-uncertainty and the outside budget. Each top-level input and output is
-registered at its pin, with no logic between pin and register.
+uncertainty and the outside budget. Every output and every input other than
+a ready is registered at its pin, with no logic between pin and register. The
+ready inputs (``host_cpl_ready`` and the ``desc_ready`` and ``data_ready`` of
+each egress interface) are used in the cycle they arrive, so each drives a few
+gate levels in its hop (credit counters, read pointers and clock gate enables,
+12 to 145 registers each), and these hops are the block's tightest setup paths.
 
 .. list-table::
    :header-rows: 1
@@ -745,9 +752,9 @@ With the constraints read after the parasitics, the flow reads hold at most
 which sign-off reads at 14.7 ps or more there), and setup at most 2.7 ps above
 sign-off. The ECO stage therefore repairs hold to 8 ps and setup to 3 ps. At
 FF that is 4 ps for the extraction difference and 4 ps that sign-off must
-still read, and at SS it covers the whole difference. The margins of the earlier stages (setup 10 ps
-and hold 5 ps after the clock tree, setup 5 ps and hold 3 ps on the global
-routes) only keep the paths near their goal until the wires are known.
+still read, and at SS it covers the whole difference. The margins of the
+earlier stages (setup 10 ps and hold 5 ps after the clock tree, setup 5 ps and
+hold 3 ps on the global routes) only keep the paths near their goal until the wires are known.
 
 Test pins
 ~~~~~~~~~
