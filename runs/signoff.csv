@@ -2,15 +2,15 @@ name,figure,value
 ilminster_rfe,bench_descriptors_per_kcycle,250
 ilminster_rfe,bench_mbist_cycles,2566
 ilminster_rfe,bench_payload_beats_per_kcycle,1000
-ilminster_rfe,cell_area_um2,14145.8
+ilminster_rfe,cell_area_um2,13993.7
 ilminster_rfe,core_area_um2,63263.9
 ilminster_rfe,die_area_um2,65474.4
 ilminster_rfe,excepted_endpoints,0
 ilminster_rfe,exceptions,2
-ilminster_rfe,hold_slack_ns,0.002922
+ilminster_rfe,hold_slack_ns,0.006469
 ilminster_rfe,period_ns,1.0666
-ilminster_rfe,power_mw,115.799
-ilminster_rfe,setup_slack_ns,0.068695
+ilminster_rfe,power_mw,115.257
+ilminster_rfe,setup_slack_ns,0.042589
 ilminster_rfe,synth_cells,70935
 ilminster_rfe,timed_endpoints,159762
-ilminster_rfe,wire_length_um,1.19828e+06
+ilminster_rfe,wire_length_um,1.21819e+06
