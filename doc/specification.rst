@@ -868,6 +868,28 @@ simulation passes a pattern through every chain of the stitched netlist, and a
 short four-state simulation checks that no control output is unknown after
 reset.
 
+The layout and the hand-off views have checks of their own, each with a
+self-test on broken copies, and the sign-off configuration names the faults of
+every self-test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Holds
+   * - ``make check-floorplan``
+     - the placed design to the floorplan and scan targets (utilization,
+       keep-outs, pin sides, macro orientation, chains, routing layers)
+   * - ``make check-pins``, ``make check-pins-final``
+     - the placed DEF, the final DEF and the LEF abstract to the pin plan
+   * - ``make check-clocks``
+     - every port register within 30 ps of the mean clock arrival after the
+       tree, routing and the ECO stage
+   * - ``make check-handoff-maps``
+     - the scan chain list to the chains traced in the hand-off netlist, and
+       the memory test map to the netlist's macros and the RTL's fail bits
+
 
 Protocol model findings
 -----------------------

@@ -241,7 +241,7 @@ fresh clone of commit 35234ec in 13 minutes 37 seconds.
 Draws of the DRC windows
 ------------------------
 
-Seeds 2 to 9 (``signoff run --only drc --seed N``) ran on the same GDS as the
+Seeds 2 to 11 (``signoff run --only drc --seed N``) ran on the same GDS as the
 whole run, and all passed. ``scripts/drc_windows.py`` places their window clips
 on the die's 30 x 23 grid:
 
@@ -256,12 +256,14 @@ on the die's 30 x 23 grid:
    signoff-new-drc7/drc: 138 windows, 22 new, 384 so far
    signoff-new-drc8/drc: 138 windows, 11 new, 395 so far
    signoff-new-drc9/drc: 138 windows, 19 new, 414 so far
-   union: 414 of 690 windows (30 x 23)
-   macros: 19 placed, 91 windows wholly on them, of which the union holds 8
-   others: 406 of 599 windows that are not wholly on macros
+   signoff-new-drc10/drc: 138 windows, 11 new, 425 so far
+   signoff-new-drc11/drc: 138 windows, 7 new, 432 so far
+   union: 432 of 690 windows (30 x 23)
+   macros: 19 placed, 91 windows wholly on them, of which the union holds 12
+   others: 420 of 599 windows that are not wholly on macros
 
 The draws of the earlier layout do not count, since every wire near the pins
-moved. 276 windows have not been through the deck on this layout, 193 of them
+moved. 258 windows have not been through the deck on this layout, 179 of them
 not wholly on macros, and each new seed adds fewer than the last.
 
 Not checked
@@ -269,7 +271,7 @@ Not checked
 
 The correlation covers mode func only, since mbist times the same paths and
 shift's setup is 7.5 ns clear. The cause of the flow's lower setup at the output
-ports at FF was not found. DRC has been run on 414 of the 690 windows of this
+ports at FF was not found. DRC has been run on 432 of the 690 windows of this
 layout.
 
 Full correlation table of the closed layout
