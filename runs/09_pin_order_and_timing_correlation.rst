@@ -241,7 +241,7 @@ fresh clone of commit 35234ec in 13 minutes 37 seconds.
 Draws of the DRC windows
 ------------------------
 
-Seeds 2 to 11 (``signoff run --only drc --seed N``) ran on the same GDS as the
+Seeds 2 to 13 (``signoff run --only drc --seed N``) ran on the same GDS as the
 whole run, and all passed. ``scripts/drc_windows.py`` places their window clips
 on the die's 30 x 23 grid:
 
@@ -258,12 +258,14 @@ on the die's 30 x 23 grid:
    signoff-new-drc9/drc: 138 windows, 19 new, 414 so far
    signoff-new-drc10/drc: 138 windows, 11 new, 425 so far
    signoff-new-drc11/drc: 138 windows, 7 new, 432 so far
-   union: 432 of 690 windows (30 x 23)
-   macros: 19 placed, 91 windows wholly on them, of which the union holds 12
-   others: 420 of 599 windows that are not wholly on macros
+   signoff-new-drc12/drc: 138 windows, 7 new, 439 so far
+   signoff-new-drc13/drc: 138 windows, 5 new, 444 so far
+   union: 444 of 690 windows (30 x 23)
+   macros: 19 placed, 91 windows wholly on them, of which the union holds 13
+   others: 431 of 599 windows that are not wholly on macros
 
 The draws of the earlier layout do not count, since every wire near the pins
-moved. 258 windows have not been through the deck on this layout, 179 of them
+moved. 246 windows have not been through the deck on this layout, 168 of them
 not wholly on macros, and each new seed adds fewer than the last.
 
 Not checked
@@ -271,7 +273,7 @@ Not checked
 
 The correlation covers mode func only, since mbist times the same paths and
 shift's setup is 7.5 ns clear. The cause of the flow's lower setup at the output
-ports at FF was not found. DRC has been run on 432 of the 690 windows of this
+ports at FF was not found. DRC has been run on 444 of the 690 windows of this
 layout.
 
 Full correlation table of the closed layout

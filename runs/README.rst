@@ -125,12 +125,12 @@ corner. Each row names the record that gives its cause and reports.
      - none (87 gcell edges into the reserve)
      - not run
      - 291.11 x 224.91 um
-   * - Pin order, timing correlation and the ECO stage: whole sign-off, SIGNOFF PASS, and eleven DRC draws
+   * - Pin order, timing correlation and the ECO stage: whole sign-off, SIGNOFF PASS, and thirteen DRC draws
      - 35234ec
-     - whole sign-off, recorded, drc seeds 2 to 11
+     - whole sign-off, recorded, drc seeds 2 to 13
      - +42.6 (sign-off)
      - 0
      - +6.5 (sign-off, FF)
      - none
-     - none in 432 of 690 windows
+     - none in 444 of 690 windows
      - 291.11 x 224.91 um

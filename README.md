@@ -47,7 +47,7 @@ reports.
 | Scan | 16 chains within 10% | 16 chains of 1,473 or 1,474, traced in the netlist, shift simulation passes | own checks with the whole sign-off, 35234ec |
 | Pin order | the specification's pin plan | every pin of the final DEF and the LEF abstract in order | own check with the whole sign-off, 35234ec |
 | Routing | M1 to M7 signal, M8 and M9 power, no violations | 0 opens, shorts or violations | whole sign-off, 35234ec |
-| DRC and LVS | no marker beyond stock; every pin on its net | pass; DRC in 432 of 690 windows over eleven draws | whole sign-off and drc seeds 2 to 11, 35234ec |
+| DRC and LVS | no marker beyond stock; every pin on its net | pass; DRC in 444 of 690 windows over thirteen draws | whole sign-off and drc seeds 2 to 13, 35234ec |
 | Static IR drop | 2% per rail | 1.53% VDD, 1.04% VSS | whole sign-off, 35234ec |
 | Power | reported | 115.3 mW on the workload at SS | whole sign-off, 35234ec |
 | Hand-off views | equal to the views rebuilt from the routed layout | LEF, Liberty at SS and FF, scan chain list, memory test map and IR report equal | whole sign-off (rebuilt), 35234ec |
@@ -89,9 +89,9 @@ Open, and known weak points:
   and fails on both mutants, but the mutation figure still counts them. The
   testbench guide gives the details.
 - The design is 42% over the planned cell count, as above.
-- The drc check samples 138 of the die's 690 windows a run. Eleven draws
-  passed on this layout and together cover 432 windows
-  (`scripts/drc_windows.py`); 179 of the rest are not wholly on macros and
+- The drc check samples 138 of the die's 690 windows a run. Thirteen draws
+  passed on this layout and together cover 444 windows
+  (`scripts/drc_windows.py`); 168 of the rest are not wholly on macros and
   have not been through the deck.
 - Dynamic drop has not been analysed. The IR report gives the static drop at
   40, 50, 80 and 160 um bump pitch; the block needs bumps at 50 um pitch or
