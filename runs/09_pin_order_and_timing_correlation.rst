@@ -268,6 +268,45 @@ The draws of the earlier layout do not count, since every wire near the pins
 moved. 246 windows have not been through the deck on this layout, 168 of them
 not wholly on macros, and each new seed adds fewer than the last.
 
+Release run
+-----------
+
+``make signoff`` ran in a fresh clone of commit 7f1e5a7 with an empty build
+folder, beside the locked limits. It rebuilt the netlist and the final DEF bit
+for bit (``09460d72edd250f249ee0ac136b579d8`` and
+``4b3693c52fe74937ad1200208d887f30``), built the hand-off views with the IR
+report, passed every own check with its self-test, and ran the whole sign-off
+with ``--release``. All checks passed except ``faults``, and the record
+compared 17 of 17 figures. The faults check stopped with an error on 15 of its
+34 faults, because the machine's disk filled while sign-off copied the project
+for each fault:
+
+.. code-block:: text
+
+   way2_bist_enable_stuck error the project could not be copied: [Errno 28] No space left on device
+   ERROR faults       19 of 34 items passed, 191 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL ilminster_rfe (not signed off): 30 passed; failed: faults
+
+Scratch folders of earlier runs (46 GB) were removed, and the last step of
+``make signoff``, ``signoff run signoff/ilminster_rfe.toml --release``, was
+repeated in the same clone on the build that ``make signoff`` had made:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, design, structure, bench, placement, coverage,
+         equiv, crossings, lvs, gatesim, rtl, power, grid, drc, mutants,
+         parasitics, electrical, slack, corners, macros, exceptions, clocks,
+         constrained, sdc, ir, routing, goals, faults, record
+   N/A   frozen, antenna, levels
+   PASS  faults       34 of 34 items passed, 176 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ilminster_rfe: 31 passed; not applicable: frozen, antenna, levels
+
+The repeated run took 54 minutes. Nothing was open, the four release-only
+faults of the netlist simulations were planted and caught, and the figures
+equal the record of the whole sign-off above.
+
 Not checked
 -----------
 

@@ -134,3 +134,12 @@ corner. Each row names the record that gives its cause and reports.
      - none
      - none in 444 of 690 windows
      - 291.11 x 224.91 um
+   * - Pin order, timing correlation and the ECO stage: release run
+     - 7f1e5a7
+     - synthesis to GDS from a clean clone, hand-off, own checks, whole sign-off with ``--release``
+     - +42.6 (sign-off)
+     - 0
+     - +6.5 (sign-off, FF)
+     - none
+     - none
+     - 291.11 x 224.91 um

@@ -59,11 +59,16 @@ This block is flat: flat timing across a hierarchy does not apply to it.
 
 ## Release 1.0
 
-This commit is the candidate for release 1.0. The whole sign-off of commit
-35234ec, which built the same layout, ended in **SIGNOFF PASS** (30 checks
-passed, the lock and the rebuilt hand-off views among them). The release run,
-`make signoff` with `--release` in a fresh clone of this commit, has not
-finished at this commit.
+Release 1.0 is commit 7f1e5a7; the commits after it add records and documents
+only. `make signoff` in a fresh clone of that commit, with an empty build
+folder, rebuilt the netlist and the final DEF bit for bit, built the hand-off
+views, passed the project's own checks and ran the whole sign-off with
+`--release`. Its faults check stopped on 15 of 34 faults when the machine's
+disk filled, so its last step was repeated in the same clone once scratch
+folders were removed, and ended in **SIGNOFF PASS** (31 checks passed, nothing
+open, all 34 faults caught, the record compared). The pin order and timing
+correlation record gives both runs. The figures of the table are those of the
+recorded run, which the release run compared and matched.
 
 Closed: the specification and interface, the protocol models, the reference
 model, the RTL of every unit (frozen at commit 28e83f4), the testbench with its
