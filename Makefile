@@ -11,6 +11,7 @@ include mk/route.mk
 include tools/equiv.mk
 include tools/netsim.mk
 include tools/enable.mk
+include mk/eco.mk
 
 .PHONY: all ci model test-model bench-signoff early signoff own-checks power-sources clean
 

@@ -1,0 +1,65 @@
+# Release 1.1: the host fence change, as a patch on a copy of release 1.0's sources and on its routed database
+
+ECO_BUILD = build/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_FLOW = $(ECO_BUILD)/flow
+ECO_PATCH = eco/host_fence.patch
+ECO_STAMP = $(ECO_SRC)/.applied
+ECO_SIGNOFF_CONFIG = signoff/ilminster_rfe_1_1.toml
+ECO_RTL_SOURCES = $(ECO_SRC)/rtl/rfe_pkg.sv $(filter-out $(ECO_SRC)/rtl/rfe_pkg.sv,$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES)))
+ECO_START_DIGEST = 4b3693c52fe74937ad1200208d887f30
+
+# The same make, on the 1.1 sources and folders, for synthesis, the stages after the ECO stage and the hand-off
+ECO_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 FLOW_DIR=$(ECO_FLOW) ROUTE_RESULTS=$(ECO_FLOW) \
+  LIB_DIR=$(LIB_DIR) SYN_DIR=$(ECO_BUILD)/syn HANDOFF_DIR=$(ECO_BUILD)/handoff HANDOFF_TESTS=$(ECO_BUILD)/handoff_tests \
+  NETSIM_DIR=$(ECO_BUILD)/netsim IR_RUN=$(ECO_BUILD)/signoff-ir-report SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
+  RTL_SOURCES="$(ECO_RTL_SOURCES)" ENABLE_DIR=$(ECO_BUILD)/enable
+
+ifndef ECO_INNER
+
+.PHONY: eco-src eco-synth eco-patch eco-final eco-handoff eco-bench-signoff
+
+# Copy the sources of release 1.0 and apply the change
+eco-src: $(ECO_STAMP)
+$(ECO_STAMP): $(ECO_PATCH) $(RTL_SOURCES) $(wildcard tb/*.sv) $(wildcard model/*.py)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch -s < $(ECO_PATCH)
+	touch $@
+
+# Synthesis of the changed RTL, which equivalence holds the patched layout to
+eco-synth: $(ECO_STAMP)
+	$(ECO_MAKE) synth
+
+# Patch the routed database of release 1.0 and route the touched nets
+eco-patch: $(ECO_FLOW)/5_patched.odb
+$(ECO_FLOW)/5_patched.odb: $(FINAL_DEF) eco/host_fence.tcl flow/route_common.tcl flow/settings.tcl
+	mkdir -p $(ECO_FLOW)/reports
+	$(ROUTE_ENV) RESULTS_DIR=$(ECO_FLOW) REPORTS_DIR=$(ECO_FLOW)/reports ECO_START=$(FINAL_DB) \
+	  ECO_START_DEF=$(FINAL_DEF) ECO_START_DIGEST=$(ECO_START_DIGEST) ECO_START_CHAINS=$(FLOW_DIR)/scan_chains_cts.txt \
+	  $(LAYOUT) eco/host_fence.tcl > $(ECO_FLOW)/patch.log 2>&1 || (tail -20 $(ECO_FLOW)/patch.log; false)
+	grep -E "^(start|port|patch):" $(ECO_FLOW)/patch.log
+
+# ECO stage on the patched database: repairs only where its reports call for them
+$(ECO_FLOW)/6_eco.odb: $(ECO_FLOW)/5_patched.odb flow/eco.tcl flow/route_common.tcl flow/route_clocks.tcl
+	$(ROUTE_ENV) RESULTS_DIR=$(ECO_FLOW) REPORTS_DIR=$(ECO_FLOW)/reports ECO_INPUT=5_patched \
+	  $(LAYOUT) flow/eco.tcl > $(ECO_FLOW)/eco.log 2>&1 || (tail -20 $(ECO_FLOW)/eco.log; false)
+	grep "^ECO:" $(ECO_FLOW)/eco.log
+	cat $(ECO_FLOW)/reports/6_eco_input_timing.txt $(ECO_FLOW)/reports/6_eco_timing.txt
+
+# Final database, timing by mode and GDS, by the stages of release 1.0
+eco-final: $(ECO_FLOW)/final.gds
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/6_eco.odb flow/finish.tcl flow/route_report.tcl flow/route_gds.py
+	rm -f $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
+	$(ECO_MAKE) -o $(ECO_FLOW)/6_eco.odb final
+
+# Hand-off views of release 1.1
+eco-handoff: $(ECO_FLOW)/final.gds $(ECO_STAMP)
+	$(ECO_MAKE) -o $(ECO_FLOW)/6_eco.odb -o $(ECO_FLOW)/final.odb handoff
+
+# Lock, design description and bench of release 1.1, with mutants and coverage
+eco-bench-signoff: $(ECO_STAMP)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-eco-bench
+
+endif
