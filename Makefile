@@ -34,7 +34,8 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
 
 # Everything that runs on every landing
-ci: test-model bench-signoff enable-check enable-selftest place check-floorplan check-pins check-pins-selftest equiv early
+ci: test-model bench-signoff enable-check enable-selftest place check-floorplan check-pins check-pins-selftest equiv early \
+  eco-test-model eco-bench-signoff
 
 # Feed points of the bumps, from the routed layout
 power-sources: $(FINAL_DEF)
@@ -44,9 +45,15 @@ power-sources: $(FINAL_DEF)
 own-checks: check-floorplan check-slvt check-clocks check-pins-final check-pins-selftest check-handoff-maps \
   check-handoff-maps-selftest netsim netsim-selftest enable-check enable-selftest
 
-# Whole sign-off from a clean checkout, with the release bars
-signoff: final handoff own-checks
-	signoff run $(SIGNOFF_CONFIG) --release
+# Whole sign-off of releases 1.0 and 1.1 from a clean checkout, with the release bars.
+# The coarse-pitch drop runs have served the IR reports, and are removed so that the fault copies stay small.
+signoff: final handoff own-checks eco-own-checks
+	rm -rf build/signoff-ir-report* $(ECO_BUILD)/signoff-ir-report*
+	df -h build/ | tail -1
+	status=0; \
+	  signoff run $(SIGNOFF_CONFIG) --release || status=1; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) --release || status=1; \
+	  test $$status -eq 0
 
 clean:
 	rm -rf build/*

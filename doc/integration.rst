@@ -7,6 +7,35 @@ time and test the block at chip level. The ports and their behaviour are in
 *Ilminster-RFE Interface*, and the design is in *Ilminster-RFE Specification*.
 
 
+Release 1.1
+-----------
+
+Release 1.1 adds the host fence: a write of register PORT_FENCE (index 0x08)
+fences the ports whose bits are set, and bit 19 of FENCE_STATUS_0 to
+FENCE_STATUS_2 records a host fence as the last cause. *Ilminster-RFE
+Interface*, section PORT_FENCE, describes both. Release 1.0 answers index 0x08
+with Invalid Field, so software can tell the releases apart by that write.
+
+The change was made as a functional ECO on the routed layout of release 1.0.
+The block has no spare cells, since every cell serves the function, so a
+functional change is an ECO on all layers that keeps the placement of the
+released cells. For chip integration:
+
+- Ports, pins, outline, port budgets, memories and the clock tree are those
+  of release 1.0, and the LEF abstract has the same pins. Only its
+  obstructions change where the new wires run.
+- The scan chain list changes. The three new registers lie on chain 6, which
+  grows from 1,474 to 1,477 flip-flops, and its shifted data is now inverted.
+- The Liberty models are rebuilt from the ECO layout. Their arcs differ from
+  release 1.0's by at most 4.0 ps at SS and 1.8 ps at FF, and the clock
+  insertion delay by under 0.1 ps.
+- The memory test map is unchanged.
+
+The views of release 1.1 are committed in ``handoff/1.1/`` and built by
+``make eco-handoff`` into ``build/eco/handoff``. Those of release 1.0 stay in
+``handoff/``. The table under Hand-off views holds for both.
+
+
 Pins
 ----
 

@@ -17,7 +17,11 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 FLOW_DIR=$(ECO_FLOW) ROUTE_R
 
 ifndef ECO_INNER
 
-.PHONY: eco-src eco-synth eco-patch eco-final eco-handoff eco-bench-signoff
+.PHONY: eco-src eco-synth eco-patch eco-final eco-handoff eco-bench-signoff eco-test-model eco-links eco-links-selftest \
+  check-clock-source check-clock-source-selftest eco-own-checks eco-handoff-views
+
+# The layout runs of the ECO take the eight threads of the stages after placement
+$(ECO_FLOW)/5_patched.odb $(ECO_FLOW)/6_eco.odb eco-links eco-links-selftest: private THREADS = $(ROUTE_THREADS)
 
 # Copy the sources of release 1.0 and apply the change
 eco-src: $(ECO_STAMP)
@@ -57,6 +61,43 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/6_eco.odb flow/finish.tcl flow/route_report.t
 # Hand-off views of release 1.1
 eco-handoff: $(ECO_FLOW)/final.gds $(ECO_STAMP)
 	$(ECO_MAKE) -o $(ECO_FLOW)/6_eco.odb -o $(ECO_FLOW)/final.odb handoff
+
+# Timing of the new registers' scan links in shift mode, which must hold at both corners
+ECO_LINK_ENV = $(ROUTE_ENV) RESULTS_DIR=$(ECO_FLOW) REPORTS_DIR=$(ECO_FLOW)/reports
+eco-links: $(ECO_FLOW)/final.gds
+	$(ECO_LINK_ENV) $(LAYOUT) eco/report_links.tcl > $(ECO_FLOW)/links.log 2>&1 || (tail -20 $(ECO_FLOW)/links.log; false)
+	grep "^scan links" $(ECO_FLOW)/links.log
+
+# The link report must refuse release 1.0's layout, which has no host fence registers
+eco-links-selftest:
+	mkdir -p $(ECO_BUILD)/links_selftest
+	status=0; $(ROUTE_ENV) REPORTS_DIR=$(ECO_BUILD)/links_selftest $(LAYOUT) eco/report_links.tcl \
+	  > $(ECO_BUILD)/links_selftest/links.log 2>&1 || status=$$?; \
+	  grep "no cause bit 3 register for port 0" $(ECO_BUILD)/links_selftest/links.log; \
+	  test $$status -ne 0 && echo "eco-links-selftest: the report fails on release 1.0 as it should"
+
+# The new registers must be clocked from the ungated leaf of cause bit 0 of their port
+ECO_CLOCKED = $(foreach port,0 1 2,--register 'u_port_control.fence_cause[$(port)][3]$$_DFFE_PP_=u_port_control.fence_cause[$(port)][0]$$_DFFE_PP_')
+check-clock-source: $(ECO_FLOW)/final.gds
+	$(PYTHON) scripts/check_clock_source.py --netlist $(ECO_FLOW)/final.v $(ECO_CLOCKED)
+
+check-clock-source-selftest: $(ECO_FLOW)/final.gds
+	$(PYTHON) scripts/check_clock_source.py --self-test --netlist $(ECO_FLOW)/final.v $(ECO_CLOCKED)
+
+# Reference model of release 1.1
+eco-test-model: $(ECO_STAMP)
+	$(PYTHON) -m pytest -q $(ECO_SRC)/model
+
+# The project's own checks on release 1.1: pins, hand-off maps, netlist simulation, clocks and links of the new registers
+eco-own-checks: eco-handoff
+	$(ECO_MAKE) -o $(ECO_FLOW)/6_eco.odb -o $(ECO_FLOW)/final.odb check-pins-final check-handoff-maps \
+	  check-handoff-maps-selftest netsim
+	$(MAKE) --no-print-directory check-clock-source check-clock-source-selftest eco-links eco-links-selftest
+
+# Copy the hand-off views of release 1.1 into handoff/1.1, for a commit; the sign-off proves them equal to a rebuild
+eco-handoff-views:
+	mkdir -p handoff/1.1
+	for view in $(HANDOFF_VIEWS); do cp $(ECO_BUILD)/handoff/$$view handoff/1.1/$$view; done
 
 # Lock, design description and bench of release 1.1, with mutants and coverage
 eco-bench-signoff: $(ECO_STAMP)

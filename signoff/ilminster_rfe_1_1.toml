@@ -12,6 +12,27 @@ synth = "$synthesis/ilminster_rfe.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# Hand-off views of release 1.1, committed and rebuilt from the ECO database by make eco-handoff
+[[rebuilt]]
+committed = "handoff/1.1/ilminster_rfe.lef"
+built = "build/eco/handoff/ilminster_rfe.lef"
+
+[[rebuilt]]
+committed = "handoff/1.1/ilminster_rfe_*.lib"
+built = "build/eco/handoff/ilminster_rfe_*.lib"
+
+[[rebuilt]]
+committed = "handoff/1.1/scan_chains.txt"
+built = "build/eco/handoff/scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/1.1/mbist_map.txt"
+built = "build/eco/handoff/mbist_map.txt"
+
+[[rebuilt]]
+committed = "handoff/1.1/ir_report.txt"
+built = "build/eco/handoff/ir_report.txt"
+
 # The ECO keeps the released layout: ports, pins and their order, outline, placement and clock tree
 [frozen]
 start = "build/flow/final.def"
@@ -233,3 +254,27 @@ names = [
 ]
 reason = "bits [63:24] of an ack from remote1 are ignored, as the interface description's ack format states: only the context tag [15:0] and the status [23:16] are read"
 
+# Faults of the ECO's own checks, each planted in a copy of the project and its build
+
+# Port 0 host cause register clocked behind the head clock gate, caught by the clock source check
+[[fault]]
+name = "eco_gated_clock"
+build = "python3 tests/faults/break_eco.py gated-clock build/eco/flow/final.v"
+command = "python3 scripts/check_clock_source.py --netlist build/eco/flow/final.v --register 'u_port_control.fence_cause[0][3]$_DFFE_PP_=u_port_control.fence_cause[0][0]$_DFFE_PP_'"
+says = "is gated"
+needs = ["build/eco/flow/final.v"]
+
+# Port 0 host cause register missing from the hand-off chain list, caught by the scan chain list check
+[[fault]]
+name = "eco_chain_without_register"
+build = "python3 tests/faults/break_eco.py chain-without-register build/eco/handoff/scan_chains.txt"
+command = "python3 scripts/check_scan_chains.py --netlist build/eco/handoff/ilminster_rfe.v --chains build/eco/handoff/scan_chains.txt"
+says = "differs from the netlist"
+needs = ["build/eco/handoff/ilminster_rfe.v", "build/eco/handoff/scan_chains.txt"]
+
+# ECO started from a layout other than release 1.0, refused by the patch script's digest check
+[[fault]]
+patch = "tests/faults/eco_wrong_start.patch"
+command = "make -o build/flow/final.def -o build/flow/final.odb -W eco/host_fence.tcl eco-patch"
+says = "the start layout is not release 1.0"
+needs = ["build/flow/final.odb", "build/flow/final.def", "build/flow/scan_chains_cts.txt"]
