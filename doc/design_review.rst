@@ -83,3 +83,45 @@ counterexample of the protocol models.
      - serious
      - A context is freed only when its ordering entry is cleared, its completion has been accepted and its last beat has been buffered at every live port or dropped. The ack collector already keeps the armed bit per context.
      - Message model of ``make model`` with the ``FREE_AFTER_BEATS`` rule, which gives this counterexample when switched off. Bench run fence with A's last beat held back past the fence of all its ports and the issue of B to the same block. A's context is not handed out again before that beat, and no replica of B is fenced while the host holds B's payload.
+
+Change 1.1
+----------
+
+The host fence of release 1.1 (register PORT_FENCE) was read against
+*Ilminster-RFE Interface* and the RTL and testbench of release 1.0. Each row
+is a finding of that reading, with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The testbench took ``REG_LAST`` as its last counter register. Its loops write random data to every index from 0x02 to ``REG_LAST`` and expect a write to the first unknown index to succeed as a counter clear. With ``REG_LAST`` at 0x08 those writes fence random ports, and the Invalid Field boundary is no longer tested.
+     - serious
+     - The bench has its own last counter index (``REG_LAST_COUNTER``, 0x07) for its counter loops, and unknown indexes start at 0x09. Its scoreboard models PORT_FENCE: the port is down in host order from the write, FENCE_STATUS counts the fence with bit 19, and earlier writes become uncertain on the port as in a fence window.
+     - Bench run config: index 0x09 read and written gets Invalid Field, 0x08 reads 0, writes of 0 and of bits above [2:0] fence nothing, each port fenced alone with the counters read back. A hand mutant with ``REG_LAST`` left at 0x07 fails every run that writes 0x08.
+   * - C2
+     - With the host request decoded from the registered write, a CONFIG_READ of PORT_STATUS in the next slot is formed in C1 while ``port_up`` still shows the port up, although a WRITE in that slot is already issued without it. Software that reads PORT_STATUS back to confirm the fence sees it fail.
+     - serious
+     - The host request is taken from the register write valid, index and data in the write's own cycle (C3), not from the registered decode, so the fence pulse comes in the next cycle and ``port_up`` falls before the next slot's C1. *Ilminster-RFE Interface*, section PORT_FENCE, states that the descriptor in the next slot sees the port down.
+     - Bench run config offers PORT_FENCE and a CONFIG_READ of PORT_STATUS back to back for each port, with the completions exactly 4 cycles apart and the port's bit read as 0, and a WRITE in the next slot completes with the port failed and never reaches it. Runs mbist and reset repeat this in the first slot after the memory test and after reset. A hand mutant with the registered request fails config, mbist and reset.
+   * - C3
+     - The configuration completion can be accepted on ``host_cpl`` in the cycle in which the fenced port's valids are still high, so a last transfer on that port can coincide with the acceptance.
+     - minor
+     - With the request of C2 the case does not occur: the completion is first offered in the cycle after the fence, the first in which the port's valids are low. The interface now states that the valids stay low from then until a bring-up, that no transfer takes place in or after the cycle in which the completion is accepted, and that no later descriptor reaches the port. The fence run measured exactly one cycle between the last transfer and the first offer in mid-traffic, so the order has no spare cycle.
+     - A bench check in every cycle of every run: while the completion of a PORT_FENCE write is offered, and until a bring-up of the port is taken, the port's descriptor and data valids are low. Bench run fence (``fence_host_mid_traffic``) fences a busy port. The hand mutant with the registered request fails this check in runs fence and random.
+   * - C4
+     - A leaf net of the clock tree may come from a clock gate (the context table's entry gates, the head gate, the egress gates). A new status register on a gated leaf loses updates while its gate is off.
+     - minor
+     - Each new cause register is clocked from the leaf net that clocks cause bit 0 of its port, found by query in the released database. ``scripts/check_clock_source.py`` traces each new register's clock pin to ``clk`` through buffers alone and holds it to the leaf of cause bit 0.
+     - ``make check-clock-source`` on the routed ECO netlist, and its self-test, which fails on a register behind the head clock gate. Sign-off's equiv check proves every register's clock equal to the resynthesised RTL's.
+   * - C5
+     - Each new register lengthens a scan chain, whose list, balance and shift timing change with it.
+     - minor
+     - The new registers are scan flip-flops, each stitched after cause bit 0 of its port with the same scan enable. The patch rewrites the chain list, and the hand-off list is written from the ECO database.
+     - ``make check-handoff-maps`` traces the 16 chains in the ECO netlist (chain 6 grows to 1,477, spread 0.20% of the mean). ``make netsim`` shifts a pattern through every chain of the routed ECO netlist. ``make eco-links`` reports the new scan links in shift mode: hold at FF at least 31.5 ps.

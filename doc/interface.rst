@@ -315,13 +315,45 @@ the table does not list are ignored.
      - FENCE_STATUS_0 to FENCE_STATUS_2
      - R, write clears
      - 0
-     - [15:0] number of times port *p* (index 0x05 + *p*) was fenced, saturating. [16] last cause was an ack timeout, [17] last cause was a blocked port, [18] last cause was an error ack
+     - [15:0] number of times port *p* (index 0x05 + *p*) was fenced, saturating. [16] last cause was an ack timeout, [17] last cause was a blocked port, [18] last cause was an error ack, [19] last cause was a host fence
+   * - 0x08
+     - PORT_FENCE
+     - W, reads 0
+     - 0
+     - Write: each 1 in [2:0] fences that port (see PORT_FENCE), and each 0 does nothing
 
-A CONFIG_WRITE or CONFIG_READ with space 1 and an index above 0x07 gets status
+A CONFIG_WRITE or CONFIG_READ with space 1 and an index above 0x08 gets status
 Invalid Field and changes nothing. Any write to a counter register clears the
 whole register, whatever its data. The cause bits describe the most recent
-fence, so a new fence clears the bits of older causes. Where two causes fence a
-port in the same cycle, both bits are set.
+fence, so a new fence clears the bits of older causes. A cause that arrives
+while its port is down or already being fenced does nothing and is not
+counted. Where two causes fence a port in the same cycle, the fence is counted
+once and both bits are set.
+
+PORT_FENCE
+~~~~~~~~~~
+
+PORT_FENCE and bit 19 of the FENCE_STATUS registers are there from release
+1.1. Release 1.0 answers index 0x08 with Invalid Field, like any unknown
+register.
+
+A write to PORT_FENCE fences each port whose bit is set, with every effect
+listed under Fenced port and with the host fence as its cause. It follows the
+rules of the other causes, so it does nothing for a port that is down or
+already being fenced, and in the same cycle as another cause of that port it
+sets both cause bits. The write lands in C3 of its slot, and the fence follows
+in the next cycle. The descriptor in the next slot therefore sees the port
+down, also when you offer the two descriptors back to back. A CONFIG_READ of
+PORT_STATUS there returns the port's bit as 0, and a WRITE there is issued
+without the port and counts it as failed at issue.
+
+The completion of the PORT_FENCE write is offered on ``host_cpl`` at the
+earliest in the cycle after the fence. By then the port's descriptor and data
+valids are low, and they stay low until the port is brought up. No transfer
+takes place on the port in the cycle in which you accept the completion or
+later, and no descriptor later in host order reaches the port. Writes issued
+before the fence may still transfer on the port up to the cycle before the
+completion is first offered.
 
 
 Completion
@@ -708,8 +740,9 @@ Acks are still accepted and timeouts still run while the host holds
 Fenced port
 ~~~~~~~~~~~
 
-A port is fenced by an ack timeout, by an error ack, or by being blocked (see
-below). A fence of port *p* in cycle *t* has these effects:
+A port is fenced by an ack timeout, by an error ack, by being blocked (see
+below) or by a write to PORT_FENCE (see PORT_FENCE). A fence of port *p* in
+cycle *t* has these effects:
 
 * port *p* is down from cycle *t* + 1,
 * its descriptor queue and its buffer are flushed, and its descriptor and data

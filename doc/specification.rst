@@ -308,7 +308,20 @@ between 7 and 8 ticks after arming plus up to ``CONTEXTS`` cycles of scan. An
 egress port that holds data and has taken no transfer for 8 ticks asks for its
 own fence, and an accepted error ack fences its port. A fence pulse in cycle *t*
 applies to everything issued in cycle *t* or earlier, and the port is down from
-*t* + 1.
+*t* + 1. A request is taken only while its port is up and not in its fence
+pulse, so each fence is one pulse and is counted once. FENCE_STATUS keeps the
+requests of that cycle as the cause bits, so two causes in one cycle set both.
+
+From release 1.1 a write to PORT_FENCE fences each port whose bit is set, as a
+fourth cause (FENCE_STATUS bit 19). Its request is taken straight from the
+register write in C3 of the slot, not from the registered decode that the other
+registers use. The fence pulse then comes in C0 of the next slot and
+``port_up`` falls in its C1, where that slot's register read is formed. The
+host fence is therefore visible from the next slot. A CONFIG_READ of
+PORT_STATUS there shows the port down, and a WRITE there, whose live mask is
+taken in C2, is issued without it. The completion of the PORT_FENCE write
+leaves the head in the same C3 and is offered on ``host_cpl`` two cycles later
+at the earliest, the first cycle in which the port's egress valids are low.
 
 A fence keeps host order at a slow replica, because no later write reaches it
 while an earlier one may still be outstanding there. A write to PORT_STATUS
@@ -838,21 +851,21 @@ twelve runs, chosen with ``+test=NAME``. Each run ends with ``BENCH PASS`` or
    * - packing
      - Alternating 3- and 5-beat writes, and 5-, 7- and 63-beat writes, each phase at one beat per cycle, input bubbles that leave half words, and ``<port>_data_last`` at each port
    * - mbist
-     - The memory test of all 19 macros with no fault, ``mbist_done`` and ``mbist_fail``, the reset that follows, and ``mbist_cycles``
+     - The memory test of all 19 macros with no fault, ``mbist_done`` and ``mbist_fail``, the reset that follows, ``mbist_cycles``, and a host fence offered during the test and taken in the first slot after it
    * - mbist_fault
      - The same test with ``+mbist_fault=u_egress_remote1.u_buffer2,u_order_table.u_way1``, a fault in each of two groups, which must set ``mbist_fail[17]`` and ``mbist_fail[1]`` alone
    * - ordering
      - Back-to-back writes to one block, same block numbers in different volumes, full candidate sets and the overflow store, retire against lookup, and host order at each port
    * - config
-     - Volume entry writes and reads, refused entries, every register, unknown registers, invalid opcodes, fields and namespaces, and configuration against writes to that volume
+     - Volume entry writes and reads, refused entries, every register, unknown registers from 0x09, invalid opcodes, fields and namespaces, configuration against writes to that volume, and a host fence of each port read back in the next slot
    * - acks
      - Three acks for one context in one cycle, repeated, stray, late, wrong-generation and wrong-port acks with their counts, and error acks
    * - fence
-     - Ack timeout with a later write to the same block and a late ack, a blocked port with a second volume that does not use it, a fence in the middle of a write, timer arming behind a blocked port, and bring-up
+     - Ack timeout with a later write to the same block and a late ack, a blocked port with a second volume that does not use it, a fence in the middle of a write, timer arming behind a blocked port, and bring-up. Host fences in mid-traffic, of a port that is down, followed by a bring-up, and in the same cycle as an error ack, a blocked port and an ack timeout
    * - backpressure
      - ``host_cpl_ready`` low for 2,000 cycles in mid-traffic, random egress readies, and each command ID completing once with the right ID
    * - reset
-     - Reset in mid-traffic, all valids and readies low through reset and the sweep, and an access in the first cycle after reset and after the memory test
+     - Reset in mid-traffic, all valids and readies low through reset and the sweep, an access in the first cycle after reset and after the memory test, and a host fence in the first slot after reset
    * - passthrough
      - ``pass_out`` against ``pass_in`` two cycles earlier in all phases
    * - random
