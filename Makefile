@@ -13,7 +13,7 @@ include tools/netsim.mk
 include tools/enable.mk
 include mk/eco.mk
 
-.PHONY: all ci model test-model bench-signoff early signoff own-checks power-sources clean
+.PHONY: all ci model test-model bench-signoff early signoff signoff-1.0 own-checks power-sources clean
 
 all: place
 
@@ -54,6 +54,11 @@ signoff: final handoff own-checks eco-own-checks
 	  signoff run $(SIGNOFF_CONFIG) --release || status=1; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) --release || status=1; \
 	  test $$status -eq 0
+
+# Release 1.0 alone, as it was signed off
+signoff-1.0: final handoff own-checks
+	rm -rf build/signoff-ir-report*
+	signoff run $(SIGNOFF_CONFIG) --release
 
 clean:
 	rm -rf build/*

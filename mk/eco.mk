@@ -13,7 +13,11 @@ ECO_START_DIGEST = 4b3693c52fe74937ad1200208d887f30
 ECO_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 FLOW_DIR=$(ECO_FLOW) ROUTE_RESULTS=$(ECO_FLOW) \
   LIB_DIR=$(LIB_DIR) SYN_DIR=$(ECO_BUILD)/syn HANDOFF_DIR=$(ECO_BUILD)/handoff HANDOFF_TESTS=$(ECO_BUILD)/handoff_tests \
   NETSIM_DIR=$(ECO_BUILD)/netsim IR_RUN=$(ECO_BUILD)/signoff-ir-report SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
-  RTL_SOURCES="$(ECO_RTL_SOURCES)" ENABLE_DIR=$(ECO_BUILD)/enable
+  RTL_SOURCES="$(ECO_RTL_SOURCES)" ENABLE_DIR=$(ECO_BUILD)/enable ENABLE_RTL="$(ECO_ENABLE_RTL)" \
+  ENABLE_BENCH="$(ECO_ENABLE_BENCH)"
+ECO_ENABLE_RTL = $(ECO_RTL_SOURCES) $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/sim/*.sv)))
+ECO_ENABLE_BENCH = $(ECO_SRC)/tb/rfe_tb_pkg.sv $(ECO_SRC)/tb/ilminster_rfe_tb.sv tests/enable/macro_enable_monitor.sv \
+  tests/enable/macro_enable_bind.sv
 
 ifndef ECO_INNER
 
@@ -29,6 +33,8 @@ $(ECO_STAMP): $(ECO_PATCH) $(RTL_SOURCES) $(wildcard tb/*.sv) $(wildcard model/*
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tests
+	cp -r tests/cases $(ECO_SRC)/tests/
 	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch -s < $(ECO_PATCH)
 	touch $@
 
@@ -88,10 +94,11 @@ check-clock-source-selftest: $(ECO_FLOW)/final.gds
 eco-test-model: $(ECO_STAMP)
 	$(PYTHON) -m pytest -q $(ECO_SRC)/model
 
-# The project's own checks on release 1.1: pins, hand-off maps, netlist simulation, clocks and links of the new registers
+# The project's own checks on release 1.1: pins, hand-off maps, netlist simulation, macro enables, and the clocks and
+# scan links of the new registers
 eco-own-checks: eco-handoff
 	$(ECO_MAKE) -o $(ECO_FLOW)/6_eco.odb -o $(ECO_FLOW)/final.odb check-pins-final check-handoff-maps \
-	  check-handoff-maps-selftest netsim
+	  check-handoff-maps-selftest netsim enable-check
 	$(MAKE) --no-print-directory check-clock-source check-clock-source-selftest eco-links eco-links-selftest
 
 # Copy the hand-off views of release 1.1 into handoff/1.1, for a commit; the sign-off proves them equal to a rebuild
