@@ -106,6 +106,16 @@ eco-handoff-views:
 	mkdir -p handoff/1.1
 	for view in $(HANDOFF_VIEWS); do cp $(ECO_BUILD)/handoff/$$view handoff/1.1/$$view; done
 
+# Picture of the ECO's region with the added cells highlighted, for the run record
+.PHONY: eco-image
+eco-image: $(ECO_FLOW)/final.def flow/image_eco.tcl
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_FLOW)/final.def CELLS=$(ECO_FLOW)/reports/5_patch_cells.txt \
+	  IMAGE=$(ECO_BUILD)/eco_region.png QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/image_eco.tcl \
+	  > $(ECO_BUILD)/image_eco.log 2>&1 || (tail -20 $(ECO_BUILD)/image_eco.log; false)
+	grep "^image_eco:" $(ECO_BUILD)/image_eco.log
+	convert $(ECO_BUILD)/eco_region.png -colors 64 runs/eco_region.png
+	convert $(ECO_BUILD)/eco_region.png -resize 560x -colors 64 runs/eco_region_small.png
+
 # Lock, design description and bench of release 1.1, with mutants and coverage
 eco-bench-signoff: $(ECO_STAMP)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-eco-bench

@@ -1,6 +1,6 @@
 """Count the distinct DRC windows that several draws of the sign-off drc check have run.
 
-Usage: drc_windows.py --windows N [--def FINAL_DEF --lef-dir DIR] DRC_FOLDER [DRC_FOLDER ...]
+Usage: drc_windows.py --windows N [--def FINAL_DEF --lef-dir DIR] [--cells FILE] DRC_FOLDER [DRC_FOLDER ...]
 
 Each DRC_FOLDER is the drc folder of one sign-off run (build/signoff-NAME/drc), which holds the clip of
 each window that the deck ran on as windowK.gds. The die is cut into N windows on the grid whose pitch is
@@ -11,6 +11,9 @@ of that window fails the script.
 It prints the windows of each draw, the new ones that each draw adds, and the union. Given the final DEF
 and the folder of the macros' LEF, it also counts the windows that lie wholly on macros, where only wires
 and the grid pass over the macros' black boxes, and how many of the other windows the union holds.
+Given --cells, a file of "name master x y" lines with each cell's lower left corner in um (as the ECO patch
+writes 5_patch_cells.txt), it prints the windows that hold those corners and which of them the union holds.
+A line that can't be read, or a corner off the die, fails the script.
 """
 
 import argparse
@@ -102,6 +105,7 @@ def main():
     parser.add_argument("--windows", type=int, required=True, help="windows of the die, as the drc check states")
     parser.add_argument("--def", dest="def_path", help="final DEF, to find the windows that lie on macros")
     parser.add_argument("--lef-dir", help="folder of the macros' LEF files")
+    parser.add_argument("--cells", help="cells whose windows are listed, one 'name master x y' a line")
     parser.add_argument("folders", nargs="+")
     args = parser.parse_args()
 
@@ -150,6 +154,32 @@ def main():
         print(f"macros: {len(boxes)} placed, {len(macro_only)} windows wholly on them, of which the union holds "
               f"{len(union & macro_only)}")
         print(f"others: {len(union - macro_only)} of {others} windows that are not wholly on macros")
+    if args.cells:
+        held = {}
+        with open(args.cells) as file:
+            for number, line in enumerate(file, 1):
+                fields = line.split()
+                if not fields:
+                    continue
+                try:
+                    name, x, y = fields[0], float(fields[2]), float(fields[3])
+                    if len(fields) != 4:
+                        raise ValueError
+                except (ValueError, IndexError):
+                    sys.exit(f"drc_windows: {args.cells}:{number}: cannot read '{line.rstrip()}'")
+                column = int((x - die.left) // pitch_x)
+                row = int((y - die.bottom) // pitch_y)
+                if not (0 <= column < columns and 0 <= row < rows):
+                    sys.exit(f"drc_windows: {args.cells}:{number}: {name} at {x} {y} um is off the die")
+                held.setdefault((column, row), []).append(name)
+        if not held:
+            sys.exit(f"drc_windows: {args.cells} names no cell")
+        for window in sorted(held):
+            state = "in the union" if window in union else "not drawn"
+            print(f"cells: window column {window[0]} row {window[1]}: {len(held[window])} cells, {state}")
+        drawn = sum(len(names) for window, names in held.items() if window in union)
+        print(f"cells: {sum(len(names) for names in held.values())} cells in {len(held)} windows, "
+              f"{len(set(held) & union)} of those windows in the union ({drawn} cells)")
 
 
 if __name__ == "__main__":
