@@ -143,3 +143,21 @@ corner. Each row names the record that gives its cause and reports.
      - none
      - none
      - 291.11 x 224.91 um
+   * - Host fence ECO, release 1.1
+     - aac811a
+     - gate-level patch on the routed layout of release 1.0, ECO stage, whole sign-off of the 1.1 configuration, recorded, drc seeds 2 to 11
+     - +42.5 (sign-off)
+     - 0
+     - +6.5 (sign-off, FF)
+     - none
+     - none in 426 of 690 windows
+     - 291.11 x 224.91 um, 33 cells added
+   * - Host fence ECO, release 1.1: release run
+     - aac811a
+     - synthesis to GDS of release 1.0, the ECO and release 1.1 from a clean clone, hand-off, own checks, whole sign-off of both with ``--release``
+     - +42.5 (sign-off)
+     - 0
+     - +6.5 (sign-off, FF)
+     - none
+     - none
+     - 291.11 x 224.91 um, 33 cells added

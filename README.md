@@ -13,98 +13,168 @@ with 19 SRAM macros, memory BIST and full scan.
 ![Routed layout at 128 contexts](runs/routed_small.png)
 
 The picture is the routed design of commit 35234ec (`make route-image`), the
-layout of release 1.0; the full-size picture is `runs/routed.png`.
+layout of release 1.0; the full-size picture is `runs/routed.png`. Release 1.1
+is that layout with 33 cells added by a functional ECO; `runs/eco_region.png`
+(`make eco-image`) shows them in their region.
 
 **RTL freeze** is declared at commit 28e83f4, the last change of `rtl/`. The
 outline that the 52% starting utilization and 1.3:1 gave is frozen in the
 floorplan: die 291.114 x 224.910 um (65,474 um2), core 286.794 x 220.590 um.
 From here an RTL change needs a reason from a report, a review or a failing
-test.
+test. The one change since, the host fence of release 1.1, stands as a patch in
+`eco/` that the build applies to copies of `rtl/`, `tb/` and `model/`, so that
+release 1.0 stays buildable from the same checkout.
 
 ## Targets and results
 
-Each figure comes from the whole sign-off run of commit 35234ec (`signoff
-run signoff/ilminster_rfe.toml --record`), unless its row names another run.
-`make signoff` from a clean clone of the release commit repeats that run with
-the release bars (see below). The records in [runs/](runs/README.rst) give the
-reports.
+Each figure comes from the release run of release 1.1: `make signoff` in a
+clean clone of commit aac811a, whose sign-off of the 1.1 configuration
+(`signoff/ilminster_rfe_1_1.toml`, `--release`) ended in SIGNOFF PASS. A row
+that names another run takes its figure from that run. The records in
+[runs/](runs/README.rst) give the reports.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, func and mbist, SS 0.63 V 100 C | 1.0666 ns, uncertainty 32 ps | +42.6 ps | whole sign-off, 35234ec |
-| Hold, all modes and corners | 0 or better | +6.5 ps (FF), +11.5 ps (SS) | whole sign-off, 35234ec |
-| Shift at 100 MHz | setup and hold | setup +7.6 ns, hold as above | whole sign-off, 35234ec |
-| Sustained payload rate | at least 990 beats per 1,000 cycles | 1,000 | whole sign-off (bench run workload), 35234ec |
-| Sustained descriptor rate | at least 247 per 1,000 cycles | 250 | whole sign-off (bench run workload), 35234ec |
-| MBIST, all 19 macros | at most 40,000 cycles | 2,566 on the RTL and on the routed netlist | whole sign-off (bench run mbist), 35234ec |
-| Coverage | 90% of lines and branches | 99.8% and 99.3% | whole sign-off, 35234ec |
-| Mutants | 85% all, 70% control | 100% and 90% (two control survivors, listed below) | whole sign-off, 35234ec |
-| Macro enables | none in reset or after the memory test | 12 of 12 runs clean; both surviving control mutants caught | own check with the whole sign-off, 35234ec |
-| Cells | about 50,000 planned, ceiling 100,000 | 70,935 synthesized at `CONTEXTS` = 128 | whole sign-off, 35234ec |
-| Clock tree | port registers within 30 ps of the mean | 18 ps at SS, skew 33 ps, slew 38 ps | whole sign-off and clock report, 35234ec |
-| SLVT share | at most 35% of cells | 6.5% placed | own check with the whole sign-off, 35234ec |
-| Outline | die 65,470 to 65,480 um2 (frozen), 52% starting utilization, 1.3:1 | 65,474 um2, 291.114 x 224.910 um, 52.0% | whole sign-off and own check, 35234ec |
-| Scan | 16 chains within 10% | 16 chains of 1,473 or 1,474, traced in the netlist, shift simulation passes | own checks with the whole sign-off, 35234ec |
-| Pin order | the specification's pin plan | every pin of the final DEF and the LEF abstract in order | own check with the whole sign-off, 35234ec |
-| Routing | M1 to M7 signal, M8 and M9 power, no violations | 0 opens, shorts or violations | whole sign-off, 35234ec |
-| DRC and LVS | no marker beyond stock; every pin on its net | pass; DRC in 444 of 690 windows over thirteen draws | whole sign-off and drc seeds 2 to 13, 35234ec |
-| Static IR drop | 2% per rail | 1.53% VDD, 1.04% VSS | whole sign-off, 35234ec |
-| Power | reported | 115.3 mW on the workload at SS | whole sign-off, 35234ec |
-| Hand-off views | equal to the views rebuilt from the routed layout | LEF, Liberty at SS and FF, scan chain list, memory test map and IR report equal | whole sign-off (rebuilt), 35234ec |
+| Setup, func and mbist, SS 0.63 V 100 C | 1.0666 ns, uncertainty 32 ps | +42.5 ps | release run 1.1, aac811a |
+| Hold, all modes and corners | 0 or better | +6.5 ps (FF), +11.4 ps (SS) | release run 1.1, aac811a |
+| Shift at 100 MHz | setup and hold | setup +7.6 ns, hold as above | release run 1.1, aac811a |
+| Sustained payload rate | at least 990 beats per 1,000 cycles | 1,000 | release run 1.1 (bench run workload), aac811a |
+| Sustained descriptor rate | at least 247 per 1,000 cycles | 250 | release run 1.1 (bench run workload), aac811a |
+| MBIST, all 19 macros | at most 40,000 cycles | 2,566 on the RTL and on the routed netlist | release run 1.1 (bench run mbist, netlist simulation), aac811a |
+| Coverage | 90% of lines and branches | 99.8% and 99.3% | release run 1.1, aac811a |
+| Mutants | 85% all, 70% control | 100% and 90% (two control survivors, listed below) | release run 1.1, aac811a |
+| Macro enables | none in reset or after the memory test | 12 of 12 runs clean; both surviving control mutants caught | own check in the release run 1.1, aac811a |
+| Cells | about 50,000 planned, ceiling 100,000 | 70,865 synthesized from the 1.1 RTL at `CONTEXTS` = 128 (70,935 for release 1.0); the layout is release 1.0's with 33 cells added | release run 1.1, aac811a |
+| Clock tree | port registers within 30 ps of the mean | 18 ps at SS, skew 34 ps, slew 38 ps | release run 1.1, aac811a |
+| SLVT share | at most 35% of cells | 6.5% placed in release 1.0; the 33 added cells are RVT | own check in the release run 1.0, aac811a |
+| Outline | die 65,470 to 65,480 um2 (frozen), 52% starting utilization, 1.3:1 | 65,474 um2, 291.114 x 224.910 um, 52.0% | release run 1.1, aac811a |
+| Scan | 16 chains within 10% | 16 chains of 1,473 to 1,477 (0.20% from the mean), traced in the ECO netlist, shift simulation passes | own checks in the release run 1.1, aac811a |
+| Pin order | the specification's pin plan | every pin of the final DEF and the LEF abstract in order | own check in the release run 1.1, aac811a |
+| Routing | M1 to M7 signal, M8 and M9 power, no violations | 0 opens, shorts or violations | release run 1.1, aac811a |
+| DRC and LVS | no marker beyond stock; every pin on its net | pass; DRC in 426 of 690 windows over ten draws, all 12 windows of the added cells among them | release run 1.1, aac811a; drc seeds 2 to 11 on the same layout |
+| Static IR drop | 2% per rail | 1.53% VDD, 1.04% VSS | release run 1.1, aac811a |
+| Power | reported | 115.3 mW on the workload at SS | release run 1.1, aac811a |
+| Hand-off views | equal to the views rebuilt from the routed layout | LEF, Liberty at SS and FF, scan chain list, memory test map and IR report of `handoff/1.1` equal | release run 1.1 (rebuilt), aac811a |
+| ECO, frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.0 kept | 0 changes beyond the three new registers; 33 cells added (at most 33), 0 removed, moved or resized, 72 nets rerouted | release run 1.1 (frozen, goals), aac811a |
+| ECO, equivalence | the ECO netlist equals the 1.1 RTL | 23,584 of 23,584 registers and 2,611 outputs proved, against the resynthesised RTL and the RTL | release run 1.1 (equiv, rtl), aac811a |
 
 The design is 42% over its planned 50,000 cells at the smallest accepted
 context count. The trial synthesis record gives the count by unit.
 
 This block is flat: flat timing across a hierarchy does not apply to it.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 7f1e5a7; the commits after it add records and documents
-only. `make signoff` in a fresh clone of that commit, with an empty build
-folder, rebuilt the netlist and the final DEF bit for bit, built the hand-off
-views, passed the project's own checks and ran the whole sign-off with
-`--release`. Its faults check stopped on 15 of 34 faults when the machine's
-disk filled, so its last step was repeated in the same clone once scratch
-folders were removed, and ended in **SIGNOFF PASS** (31 checks passed, nothing
-open, all 34 faults caught, the record compared). The pin order and timing
-correlation record gives both runs. The figures of the table are those of the
-recorded run, which the release run compared and matched.
+Release 1.1 is commit aac811a. `make signoff` in a fresh clone of that commit, with an empty
+build folder, beside the locked limits, ran for 2 hours 11 minutes: it rebuilt
+release 1.0's netlist and final DEF bit for bit
+(`09460d72edd250f249ee0ac136b579d8`, `4b3693c52fe74937ad1200208d887f30`),
+applied the host fence patch and the ECO on that layout (final DEF
+`31a8ac9e5eca909fca8de2870ac38e51`), built the hand-off views of both releases,
+passed the project's own checks of both with their self-tests, and ran the
+whole sign-off of each configuration with `--release`. Both ended in
+**SIGNOFF PASS**: release 1.0 with 31 checks passed, all 34 faults caught and
+17 of 17 record figures compared; release 1.1 with 32 checks passed, the frozen
+check and equivalence among them, its 3 faults caught and 17 of 17 record
+figures compared. Nothing was open, and the disk kept 101 GB free. The host
+fence ECO record in `runs/` gives the run.
 
-Closed: the specification and interface, the protocol models, the reference
-model, the RTL of every unit (frozen at commit 28e83f4), the testbench with its
-twelve runs, coverage and mutants, the constraints of the three modes,
-synthesis, scan, the clock tree, the pin order, routing, the ECO stage, GDS,
-equivalence of the netlist with the RTL, the hand-off views with the IR
-report, every check of the sign-off command and the project's own checks.
+What changed: register PORT_FENCE (index 0x08) fences each port whose bit is
+set, FENCE_STATUS_0 to FENCE_STATUS_2 gain bit 19 for a host fence, and an
+index above 0x08 gets Invalid Field (*Ilminster-RFE Interface*, section
+PORT_FENCE). The change is a patch of the RTL, the reference model, the
+protocol model and the testbench (`eco/host_fence.patch`), and on the layout a
+hand-written gate-level patch (`eco/host_fence.tcl`) on the routed database of
+release 1.0, which make rebuilds from the unchanged sources and checks against
+the released DEF digest. Nothing was resynthesised or placed again. The
+design review's "Change 1.1" section gives the findings C1 to C5 and the test
+or run that covers each; those tests pass in the bench of the release run.
+
+The ECO against release 1.0, from the two sign-offs of the release run:
+
+| Figure | Release 1.0 | Release 1.1 |
+| --- | --- | --- |
+| Placed cells (fill aside) | 84,589 | 84,622 (33 added, 0 removed, moved or resized) |
+| Nets rerouted | | 72 (70 touched by the patch, 2 neighbours) |
+| Routed wire length | 1,218,193 um | 1,219,156 um (+0.08%) |
+| Setup at SS, func | +42.6 ps | +42.5 ps |
+| Setup at FF, func | +265.6 ps | +265.8 ps |
+| Hold at SS | +11.5 ps | +11.4 ps |
+| Hold at FF | +6.5 ps | +6.5 ps |
+| Port register spread at SS | 17.9 ps | 17.8 ps |
+| Power, workload at SS | 115.26 mW | 115.26 mW |
+| Static IR drop, VDD and VSS | 1.53% and 1.04% | 1.53% and 1.04% |
+
+Closed: everything listed as closed for release 1.0 below, the host fence in
+the specification, the interface and the reference and protocol models, the
+patched RTL and bench with coverage and mutants at the bars, the gate-level
+patch, the ECO stage, the hand-off views of release 1.1 and every check of the
+1.1 configuration, with the frozen check and equivalence among them.
 `signoff/pending` is empty.
 
-Open, and known weak points:
+Open: the weak points below. The block has no spare cells, since every cell
+serves the function, so a further functional change is again an ECO on all
+layers that keeps the placement of the released cells.
 
-- Hold at FF passes by 6.5 ps at sign-off. The ECO stage repairs to 8 ps on
-  the flow's own extraction, which reads fast-corner hold up to 3.6 ps above
-  sign-off (the timing correlation record).
+## Release 1.0
+
+Release 1.0 is commit 7f1e5a7. `make signoff` in a fresh clone of that commit
+rebuilt the netlist and the final DEF bit for bit and ended in **SIGNOFF PASS**
+with `--release` (31 checks, all 34 faults caught, the record compared), after
+its last step was repeated once scratch folders were removed, since the disk had
+filled during the faults check. The pin order and timing correlation record
+gives both runs. Its views stay in `handoff/`, its configuration is
+`signoff/ilminster_rfe.toml`, and its rows of `runs/signoff.csv` are those of
+`ilminster_rfe`.
+
+To rebuild and sign off release 1.0 alone, run `make signoff-1.0` in this
+checkout: the build of `rtl/`, `tb/` and the flow is release 1.0's, and the
+sign-off compares its record. `make signoff` runs it too, before release 1.1.
+
+Closed in release 1.0: the specification and interface, the protocol models,
+the reference model, the RTL of every unit (frozen at commit 28e83f4), the
+testbench with its twelve runs, coverage and mutants, the constraints of the
+three modes, synthesis, scan, the clock tree, the pin order, routing, the ECO
+stage, GDS, equivalence of the netlist with the RTL, the hand-off views with the
+IR report, every check of the sign-off command and the project's own checks.
+
+## Open, and known weak points
+
+- Hold at FF passes by 6.5 ps at sign-off in both releases. The ECO stage
+  repairs to 8 ps on the flow's own extraction, which reads fast-corner hold up
+  to 3.6 ps above sign-off (the timing correlation record).
 - The pin order cost 26 ps of setup: the ready inputs of the remote
   interfaces now lie further from the counters and clock gates that they feed.
 - Two control mutants survive sign-off's mutation check in the memory test
-  path: extra reads of an ordering way after the memory test and of the volume
-  macro in reset, which change no port. Sign-off bars a bench that reaches
-  inside the block, and its proof that would set such mutants aside ends at
-  its time limit at this size. The project's macro enable check
-  (`make enable-check`) holds the macro enables to the specification's rule
-  and fails on both mutants, but the mutation figure still counts them. The
-  testbench guide gives the details.
+  path, in both releases: extra reads of an ordering way after the memory test
+  and of the volume macro in reset, which change no port. Sign-off bars a bench
+  that reaches inside the block, and its proof that would set such mutants
+  aside ends at its time limit at this size. The project's macro enable check
+  (`make enable-check`, and on the 1.1 sources in `make eco-own-checks`) holds
+  the macro enables to the specification's rule and fails on both mutants, but
+  the mutation figure still counts them. The testbench guide gives the
+  details.
 - The design is 42% over the planned cell count, as above.
-- The drc check samples 138 of the die's 690 windows a run. Thirteen draws
-  passed on this layout and together cover 444 windows
-  (`scripts/drc_windows.py`); 168 of the rest are not wholly on macros and
-  have not been through the deck.
+- The drc check samples 138 of the die's 690 windows a run. On the 1.1 layout
+  ten draws passed and together cover 426 windows (`scripts/drc_windows.py`),
+  every window that holds an added cell among them; 185 of the rest are not
+  wholly on macros and have not been through the deck. On the 1.0 layout
+  thirteen draws covered 444 windows.
 - Dynamic drop has not been analysed. The IR report gives the static drop at
   40, 50, 80 and 160 um bump pitch; the block needs bumps at 50 um pitch or
   finer to stay within 2%.
 - With sign-off's own parasitics, the flow's timer read setup up to 24 ps
   lower than sign-off at output ports at FF on the layout of commit ba349a3
-  (4.4 ps on this layout). It errs on the safe side, and its cause was not
+  (4.4 ps on the 1.0 layout). It errs on the safe side, and its cause was not
   found.
+- The reference model counts no cycles, so its test of a host fence in the
+  same cycle as another cause calls the fence with both causes at once; the
+  cycle-exact cases run in the bench's fence run. A host fence meets a
+  blocked-port fence only at a TIMEOUT_TICK that is not a multiple of 4, so the
+  bench tests that case at 65, not at the reset value.
+- The scan links of the three new registers are checked by the shift
+  simulation, the chain trace and a timing report (hold at FF 31.5 ps), not by
+  an equivalence proof, which compares with `scan_en` at 0.
 
 ## Using the repository
 
@@ -123,7 +193,10 @@ lock,design,bench,mutants,coverage`, the macro enable check and its
 self-test, synthesis and the flow through placement, the
 floorplan and scan target check, the pin order check and its self-test, the
 equivalence check of the placed netlist against the RTL, and `signoff run
---early` on the placed design.
+--early` on the placed design. For release 1.1 it applies the host fence patch
+to copies of the sources and runs the patched reference model's tests and
+`signoff run signoff/ilminster_rfe_1_1.toml --only
+lock,design,bench,mutants,coverage`.
 
 | Target | What it builds or runs |
 | --- | --- |
@@ -139,7 +212,16 @@ equivalence check of the placed netlist against the RTL, and `signoff run
 | `make handoff` | abstract, timing models per corner, parasitics, constraints, test maps, IR report |
 | `make handoff-views` | copies the text views into `handoff/` for a commit |
 | `make own-checks` | the project's checks beside the sign-off, with their self-tests |
-| `make signoff` | every level from a clean checkout and the whole sign-off with the release bars |
+| `make signoff` | every level of both releases from a clean checkout, and the whole sign-off of each with the release bars |
+| `make signoff-1.0` | release 1.0 alone, as it was signed off |
+| `make eco-src` | the sources of release 1.1: copies of `rtl/`, `tb/` and `model/` with the host fence patch |
+| `make eco-synth` | synthesis of the 1.1 RTL, which equivalence holds the ECO layout to |
+| `make eco-patch` | the gate-level patch on release 1.0's routed database |
+| `make eco-final` | the ECO stage, final database, timing by mode and GDS of release 1.1 |
+| `make eco-handoff` | the hand-off views of release 1.1 |
+| `make eco-own-checks` | the project's checks of the 1.1 layout: pins, hand-off maps, netlist simulation, macro enables, clock source and scan links of the new registers |
+| `make eco-handoff-views` | copies the 1.1 views into `handoff/1.1/` for a commit |
+| `make eco-image` | the picture of the ECO's region |
 
 ## Documents
 
@@ -147,7 +229,8 @@ equivalence check of the placed netlist against the RTL, and `signoff run
 - `doc/interface.rst`: ports, formats, registers and the outcome where requests meet
 - `doc/design_review.rst`: the review's failing cases and what covers each
 - `doc/integration.rst`: notes for chip integration
-- `handoff/`: the hand-off views that integration reads, generated by `make handoff`
+- `handoff/`: the hand-off views of release 1.0 that integration reads, generated by `make handoff`; `handoff/1.1/` holds those of release 1.1, from `make eco-handoff`
+- `eco/README.rst`: the host fence patch of release 1.1, its cells and make targets
 - `tb/README.rst`: the testbench runs
 - `model/README.rst`: the protocol models and the reference model
 - `runs/README.rst`: the run table and records
