@@ -12,6 +12,7 @@ include tools/equiv.mk
 include tools/netsim.mk
 include tools/enable.mk
 include mk/eco.mk
+include mk/compact.mk
 
 .PHONY: all ci model test-model bench-signoff early signoff signoff-1.0 own-checks power-sources clean
 

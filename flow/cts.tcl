@@ -1,7 +1,7 @@
 # Clock tree stage
 
 source flow/route_common.tcl
-source flow/settings.tcl
+source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
 source flow/route_clocks.tcl
 
 read_db $::env(PLACED_DB)

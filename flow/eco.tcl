@@ -5,17 +5,17 @@
 # limits. Each repair round routes and extracts again. Without a miss the database is written unchanged.
 # A later functional or metal-only change starts from the same database and uses the same stage.
 #
-# Margins, derived in the specification's timing closure section from the timing correlation record:
-# the flow reads hold up to 3.6 ps above sign-off at FF and 8.0 ps at SS, and setup up to 2.7 ps above it,
-# so hold is repaired to 8 ps and setup to 3 ps.
+# Margins come from the design's settings, derived in the specification's repair margins section from the
+# timing correlation record of its layout. For release 1.0 the flow reads hold up to 3.6 ps above sign-off
+# at FF and 8.0 ps at SS, and setup up to 2.7 ps above it, so hold is repaired to 8 ps and setup to 3 ps.
 
 source flow/route_common.tcl
-source flow/settings.tcl
+source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
 source flow/route_clocks.tcl
 
 set input_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_routed"}]
-set setup_margin 3
-set hold_margin 8
+set setup_margin $eco_setup_margin
+set hold_margin $eco_hold_margin
 
 read_db $results/$input_db.odb
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
 # Floorplan stage
 
 source flow/common.tcl
-source flow/settings.tcl
+source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
 
 # Read the technology, the cells and the macros
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -37,9 +37,8 @@ set sized_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $r
 set sized_width [expr {$site_width * round($sized_height * $core_aspect / $site_width)}]
 puts [format "outline from the synthesized area: core %.3f x %.3f um" $sized_width $sized_height]
 
-# Keep the outline frozen at RTL freeze, sized then from the synthesized area at 52% and 1.3:1
-set core_width 286.794
-set core_height 220.590
+# The core comes from the settings: release 1.0's outline frozen at RTL freeze, or the compact derivative's
+# outline within its die area limit
 puts [format "cell area %.1f um2, macro area %.1f um2, core %.2f x %.2f um at %.1f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -68,20 +68,28 @@ proc pin_group {edge begin end patterns} {
 set clock_x [expr {0.012 + 0.048 * round(($die_width / 2 - 0.012) / 0.048)}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0.25] -pin_size {0.024 0.5}
 
-# North, west to east: the host interface over the middle of the edge
-pin_group top [expr {0.2 * $die_width}] [expr {0.8 * $die_width}] host_*
+if {$pin_regions eq "frozen"} {
+    # Release 1.0: the literal regions that built it
+    # North, west to east: the host interface over the middle of the edge
+    pin_group top [expr {0.2 * $die_width}] [expr {0.8 * $die_width}] host_*
 
-# South, west to east: local in the western half, the clock, then reset and test pins west of the remote1 buffers
-pin_group bottom [expr {$core_left + 10}] [expr {$die_width / 2 - 4}] local_*
-pin_group bottom [expr {$die_width / 2 + 4}] [expr {$remote_x - 4}] {rst_n scan_* mbist_*}
+    # South, west to east: local in the western half, the clock, then reset and test pins west of the remote1 buffers
+    pin_group bottom [expr {$core_left + 10}] [expr {$die_width / 2 - 4}] local_*
+    pin_group bottom [expr {$die_width / 2 + 4}] [expr {$remote_x - 4}] {rst_n scan_* mbist_*}
 
-# East, south to north: remote1, the pass-through outputs, remote0
-pin_group right 2 80 remote1_*
-pin_group right 82 141 pass_out*
-pin_group right 143 [expr {$die_height - 2}] remote0_*
+    # East, south to north: remote1, the pass-through outputs, remote0
+    pin_group right 2 80 remote1_*
+    pin_group right 82 141 pass_out*
+    pin_group right 143 [expr {$die_height - 2}] remote0_*
 
-# West, south to north: the pass-through inputs, above the local buffers
-pin_group left [expr {0.5 * $die_height}] [expr {0.95 * $die_height}] pass_in*
+    # West, south to north: the pass-through inputs, above the local buffers
+    pin_group left [expr {0.5 * $die_height}] [expr {0.95 * $die_height}] pass_in*
+} elseif {$pin_regions eq "computed"} {
+    # Compact derivative: regions computed from the edge lengths and the pin counts
+    source flow/pins_computed.tcl
+} else {
+    error "unknown pin regions $pin_regions"
+}
 
 foreach group $pin_groups {
     puts [format "pin group on %-6s %8.3f to %8.3f: %4d pins, %s to %s" {*}$group]

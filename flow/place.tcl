@@ -1,7 +1,7 @@
 # Placement stage
 
 source flow/common.tcl
-source flow/settings.tcl
+source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
 
 read_db $results/1_floorplan.odb
 read_sdc constraints/func.sdc

@@ -1,7 +1,7 @@
 # Routing stage
 
 source flow/route_common.tcl
-source flow/settings.tcl
+source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
 source flow/route_clocks.tcl
 
 read_db $results/4_cts.odb
@@ -42,6 +42,14 @@ if {[catch {global_route -verbose -congestion_iterations 100 -congestion_report_
     error "global routing left overflow, see $reports/5_global_congestion.rpt: $message"
 }
 reserve_use $reports/5_global_congestion.rpt
+
+# A comparison of floorplans stops at the global route, with its timing at both corners
+if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
+    estimate_parasitics -global_routing
+    report_stage 5_global
+    save_stage 5_global
+    exit
+}
 
 # Repair on the global routes, padding only the ends that miss hold
 estimate_parasitics -global_routing

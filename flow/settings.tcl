@@ -4,6 +4,11 @@
 set core_utilization 0.52
 set core_aspect 1.3
 set core_margin 2.16
+# Frozen at RTL freeze, sized then from the synthesized area at 52% and 1.3:1
+set core_width 286.794
+set core_height 220.590
+set macro_arrangement quadrants
+set pin_regions frozen
 
 # Macro groups
 set macro_halo 2.16
@@ -50,6 +55,10 @@ set cut_pitch_v8 0.114
 
 # Placement
 set placement_density 0.62
+
+# ECO stage margins, from the timing correlation of the flow with sign-off
+set eco_setup_margin 3
+set eco_hold_margin 8
 
 # Taps
 set tap_distance 25

@@ -7,6 +7,8 @@ SYN_DIR = build/syn
 LIB_DIR = $(FLOW_DIR)/lib
 CONTEXTS ?= 128
 PYTHON ?= python3
+SETTINGS ?= flow/settings.tcl
+PIN_PLAN ?= release-1.0
 
 RTL_SOURCES = rtl/rfe_pkg.sv $(filter-out rtl/rfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 NETLIST = $(SYN_DIR)/ilminster_rfe.v
@@ -14,11 +16,12 @@ FLOORPLAN_DB = $(FLOW_DIR)/1_floorplan.odb
 PLACED_DEF = $(FLOW_DIR)/3_placed.def
 PLACED_NETLIST = $(FLOW_DIR)/3_placed.v
 SYNTH_STAGES = $(SYN_DIR)/stages
-FLOORPLAN_SCRIPTS = flow/common.tcl flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl
-PLACE_SCRIPTS = flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl
+FLOORPLAN_SCRIPTS = flow/common.tcl $(SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/macros_stacked.tcl flow/macros_rows.tcl \
+  flow/pins.tcl flow/pins_computed.tcl flow/power.tcl
+PLACE_SCRIPTS = $(SETTINGS) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl
 SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(group)_$(vt)))
 MACROS = fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeram7_128x64
-FLOW_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) \
+FLOW_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) SETTINGS=$(SETTINGS) \
   RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_DIR)/reports NETLIST=$(NETLIST)
 
 .PHONY: flow-libs synth synth-sizes place congestion check-floorplan check-slvt check-cells check-pins check-pins-selftest flow-image flow-checks
@@ -87,7 +90,7 @@ congestion: $(PLACED_DEF)
 # Project checks on the placed design
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(PLACED_DEF) \
-	  --settings flow/settings.tcl --chains $(FLOW_DIR)/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef
+	  --settings $(SETTINGS) --chains $(FLOW_DIR)/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef
 
 check-slvt: $(PLACED_DEF)
 	$(PYTHON) scripts/slvt_share.py $(PLACED_DEF)
@@ -97,11 +100,11 @@ check-cells: $(NETLIST)
 
 # Pin order, layers and pitch against the pin plan
 check-pins: $(PLACED_DEF) $(NETLIST)
-	$(PYTHON) scripts/check_pin_order.py --def $(PLACED_DEF) --netlist $(NETLIST)
+	$(PYTHON) scripts/check_pin_order.py --plan $(PIN_PLAN) --def $(PLACED_DEF) --netlist $(NETLIST)
 
 # The pin check must fail on broken copies of the placed pins
 check-pins-selftest: $(PLACED_DEF) $(NETLIST)
-	$(PYTHON) scripts/check_pin_order.py --self-test --def $(PLACED_DEF) --netlist $(NETLIST) --work $(FLOW_DIR)/pin_order
+	$(PYTHON) scripts/check_pin_order.py --plan $(PIN_PLAN) --self-test --def $(PLACED_DEF) --netlist $(NETLIST) --work $(FLOW_DIR)/pin_order
 
 flow-checks: check-floorplan check-slvt
 	$(PYTHON) scripts/test_checks.py

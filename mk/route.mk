@@ -15,7 +15,7 @@ FINAL_GDS = $(ROUTE_RESULTS)/final.gds
 FINAL_NETLIST = $(ROUTE_RESULTS)/final.v
 ROUTE_THREADS ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python
-ROUTE_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FAST_LIB_DIR=$(FAST_LIB_DIR) \
+ROUTE_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FAST_LIB_DIR=$(FAST_LIB_DIR) SETTINGS=$(SETTINGS) \
   RESULTS_DIR=$(ROUTE_RESULTS) REPORTS_DIR=$(ROUTE_REPORTS)
 ROUTE_LAYOUT = $(LAYOUT)
 
@@ -38,7 +38,7 @@ $(FAST_LIB_DIR)/.unpacked: $(LIB_DIR)/.unpacked
 
 # Clock tree, timing repair at both corners and detailed placement
 cts: $(CTS_DB)
-$(CTS_DB): $(PLACED_DEF) $(FAST_LIB_DIR)/.unpacked flow/cts.tcl flow/route_common.tcl flow/route_clocks.tcl flow/scan_reorder.tcl
+$(CTS_DB): $(PLACED_DEF) $(FAST_LIB_DIR)/.unpacked $(SETTINGS) flow/cts.tcl flow/route_common.tcl flow/route_clocks.tcl flow/scan_reorder.tcl
 	mkdir -p $(ROUTE_REPORTS)
 	$(ROUTE_ENV) PLACED_DB=$(PLACED_DB) $(ROUTE_LAYOUT) flow/cts.tcl > $(ROUTE_RESULTS)/cts.log 2>&1 \
 	  || (tail -20 $(ROUTE_RESULTS)/cts.log; false)
@@ -47,7 +47,7 @@ $(CTS_DB): $(PLACED_DEF) $(FAST_LIB_DIR)/.unpacked flow/cts.tcl flow/route_commo
 
 # Global and detailed routing, antennas and fill
 route: $(ROUTED_DB)
-$(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/route_map.py
+$(ROUTED_DB): $(CTS_DB) $(SETTINGS) flow/route.tcl flow/route_map.py
 	$(ROUTE_ENV) $(ROUTE_LAYOUT) flow/route.tcl > $(ROUTE_RESULTS)/route.log 2>&1 \
 	  || (grep "global routing" $(ROUTE_RESULTS)/route.log; tail -20 $(ROUTE_RESULTS)/route.log; false)
 	grep "global routing" $(ROUTE_RESULTS)/route.log
@@ -58,7 +58,7 @@ $(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/route_map.py
 
 # ECO stage: the last repairs on the routed database, only where its reports call for them
 eco: $(ECO_DB)
-$(ECO_DB): $(ROUTED_DB) flow/eco.tcl flow/route_common.tcl flow/route_clocks.tcl
+$(ECO_DB): $(ROUTED_DB) $(SETTINGS) flow/eco.tcl flow/route_common.tcl flow/route_clocks.tcl
 	$(ROUTE_ENV) $(ROUTE_LAYOUT) flow/eco.tcl > $(ROUTE_RESULTS)/eco.log 2>&1 \
 	  || (tail -20 $(ROUTE_RESULTS)/eco.log; false)
 	grep "^ECO:" $(ROUTE_RESULTS)/eco.log
@@ -106,7 +106,7 @@ test-clock-report:
 
 # Pins of the final layout and of its abstract against the pin plan
 check-pins-final: $(FINAL_DEF) $(NETLIST)
-	$(PYTHON) scripts/check_pin_order.py --def $(FINAL_DEF) --netlist $(NETLIST) --lef $(HANDOFF_DIR)/ilminster_rfe.lef
+	$(PYTHON) scripts/check_pin_order.py --plan $(PIN_PLAN) --def $(FINAL_DEF) --netlist $(NETLIST) --lef $(HANDOFF_DIR)/ilminster_rfe.lef
 
 # Scan chains and memory test map of the hand-off against its own netlist
 HANDOFF_NETLIST = $(HANDOFF_DIR)/ilminster_rfe.v
