@@ -819,6 +819,251 @@ leave 8 ns of the 10 ns period for the chain hops in the block, far more than
 they need, and give the chip a round figure for its test routing.
 
 
+Compact derivative (release 2.0)
+--------------------------------
+
+The compact derivative is release 1.1's function on an outline one fifth
+smaller, for a second DPU die that gives each of its two instances a slot of
+at most 52,380 um2 (80% of release 1.0's die), 1.3 times wider than high. Its
+RTL is release 1.1's (``rtl/`` with the host fence patch), synthesized with
+release 1.0's settings into the same netlist that release 1.1's equivalence
+check reads. The 19 macros, the ports and their pin order, the clock, the
+modes, the uncertainty, the port budgets, the SLVT share, the layers, the drop
+limit at the stated macro powers, the memory test, the scan balance and the
+rates are those of the requirements, as for release 1.0. It is a new
+implementation, not an ECO: floorplan, grid, scan, placement, clock tree and
+routing are redone by the same flow scripts with the settings file
+``flow/settings_compact.tcl``, in the build folder ``build/compact``. Release
+1.0's settings file keeps the literal outline and pin regions that built it.
+
+Outline
+~~~~~~~
+
+The die is 260.928 x 200.610 um (52,344.8 um2, 1.3007:1) around a core of
+727 rows of 0.27 um and 4,752 sites of 0.054 um, 256.608 x 196.290 um, with
+the margin of 2.16 um of release 1.0. It is a die of whole rows and sites
+within the slot's area at 1.3:1. The synthesized cells (11,023 um2) and the
+macros (21,843 um2) fill 65.2% of the core at the floorplan, against 52% in
+release 1.0.
+
+Arrangement
+~~~~~~~~~~~
+
+Release 1.0's arrangement does not fit as it stands. A 2 x 2 buffer group is
+90.5 x 93.6 um, so three side by side need 271.5 um of the 236.6 um west of the
+east band: two groups must stack, and in 196.3 um of core they leave a gap of
+8.35 um between them (4.0 um of rows between the halos). Two shapes were
+carried to global route and compared (the compact floorplan record):
+
+* **stacked**: the ``remote1`` and ``remote0`` groups as 2 x 2 groups stacked
+  against the east band, the ``local`` group in the south-west and the control
+  group (the context pair facing the volume table, then the ordering ways) in
+  the north-west, with a strip of 10.8 um along the west edge for the
+  pass-through's first stage;
+* **rows**: each buffer group as a row of two facing pairs (181 x 46.8 um with
+  a gap of 4.32 um between the pairs), ``remote0`` in the north, ``remote1``
+  in the middle and ``local`` in the south, east-aligned against the east
+  band, and the control macros in a column west of the rows.
+
+Both routed globally without a gcell edge short of real tracks. The rows shape
+used less of the routing reserve (532 gcell edges against 7,490), because its
+channels between the rows run the whole width, but its ``local`` row covers
+the south edge, where the 711 ``local`` pins must enter through the pair
+channel between x = 85 and 110 um; detailed routing left 56 shorts and
+end-of-line faults there. The stacked shape's reserve use lies over the east
+columns of the remote groups, whose egress buses cross them on M6 to the east
+band, and in the gap between the groups; it routed in detail with no
+violation, and its SS setup after repair on the global routes (-27.5 ps
+before detailed routing, +34.5 ps after) and its hold were no worse than the
+rows shape's. The stacked shape is the chosen arrangement.
+
+Data flow sets the stacked arrangement. The east pins keep the order of the
+pin plan, ``remote1`` low, ``pass_out`` in the middle and ``remote0`` high, so
+the remote groups stand against the east band in the south-east and
+north-east, their egress registers in the band beside their pins. The
+``local`` pins are on the south edge, so its group is in the south-west. The
+host pins are on the north edge, so the control group, whose lookups the
+descriptor path makes first, is in the north-west, and the ingress, the
+descriptor path, the fan-out and the completion take the middle column
+between the western groups and the remote stack, where the beats reach all
+three groups. The pass-through enters on the west edge beside the channel
+between the ``local`` and control groups, has its first stage in the west
+strip, crosses that channel and the middle column, and reaches its second
+stage in the east band through the gap between the remote groups and on M6
+over them. The macros, each at its lower left corner (um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - Macros
+     - Orientation
+     - x
+     - y
+   * - ``u_egress_local`` buffers 0, 1
+     - MY
+     - 12.960
+     - 2.160, 49.248
+   * - ``u_egress_local`` buffers 2, 3
+     - R0
+     - 70.416
+     - 2.160, 49.248
+   * - ``u_egress_remote1`` buffers 0, 1
+     - MY
+     - 147.744
+     - 2.160, 49.248
+   * - ``u_egress_remote1`` buffers 2, 3
+     - R0
+     - 205.200
+     - 2.160, 49.248
+   * - ``u_egress_remote0`` buffers 0, 1
+     - MY
+     - 147.744
+     - 104.112, 151.200
+   * - ``u_egress_remote0`` buffers 2, 3
+     - R0
+     - 205.200
+     - 104.112, 151.200
+   * - ``u_context_table`` lo, hi
+     - MY
+     - 12.960
+     - 113.616, 155.952
+   * - ``u_volume_table``
+     - R0
+     - 44.064
+     - 176.688
+   * - ``u_order_table`` ways 0, 1
+     - MY
+     - 69.120
+     - 113.616, 155.952
+   * - ``u_order_table`` ways 2, 3
+     - R0
+     - 95.904
+     - 113.616, 155.952
+
+The positions follow from the settings: the remote groups' west column at the
+site of 0.432 um at or below x = core right - east band (20 um) - 90.5 um, less
+one step; ``remote1`` on the core's bottom and ``remote0`` with its top at or
+below the core's top; the ``local`` group and the context pair on the west
+strip; the volume table across the context channel of 14 um; the ordering ways
+8 um east of it with their channel of 18 um. The macros block M1 to M4 only,
+so the M5 to M7 tracks over the stacked pair stay open to the buses; the grid
+adds no strap there beyond release 1.0's pitches, and the repeaters of the
+pass-through and the remote buses stand in the middle column, the gap and the
+group channels.
+
+Density
+~~~~~~~
+
+Net of the macro halos, 24,145 um2 of the core is open to standard cells. At
+placement the cells fill 56.6% of it (13,660 um2, scan flip-flops and port
+buffers included), against about 38% in release 1.0, and the repairs and the
+clock tree take it to about 58%. The placement density setting is 0.70: above
+the final fill by 12 points, so that the placer spreads the cells no wider
+than the channels hold, and below the 0.78 to 0.80 at which the group channels
+(62% to 71% at placement) would be packed past what the router can reach.
+``make compact-channels`` writes the density of each channel after placement;
+the compact floorplan record gives the table.
+
+Pins
+~~~~
+
+The east edge holds 1,950 pins on 196.61 um between the corner keep-outs of
+2 um. With each interface on one layer at two tracks a pin, only M4 fits: the
+three regions take 187.20 um at 96 nm a pin, and the 9.41 um left are the two
+gaps of 4.705 um between them. Any interface on M6 (128 nm a pin) would
+overflow the edge. The pin regions are computed from the edge lengths and the
+pin counts (``flow/pins_computed.tcl``); the order of the pin plan holds on
+every edge, and all horizontal pins are on M4.
+
+.. list-table:: Compact pin plan
+   :header-rows: 1
+   :widths: 10 30 22 10 28
+
+   * - Edge
+     - Interface, in order
+     - Region along the edge (um)
+     - Pins
+     - Rule
+   * - north
+     - host
+     - 52.186 to 208.742
+     - 774
+     - 0.2 to 0.8 of the die width, M5 or M7
+   * - south
+     - local
+     - 12.160 to 126.464
+     - 711
+     - core left + 10 um to the middle - 4 um, M5 or M7
+   * - south
+     - ``clk``
+     - 130.464
+     - 1
+     - the M5 track nearest the middle
+   * - south
+     - reset and test
+     - 134.464 to 148.544
+     - 55
+     - from the middle + 4 um, two M7 tracks a pin twice over
+   * - east
+     - remote1
+     - 2.000 to 70.256
+     - 711
+     - 96 nm a pin on M4 from the keep-out
+   * - east
+     - pass-through out
+     - 74.961 to 125.649
+     - 528
+     - 96 nm a pin on M4 after a gap of 4.705 um
+   * - east
+     - remote0
+     - 130.354 to 198.610
+     - 711
+     - 96 nm a pin on M4 up to the keep-out
+   * - west
+     - pass-through in
+     - 54.144 to 155.520
+     - 528
+     - twice 96 nm a pin on M4, centred on the channel between the
+       ``local`` and control groups
+
+``make check-pins`` and ``make check-pins-final`` of the compact design hold
+its placed DEF, final DEF and LEF abstract to this plan
+(``scripts/check_pin_order.py --plan compact``).
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The bumps stay on the 40 um grid centred on the die. The smaller die holds
+7 x 5 whole 16 um pads instead of 7 x 6, 18 VDD and 17 VSS in the
+checkerboard, whose outer columns and rows stand 10.5 um and 20.3 um inside
+the die edges. At the workload's power the block draws about 0.18 A from each
+rail, so each VDD bump carries about 10.1 mA and each VSS bump 10.7 mA,
+against 8.7 mA on both rails of release 1.0's 21 and 21: 17% and 24% more.
+Scaling release 1.0's worst VDD drop of 9.62 mV by the power density gave
+about 12.0 mV against the limit of 12.6 mV, so the grid was to be
+redesigned if the drop came out so near the limit. It did not: with release
+1.0's straps (the power grid table above) the static drop is 8.74 mV (1.39%)
+on VDD, at the volume macro, and 7.62 mV (1.21%) on VSS (sign-off's ir
+check on the compact layout). Why the drop came out below the scaled figure
+was not analysed; the scaling counted the power density alone. The straps
+therefore keep release 1.0's widths and pitches, no strap is added over the
+stacked pair, and the bump pattern is the one change.
+
+Timing and repair margins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup must meet 1,035 ps after uncertainty at SS, and hold must be met at SS
+and at FF in every mode. The flow's final timing was compared with a sign-off
+run of the compact layout at the 20 worst setup and hold endpoints of each
+corner in func (``make compact-correlation``): the flow reads hold at most
+4.4 ps above sign-off at FF and 8.2 ps above it at SS, and setup at most
+6.4 ps above it. The compact ECO stage therefore repairs hold to 9 ps and setup
+to 7 ps (release 1.0: 8 ps and 3 ps). The pass-through's middle hop, from the
+first stage in the west strip to the second in the east band, has a whole
+cycle.
+
+
 Verification
 ------------
 

@@ -43,7 +43,7 @@ channel pinch $remote_x $remote1_top $remote_east $remote0_y "pass-through and r
 channel east_band $remote_east $core_bottom $core_right $core_top "east port registers"
 foreach {name x y} [list local $west_x $core_bottom remote1 $remote_x $core_bottom remote0 $remote_x $remote0_y] {
     channel ${name}_group [expr {[snap $x] + $buffer_width}] $y [snap [expr {$x + $buffer_width + $egress_channel}]] \
-        [expr {$y + 2 * $buffer_height}] "collars, capture registers and BIST of $name"
+        [expr {[snap [expr {$y + $buffer_height}]] + $buffer_height}] "collars, capture registers and BIST of $name"
 }
 channel ways_group [expr {$order_x + $way_width}] $control_bottom [snap [expr {$order_x + $way_width + $order_channel}]] \
     $core_top "ordering compare"

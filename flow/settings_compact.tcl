@@ -1,7 +1,7 @@
 # Floorplan, power and scan settings of the compact derivative (release 2.0)
 
-# Outline: the largest die of whole rows and sites within 52,380 um2 at 1.3:1, 727 rows of 0.27 um and
-# 4,752 sites of 0.054 um, which gives a die of 260.928 x 200.610 um (52,344.8 um2, 1.3007:1). The starting
+# Outline: a die of whole rows and sites within 52,380 um2 at 1.3:1, 727 rows of 0.27 um and 4,752 sites
+# of 0.054 um inside a margin of 2.16 um, which gives a die of 260.928 x 200.610 um (52,344.8 um2, 1.3007:1). The starting
 # utilization is what this outline gives with the synthesized cells and the macros.
 set core_utilization 0.653
 set core_aspect 1.3
@@ -60,9 +60,11 @@ set cut_pitch_v8 0.114
 # Placement
 set placement_density 0.70
 
-# ECO stage margins, from the timing correlation of the flow with sign-off
-set eco_setup_margin 3
-set eco_hold_margin 8
+# ECO stage margins, from the timing correlation of the flow with sign-off on the compact layout (the
+# specification's repair margins section): the flow reads hold up to 4.4 ps above sign-off at FF and 8.2 ps
+# at SS, and setup up to 6.4 ps above it, so hold is repaired to 9 ps and setup to 7 ps
+set eco_setup_margin 7
+set eco_hold_margin 9
 
 # Taps
 set tap_distance 25

@@ -11,11 +11,15 @@ COMPACT_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 COMPACT_INNER=1 SETTINGS
   FLOW_DIR=$(COMPACT_FLOW) ROUTE_RESULTS=$(COMPACT_FLOW) LIB_DIR=$(LIB_DIR) SYN_DIR=$(ECO_BUILD)/syn \
   HANDOFF_DIR=$(COMPACT_BUILD)/handoff HANDOFF_TESTS=$(COMPACT_BUILD)/handoff_tests NETSIM_DIR=$(COMPACT_BUILD)/netsim \
   IR_RUN=$(COMPACT_BUILD)/signoff-ir-report SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) RTL_SOURCES="$(ECO_RTL_SOURCES)" \
-  ENABLE_DIR=$(COMPACT_BUILD)/enable ENABLE_RTL="$(ECO_ENABLE_RTL)" ENABLE_BENCH="$(ECO_ENABLE_BENCH)"
+  ENABLE_DIR=$(COMPACT_BUILD)/enable ENABLE_RTL="$(ECO_ENABLE_RTL)" ENABLE_BENCH="$(ECO_ENABLE_BENCH)" \
+  EQUIV_DIR=$(COMPACT_BUILD)/equiv POWER_SOURCES=signoff/power_sources_compact.toml
+COMPACT_FINAL_DEF = $(COMPACT_FLOW)/final.def
+COMPACT_LAYOUT_DONE = -o $(COMPACT_FLOW)/6_eco.odb -o $(COMPACT_FLOW)/final.odb
 
 ifndef COMPACT_INNER
 
-.PHONY: compact-place compact-final compact-shapes
+.PHONY: compact-place compact-final compact-shapes compact-handoff compact-own-checks compact-channels compact-image \
+  compact-handoff-views compact-power-sources compact-equiv compact-ci signoff-compact
 
 # Floorplan and placement of the compact design
 compact-place: $(ECO_STAMP)
@@ -50,5 +54,69 @@ compact-shapes: $(ECO_STAMP)
 	  grep -A12 "Final congestion report" $$folder/global.log | tail -11; \
 	  cat $$folder/reports/5_global_timing.txt 2>/dev/null || true; \
 	done
+
+# Feed points of the compact die's bumps, from its routed layout
+compact-power-sources: compact-final
+	$(PYTHON) scripts/bump_sources.py $(COMPACT_FINAL_DEF) --output signoff/power_sources_compact.toml
+
+# Hand-off views of the compact design
+compact-handoff: compact-final
+	$(COMPACT_MAKE) $(COMPACT_LAYOUT_DONE) handoff
+
+# Standard-cell density in each channel of the compact floorplan, after placement
+compact-channels: compact-place
+	$(PYTHON) scripts/channel_density.py --channels $(COMPACT_FLOW)/reports/channels.txt --def $(COMPACT_FLOW)/3_placed.def \
+	  --lef-dir $(PLATFORM_DIR)/lef --halo 2.16 --margin 2.16 | tee $(COMPACT_FLOW)/reports/channel_density.txt
+
+# Equivalence of the compact placed netlist with the 1.1 RTL
+compact-equiv: compact-place
+	$(COMPACT_MAKE) equiv
+
+# The project's own checks on the compact design: outline, utilization, SLVT share, port register spread, pin order of
+# the placed and final DEF and of the LEF, channel density, scan chains, memory test map, netlist simulations and
+# macro enables
+compact-own-checks: compact-handoff
+	$(COMPACT_MAKE) $(COMPACT_LAYOUT_DONE) check-floorplan check-slvt check-clocks check-pins check-pins-selftest \
+	  check-pins-final check-handoff-maps check-handoff-maps-selftest netsim enable-check
+	$(MAKE) --no-print-directory compact-channels
+
+# What CI runs of the compact design: its flow through global placement, floorplan and pin checks, and equivalence
+compact-ci: $(ECO_STAMP)
+	$(COMPACT_MAKE) place check-floorplan check-pins check-pins-selftest equiv
+	$(MAKE) --no-print-directory compact-channels
+
+# Copy the hand-off views of the compact design into handoff/compact, for a commit
+compact-handoff-views:
+	mkdir -p handoff/compact
+	for view in $(HANDOFF_VIEWS); do cp $(COMPACT_BUILD)/handoff/$$view handoff/compact/$$view; done
+
+# Picture of the routed compact layout, for the README
+compact-image: compact-final
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(COMPACT_FINAL_DEF) IMAGE=$(COMPACT_FLOW)/routed.png $(DRAW) \
+	  > $(COMPACT_FLOW)/image_routed.log 2>&1 || (tail -20 $(COMPACT_FLOW)/image_routed.log; false)
+	cp $(COMPACT_FLOW)/routed.png runs/compact_routed.png
+	convert runs/compact_routed.png -resize 480x -colors 64 runs/compact_routed_small.png
+
+# Correlation of the flow's final timing with a sign-off run of the compact layout, at the 20 worst setup and hold
+# endpoints of each corner in func; CORRELATION_RUN is the run's folder
+CORRELATION_RUN ?= build/signoff/ilminster_rfe_compact
+CORRELATION_DIR = $(COMPACT_BUILD)/correlation
+CORRELATION_FACTS = $(CORRELATION_RUN)/timing/func/SS/sta.tsv $(CORRELATION_RUN)/timing/func/FF/sta.tsv
+.PHONY: compact-correlation
+compact-correlation:
+	mkdir -p $(CORRELATION_DIR)
+	$(PYTHON) scripts/timing_correlation.py pick --corners SS FF --facts $(CORRELATION_FACTS) --count 20 \
+	  --output $(CORRELATION_DIR)/endpoints.txt
+	$(ROUTE_ENV) SETTINGS=$(COMPACT_SETTINGS) RESULTS_DIR=$(COMPACT_FLOW) REPORTS_DIR=$(CORRELATION_DIR) \
+	  ENDPOINTS=$(CORRELATION_DIR)/endpoints.txt OUTPUT=$(CORRELATION_DIR)/flow.txt $(LAYOUT) flow/correlate.tcl \
+	  > $(CORRELATION_DIR)/flow.log 2>&1 || (tail -20 $(CORRELATION_DIR)/flow.log; false)
+	$(PYTHON) scripts/timing_correlation.py table --corners SS FF --facts $(CORRELATION_FACTS) \
+	  --endpoints $(CORRELATION_DIR)/endpoints.txt --flow $(CORRELATION_DIR)/flow.txt --names Flow \
+	  | tee $(CORRELATION_DIR)/table.rst
+
+# Whole sign-off of the compact design alone, with the release bars
+signoff-compact: compact-own-checks
+	rm -rf $(COMPACT_BUILD)/signoff-ir-report*
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --release
 
 endif

@@ -129,6 +129,7 @@ check-handoff-maps-selftest:
 # The sign-off grid and the coarse grids run side by side, and only the sign-off grid must pass.
 # The DEF's digest is compared after the runs, because the sign-off command records its inputs' digests only at the end of a run.
 IR_RUN = build/signoff-ir-report
+POWER_SOURCES ?= signoff/power_sources.toml
 IR_PITCHES = 50 80 160
 .PHONY: ir-report
 ir-report:
@@ -138,7 +139,7 @@ ir-report:
 	  folder=$(IR_RUN)-pitch/$$pitch; \
 	  mkdir -p $$folder; \
 	  $(PYTHON) scripts/bump_sources.py $(FINAL_DEF) --pitch $$pitch --output $$folder/power_sources.toml; \
-	  sed "s|\"signoff/power_sources.toml\"|\"$$folder/power_sources.toml\"|" $(SIGNOFF_CONFIG) > $$folder/ilminster_rfe.toml; \
+	  sed "s|\"$(POWER_SOURCES)\"|\"$$folder/power_sources.toml\"|" $(SIGNOFF_CONFIG) > $$folder/ilminster_rfe.toml; \
 	  grep -q "\"$$folder/power_sources.toml\"" $$folder/ilminster_rfe.toml || { echo "no sources include in $(SIGNOFF_CONFIG)"; exit 1; }; \
 	done
 	signoff run $(SIGNOFF_CONFIG) --only ir --out $(IR_RUN) > $(IR_RUN)-pitch/40.log 2>&1 & runs="$$!:40"; \

@@ -101,6 +101,15 @@ def check_outline(check, design, settings, sizes):
     aspect = width / height
     check.result("aspect", abs(aspect - settings["core_aspect"]) <= TOLERANCE,
                  f"core {aspect:.3f}:1, target {settings['core_aspect']}:1")
+    if "die_area_max" in settings:
+        # A design with a die area limit: the die within it, and the die itself at the aspect ratio
+        die_width, die_height = design.die[2] - design.die[0], design.die[3] - design.die[1]
+        die_area = die_width * die_height
+        check.result("die area", die_area <= settings["die_area_max"] + 1e-6,
+                     f"die {die_width:.3f} x {die_height:.3f} um, {die_area:.1f} um2, limit {settings['die_area_max']:.0f} um2")
+        die_aspect = die_width / die_height
+        check.result("die aspect", abs(die_aspect - settings["core_aspect"]) <= TOLERANCE,
+                     f"die {die_aspect:.4f}:1, target {settings['core_aspect']}:1")
     if design.rows:
         row_box = (min(r[0] for r in design.rows), min(r[1] for r in design.rows),
                    max(r[0] + r[2] for r in design.rows), max(r[1] for r in design.rows) + 0.27)

@@ -9,14 +9,14 @@ from pathlib import Path
 
 from def_reader import Def, FormatError, plain
 
-# Pin plan
+# Pin plans of the specification: release 1.0 (and 1.1, which keeps its pins), and the compact derivative
 TOP = "ilminster_rfe"
-DIE = (291.114, 224.910)
 PIN_COUNT = 4019
 SUPPLIES = {"VDD", "VSS"}
 
-# Groups of each edge in order along it, with their regions in um
-EDGES = {
+# Release 1.0: die, and groups of each edge in order along it, with their regions in um
+RELEASE_DIE = (291.114, 224.910)
+RELEASE_EDGES = {
     "north": [("host", ["host_*"], 58.223, 232.891)],
     "south": [
         ("local", ["local_*"], 12.160, 141.557),
@@ -30,7 +30,32 @@ EDGES = {
     ],
     "west": [("pass_in", ["pass_in*"], 112.455, 213.664)],
 }
-EDGE_LAYERS = {"north": ("M5", "M7"), "south": ("M5", "M7"), "east": ("M4", "M6"), "west": ("M4", "M6")}
+RELEASE_EDGE_LAYERS = {"north": ("M5", "M7"), "south": ("M5", "M7"), "east": ("M4", "M6"), "west": ("M4", "M6")}
+
+# Compact derivative: the specification's compact pin plan. The east edge is on M4 alone, each region two
+# M4 tracks (96 nm) a pin, with the 9.41 um left between the corner keep-outs as two gaps of 4.705 um.
+COMPACT_DIE = (260.928, 200.610)
+COMPACT_EDGES = {
+    "north": [("host", ["host_*"], 52.186, 208.742)],
+    "south": [
+        ("local", ["local_*"], 12.160, 126.464),
+        ("clk", ["clk"], 130.464, 130.464),
+        ("test", ["rst_n", "scan_*", "mbist_*"], 134.464, 148.544),
+    ],
+    "east": [
+        ("remote1", ["remote1_*"], 2.000, 70.256),
+        ("pass_out", ["pass_out*"], 74.961, 125.649),
+        ("remote0", ["remote0_*"], 130.354, 198.610),
+    ],
+    "west": [("pass_in", ["pass_in*"], 54.144, 155.520)],
+}
+COMPACT_EDGE_LAYERS = {"north": ("M5", "M7"), "south": ("M5", "M7"), "east": ("M4",), "west": ("M4", "M6")}
+
+PLANS = {
+    "release-1.0": (RELEASE_DIE, RELEASE_EDGES, RELEASE_EDGE_LAYERS),
+    "compact": (COMPACT_DIE, COMPACT_EDGES, COMPACT_EDGE_LAYERS),
+}
+DIE, EDGES, EDGE_LAYERS = PLANS["release-1.0"]
 GROUP_LAYERS = {"clk": "M5"}
 
 # Track grid along the edge, offset and step in um
@@ -500,6 +525,14 @@ def self_test(def_path, netlist_path, lef_path, work):
     copy.set_geometry(moved, layer.group(0).replace(f"LAYER {layer.group(1)} ", f"LAYER {wrong_layer} "), place.group(0))
     run_case(f"{moved} on {wrong_layer}", f"{moved} is on {wrong_layer}", copy.write(work / "wrong_layer.def"))
 
+    # Where the plan keeps the east edge off M6, put one east pin there
+    if "M6" not in EDGE_LAYERS["east"]:
+        moved = members[EDGES["east"][1][0]][5]
+        copy = DefCopy(def_path)
+        layer, place = copy.geometry(moved)
+        copy.set_geometry(moved, layer.group(0).replace(f"LAYER {layer.group(1)} ", "LAYER M6 "), place.group(0))
+        run_case(f"{moved} on M6", f"{moved} is on M6, the east edge takes M4", copy.write(work / "east_on_m6.def"))
+
     # Exchange the last pin of one east group with the first of the next
     first_group, second_group = EDGES["east"][0][0], EDGES["east"][1][0]
     copy = DefCopy(def_path)
@@ -551,12 +584,16 @@ def self_test(def_path, netlist_path, lef_path, work):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--plan", choices=sorted(PLANS), default="release-1.0", help="pin plan of the design")
     parser.add_argument("--def", dest="def_path", required=True, help="placed or final DEF")
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the port order")
     parser.add_argument("--lef", help="abstract of the block, compared pin by pin with the DEF")
     parser.add_argument("--self-test", action="store_true", help="show that the check fails on broken copies")
     parser.add_argument("--work", default="build/flow/pin_order", help="folder for the broken copies")
     args = parser.parse_args()
+    global DIE, EDGES, EDGE_LAYERS
+    DIE, EDGES, EDGE_LAYERS = PLANS[args.plan]
+    print(f"pin plan {args.plan}")
 
     try:
         if args.self_test:

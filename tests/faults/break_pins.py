@@ -7,7 +7,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
-from check_pin_order import EDGE_LAYERS, EDGES, PITCH_TRACKS, TRACKS, DefCopy, Report, assign_groups, read_ports
+import check_pin_order
+from check_pin_order import EDGE_LAYERS, EDGES, PITCH_TRACKS, PLANS, TRACKS, DefCopy, Report, assign_groups, read_ports
 
 
 def swapped_bits(copy, ports, _):
@@ -35,6 +36,14 @@ def wrong_layer(copy, _, members):
     return f"{moved} moved to {wrong}"
 
 
+def east_on_m6(copy, _, members):
+    # One pass_out pin on M6, which the compact plan keeps off the east edge
+    moved = members[EDGES["east"][1][0]][5]
+    layer, place = copy.geometry(moved)
+    copy.set_geometry(moved, layer.group(0).replace(f"LAYER {layer.group(1)} ", "LAYER M6 "), place.group(0))
+    return f"{moved} moved to M6"
+
+
 def interleaved(copy, _, members):
     first, second = members[EDGES["east"][0][0]][-1], members[EDGES["east"][1][0]][0]
     copy.swap(first, second)
@@ -59,6 +68,7 @@ DEF_CASES = {
     "wrong-edge": wrong_edge,
     "wrong-layer": wrong_layer,
     "interleaved": interleaved,
+    "east-on-m6": east_on_m6,
     "missing-pin": missing_pin,
     "unreadable-pin": unreadable_pin,
 }
@@ -99,7 +109,11 @@ def main():
     parser.add_argument("case", choices=sorted(DEF_CASES) + list(LEF_CASES))
     parser.add_argument("file", help="DEF or LEF of the block, changed in place")
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the port order")
+    parser.add_argument("--plan", choices=sorted(PLANS), default="release-1.0", help="pin plan of the design")
     options = parser.parse_args()
+    global DIE, EDGES, EDGE_LAYERS
+    DIE, EDGES, EDGE_LAYERS = PLANS[options.plan]
+    check_pin_order.DIE, check_pin_order.EDGES, check_pin_order.EDGE_LAYERS = DIE, EDGES, EDGE_LAYERS
 
     path = Path(options.file)
     print(f"break_pins: reading {options.netlist} and {path}")
