@@ -14,7 +14,7 @@ include tools/enable.mk
 include mk/eco.mk
 include mk/compact.mk
 
-.PHONY: all ci model test-model bench-signoff early signoff signoff-1.0 own-checks power-sources clean
+.PHONY: all ci model test-model bench-signoff early signoff signoff-1.0 signoff-1.1 own-checks power-sources clean
 
 all: place
 
@@ -36,7 +36,7 @@ early: $(PLACED_DEF)
 
 # Everything that runs on every landing
 ci: test-model bench-signoff enable-check enable-selftest place check-floorplan check-pins check-pins-selftest equiv early \
-  eco-test-model eco-bench-signoff
+  eco-test-model eco-bench-signoff compact-lock compact-ci
 
 # Feed points of the bumps, from the routed layout
 power-sources: $(FINAL_DEF)
@@ -46,20 +46,26 @@ power-sources: $(FINAL_DEF)
 own-checks: check-floorplan check-slvt check-clocks check-pins-final check-pins-selftest check-handoff-maps \
   check-handoff-maps-selftest netsim netsim-selftest enable-check enable-selftest
 
-# Whole sign-off of releases 1.0 and 1.1 from a clean checkout, with the release bars.
+# Whole sign-off of releases 1.0, 1.1 and the compact derivative (2.0) from a clean checkout, with the release bars.
 # The coarse-pitch drop runs have served the IR reports, and are removed so that the fault copies stay small.
-signoff: final handoff own-checks eco-own-checks
-	rm -rf build/signoff-ir-report* $(ECO_BUILD)/signoff-ir-report*
+signoff: final handoff own-checks eco-own-checks compact-own-checks
+	rm -rf build/signoff-ir-report* $(ECO_BUILD)/signoff-ir-report* $(COMPACT_BUILD)/signoff-ir-report*
 	df -h build/ | tail -1
 	status=0; \
 	  signoff run $(SIGNOFF_CONFIG) --release || status=1; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) --release || status=1; \
+	  signoff run $(COMPACT_SIGNOFF_CONFIG) --release || status=1; \
 	  test $$status -eq 0
 
 # Release 1.0 alone, as it was signed off
 signoff-1.0: final handoff own-checks
 	rm -rf build/signoff-ir-report*
 	signoff run $(SIGNOFF_CONFIG) --release
+
+# Release 1.1 alone: release 1.0's layout, the ECO on it and the 1.1 sign-off
+signoff-1.1: final eco-own-checks
+	rm -rf $(ECO_BUILD)/signoff-ir-report*
+	signoff run $(ECO_SIGNOFF_CONFIG) --release
 
 clean:
 	rm -rf build/*

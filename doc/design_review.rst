@@ -125,3 +125,53 @@ is a finding of that reading, with the test or run that covers it.
      - minor
      - The new registers are scan flip-flops, each stitched after cause bit 0 of its port with the same scan enable. The patch rewrites the chain list, and the hand-off list is written from the ECO database.
      - ``make check-handoff-maps`` traces the 16 chains in the ECO netlist (chain 6 grows to 1,477, spread 0.20% of the mean). ``make netsim`` shifts a pattern through every chain of the routed ECO netlist. ``make eco-links`` reports the new scan links in shift mode: hold at FF at least 31.5 ps.
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (release 1.1's function on a die of at most
+52,380 um2 at 1.3:1) was read against the requirements and the signed-off
+implementation's floorplan, pin, grid and drop figures, for faults against the
+budgets and at the limits of the new outline. The specification's "Compact
+derivative (release 2.0)" section carries the fixes. Each row is a finding of
+that reading, with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The east edge has about 196.7 um between the corner keep-outs for 1,950 pins. With each interface on one layer at two tracks a pin, all on M4 take 187.2 um (9.5 um left), while ``pass_out`` on M6 takes 204.1 um and ``remote1`` on M6 210.0 um, so the edge overflows. The plan had put the east interfaces on M4 and M6.
+     - serious
+     - The east edge is on M4 alone. Each region is sized at 96 nm a pin from its pin count, and the 9.41 um left between the keep-outs of 2 um are the two gaps of 4.705 um (``flow/pins_computed.tcl``).
+     - ``make check-pins`` of the compact placed DEF and ``make check-pins-final`` of its final DEF and LEF abstract (``--plan compact``): every east pin inside the die, on M4, on its track and in its region and order. The self-test and the sign-off faults ``compact_east_pin_on_m6``, ``compact_pins_interleaved`` and ``compact_lef_pin_moved`` fail as they should.
+   * - D2
+     - Three 2 x 2 buffer groups (90.5 x 93.6 um each) need 271.5 um of the 236.6 um west of the east band, so two are stacked, leaving about 9 um between them for the 528-bit pass-through and the groups' logic. Moving the groups cannot remove the pinch, and the only other way across is M6 over the macros, where no repeater can stand.
+     - serious
+     - The specification states the chosen arrangement with coordinates and its derivation. Both shapes went to global route: the stacked 2 x 2 groups with the buses over them on M5 to M7 and no strap added there, and buffer groups as rows of two facing pairs. The stacked shape is chosen.
+     - ``make compact-shapes``: both shapes placed, with a global route of the placed design, the clock tree and the routing stage's global route, with the congestion maps (the compact floorplan record). The stacked shape routed with no overflow and no violation, and the middle hop of the pass-through has +258 ps of setup slack at SS in sign-off's timing of the compact layout.
+   * - D3
+     - The timing paragraph of the plan named hold at FF only. Release 1.0's ECO stage repaired up to 13.7 ps of hold at SS, and sign-off reads +11.4 ps there.
+     - minor
+     - Hold at SS and at FF in every mode, as the requirements state. The compact ECO stage repairs both corners to its margins, re-derived from its own correlation with sign-off.
+     - Sign-off slack and corners checks of ``signoff/ilminster_rfe_compact.toml`` at both corners in func, mbist and shift.
+   * - D4
+     - Pin regions computed from the edge lengths for both designs would give release 1.0's east regions as 78.4, 58.2 and 78.4 um long instead of its literal 2 to 80, 82 to 141 and 143 to 222.91 um, so release 1.0's DEF digest, its LEF and the 1.1 frozen check of pins would fail.
+     - minor
+     - Release 1.0's settings keep the literal regions and outline that built it (``pin_regions frozen`` in ``flow/settings.tcl``); only the compact settings compute their regions.
+     - The release run: release 1.0's netlist and final DEF rebuilt bit for bit (``4b3693c52fe74937ad1200208d887f30``), and the 1.1 ECO started from that digest.
+   * - D5
+     - The 49% standard-cell density of the plan left out the macro halos (about 4,000 um2): 14,150 um2 of cells in 24,500 um2 is 58%, against a placement density setting of 0.62 and about 38% in release 1.0.
+     - minor
+     - The specification states the density net of the halos (56.6% at placement of 24,145 um2 open to cells) and derives the placement density setting again (0.70).
+     - ``make compact-channels``: the density of each channel after placement, in the compact floorplan record.
+   * - D6
+     - A 7 x 5 checkerboard at 40 um gives 18 VDD and 17 VSS bumps, so the current per bump rises by 17% on VDD and 24% on VSS, not a fifth on both. Release 1.0's 9.62 mV scaled by power density is about 12.0 mV against 12.6 mV.
+     - minor
+     - The specification states the bump count and the current per rail. The grid keeps both rails within 2% with release 1.0's straps, so the bump pattern is the one change and no strap is added over the stacked pair.
+     - Sign-off ir check of the compact layout (1.39% on VDD and 1.21% on VSS) and the compact IR report with its drop map (``handoff/compact/ir_report.txt``).

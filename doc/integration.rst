@@ -36,6 +36,67 @@ The views of release 1.1 are committed in ``handoff/1.1/`` and built by
 ``handoff/``. The table under Hand-off views holds for both.
 
 
+Compact derivative (release 2.0)
+--------------------------------
+
+The compact derivative is release 1.1's function on a smaller outline, for a
+die that gives each instance a slot of at most 52,380 um2. Software sees
+release 1.1: the same registers, formats and host fence. For chip
+integration:
+
+- Outline: die 260.928 x 200.610 um (52,344.8 um2, 1.3:1), against
+  291.114 x 224.910 um for releases 1.0 and 1.1. The core is inset by 2.16 um.
+- Pins: the same ports on the same edges in the same order (north host, south
+  local then ``clk`` then reset and test, east ``remote1`` then ``pass_out``
+  then ``remote0``, west ``pass_in``), with new positions. All east pins are
+  on M4 at 96 nm; the west pins are on M4; north and south on M5 or M7, and
+  ``clk`` on the M5 track at x = 130.476 um. *Ilminster-RFE Specification*,
+  section Compact derivative, gives the regions, and the LEF abstract in
+  ``handoff/compact/`` gives every pin.
+- Bumps: 7 x 5 micro-bumps at 40 um pitch centred on the die, 18 VDD and 17
+  VSS in a checkerboard, the lower left one VDD at (10.464, 20.305) um; about
+  10.3 mA a VDD bump and 10.9 mA a VSS bump at the workload's power. Static
+  drop within the block is 1.39% on VDD and 1.21% on VSS at SS
+  (``handoff/compact/ir_report.txt``).
+- Liberty: ``handoff/compact/ilminster_rfe_ss.lib`` and ``_ff.lib``, written
+  as release 1.1's (mode func, without ``set_driving_cell``, one corner a
+  session). The port budgets and the modes are unchanged.
+- Clock insertion delay from ``clk`` at a clock slew of 20 ps (the models'
+  ``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge), against
+  release 1.1:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 20 20 20 20 20
+
+     * - Corner
+       - Earliest, 2.0
+       - Earliest, 1.1
+       - Latest, 2.0
+       - Latest, 1.1
+     * - SS
+       - 219 ps
+       - 238 ps
+       - 420 ps
+       - 394 ps
+     * - FF
+       - 131 ps
+       - 136 ps
+       - 247 ps
+       - 224 ps
+
+  The tree of the compact layout is built again, so its insertion delay
+  differs: balance the chip's clock to the compact figures for a compact
+  instance.
+- Scan: 16 chains of 1,474 flip-flops each (release 1.1: 1,473 to 1,477), listed in
+  ``handoff/compact/scan_chains.txt``; the memory test map is
+  ``handoff/compact/mbist_map.txt``.
+
+The views of the compact design are committed in ``handoff/compact/`` and
+built by ``make compact-handoff`` into ``build/compact/handoff``; ``make
+compact-final`` builds its GDS, netlist, SPEF and SDC.
+
+
 Pins
 ----
 

@@ -1034,17 +1034,17 @@ its placed DEF, final DEF and LEF abstract to this plan
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
-The bumps stay on the 40 um grid centred on the die. The smaller die holds
-7 x 5 whole 16 um pads instead of 7 x 6, 18 VDD and 17 VSS in the
-checkerboard, whose outer columns and rows stand 10.5 um and 20.3 um inside
-the die edges. At the workload's power the block draws about 0.18 A from each
-rail, so each VDD bump carries about 10.1 mA and each VSS bump 10.7 mA,
-against 8.7 mA on both rails of release 1.0's 21 and 21: 17% and 24% more.
-Scaling release 1.0's worst VDD drop of 9.62 mV by the power density gave
-about 12.0 mV against the limit of 12.6 mV, so the grid was to be
-redesigned if the drop came out so near the limit. It did not: with release
-1.0's straps (the power grid table above) the static drop is 8.74 mV (1.39%)
-on VDD, at the volume macro, and 7.62 mV (1.21%) on VSS (sign-off's ir
+The bumps stay on the 40 um grid centred on the die. The smaller die holds 7 x
+5 whole 16 um pads instead of 7 x 6, 18 VDD and 17 VSS in the checkerboard,
+whose outer columns and rows stand 10.5 um and 20.3 um inside the die edges.
+At the workload's power the block draws about 0.18 A from each rail (116.8 mW
+at 0.63 V in the compact IR report), so each VDD bump carries about 10.3 mA
+and each VSS bump 10.9 mA, against 8.7 mA on both rails of release 1.0's 21
+and 21 at 115.3 mW: 18% and 25% more, 17% and 24% of it from the bump count. Scaling release 1.0's worst VDD drop of 9.62 mV by
+the power density gave about 12.0 mV against the limit of 12.6 mV, so the grid
+was to be redesigned if the drop came out so near the limit. It did not: with
+release 1.0's straps (the power grid table above) the static drop is 8.74 mV
+(1.39%) on VDD, at the volume macro, and 7.62 mV (1.21%) on VSS (sign-off's ir
 check on the compact layout). Why the drop came out below the scaled figure
 was not analysed; the scaling counted the power density alone. The straps
 therefore keep release 1.0's widths and pitches, no strap is added over the

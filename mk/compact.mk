@@ -55,6 +55,20 @@ compact-shapes: $(ECO_STAMP)
 	  cat $$folder/reports/5_global_timing.txt 2>/dev/null || true; \
 	done
 
+# The routing stage in full on both shapes, after compact-shapes, side by side
+.PHONY: compact-shapes-route
+compact-shapes-route:
+	for shape in $(COMPACT_SHAPES); do \
+	  folder=$(COMPACT_BUILD)/shape_$$shape; \
+	  ( MACRO_ARRANGEMENT=$$shape $(COMPACT_MAKE) FLOW_DIR=$$folder ROUTE_RESULTS=$$folder ROUTE_THREADS=6 -o $$folder/4_cts.odb \
+	      route > $$folder.route.log 2>&1; echo "compact-shapes-route: $$shape ended with status $$?" ) & \
+	done; wait
+	for shape in $(COMPACT_SHAPES); do \
+	  folder=$(COMPACT_BUILD)/shape_$$shape; echo "== $$shape"; \
+	  grep -h "global routing\|detailed routing left" $$folder/route.log; \
+	  cat $$folder/reports/5_global_repaired_timing.txt $$folder/reports/5_routed_timing.txt 2>/dev/null || true; \
+	done
+
 # Feed points of the compact die's bumps, from its routed layout
 compact-power-sources: compact-final
 	$(PYTHON) scripts/bump_sources.py $(COMPACT_FINAL_DEF) --output signoff/power_sources_compact.toml
@@ -79,6 +93,11 @@ compact-own-checks: compact-handoff
 	$(COMPACT_MAKE) $(COMPACT_LAYOUT_DONE) check-floorplan check-slvt check-clocks check-pins check-pins-selftest \
 	  check-pins-final check-handoff-maps check-handoff-maps-selftest netsim enable-check
 	$(MAKE) --no-print-directory compact-channels
+
+# Lock check of the compact configuration
+.PHONY: compact-lock
+compact-lock: $(ECO_STAMP)
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --only lock --out build/signoff-compact-lock
 
 # What CI runs of the compact design: its flow through global placement, floorplan and pin checks, and equivalence
 compact-ci: $(ECO_STAMP)
