@@ -133,6 +133,15 @@ compact-correlation:
 	  --endpoints $(CORRELATION_DIR)/endpoints.txt --flow $(CORRELATION_DIR)/flow.txt --names Flow \
 	  | tee $(CORRELATION_DIR)/table.rst
 
+# Worst setup and hold paths of the compact layout after routing and after the ECO stage, for the closure record
+.PHONY: compact-paths
+compact-paths:
+	for stage in 5_routed final; do \
+	  $(ROUTE_ENV) SETTINGS=$(COMPACT_SETTINGS) RESULTS_DIR=$(COMPACT_FLOW) REPORTS_DIR=$(COMPACT_FLOW)/reports STAGE_DB=$$stage \
+	    $(LAYOUT) flow/report_paths.tcl > $(COMPACT_FLOW)/paths_$$stage.log 2>&1 || { tail -20 $(COMPACT_FLOW)/paths_$$stage.log; exit 1; }; \
+	done
+	grep -h -m1 "slack" $(COMPACT_FLOW)/reports/*_paths_*.rpt
+
 # Whole sign-off of the compact design alone, with the release bars
 signoff-compact: compact-own-checks
 	rm -rf $(COMPACT_BUILD)/signoff-ir-report*
