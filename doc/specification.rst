@@ -957,11 +957,14 @@ Density
 
 Net of the macro halos, 24,145 um2 of the core is open to standard cells. At
 placement the cells fill 56.6% of it (13,660 um2, scan flip-flops and port
-buffers included), against about 38% in release 1.0, and the repairs and the
-clock tree take it to about 58%. The placement density setting is 0.70: above
-the final fill by 12 points, so that the placer spreads the cells no wider
-than the channels hold, and below the 0.78 to 0.80 at which the group channels
-(62% to 71% at placement) would be packed past what the router can reach.
+buffers included), against 36.5% of 37,251 um2 in release 1.0, and in the
+final layout 58.6% (14,150 um2, fill aside). The placement density setting
+bounds the local density that global placement aims at, so it must lie above
+the whole fill and leave room for the cells that the clock tree and the
+repairs add where they are needed. Release 1.0 set 0.62 over 36.5%. The
+compact setting is 0.70, 12 points over the final fill: the group channels,
+where the collars and capture registers of each macro must stand, came to 62%
+to 71% at placement, and a setting at the whole fill would leave them none.
 ``make compact-channels`` writes the density of each channel after placement;
 the compact floorplan record gives the table.
 

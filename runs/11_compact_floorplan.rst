@@ -136,7 +136,8 @@ Density
 
 Net of the macro halos, 24,145 um2 of the core is open to standard cells;
 the placed cells (13,660 um2, scan and port buffers included) fill 56.6% of
-it, against about 38% in release 1.0, with the placement density setting at
+it, against 36.5% of 37,251 um2 in release 1.0's placement (the same script
+with the whole core as one channel), with the placement density setting at
 0.70. ``make compact-channels`` on the placed compact design
 (``build/compact/flow/3_placed.def``):
 

@@ -161,3 +161,30 @@ corner. Each row names the record that gives its cause and reports.
      - none
      - none
      - 291.11 x 224.91 um, 33 cells added
+   * - Compact floorplan: stacked shape
+     - 79593f1
+     - placement, global route of the placement, clock tree, global route, detailed route
+     - +34.5 (flow, routed)
+     - 0
+     - -2.2 (flow, FF, before the ECO stage)
+     - none (7,490 gcell edges into the reserve)
+     - 0 router violations
+     - 260.93 x 200.61 um
+   * - Compact floorplan: rows shape
+     - 79593f1
+     - placement, global route of the placement, clock tree, global route, detailed route
+     - -7.3 (flow, global routes after repair)
+     - -7.3
+     - -2.3 (flow, FF, global routes after repair)
+     - none (532 gcell edges into the reserve)
+     - 56 router violations at the south edge
+     - 260.93 x 200.61 um
+   * - Compact closure: whole sign-off, recorded, SIGNOFF PASS
+     - 3fbb5d6
+     - synthesis of the 1.1 sources to GDS on the compact outline, hand-off, own checks, whole sign-off, recorded, drc seed 2
+     - +37.1 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - none
+     - none in 191 of 567 windows
+     - 260.93 x 200.61 um

@@ -63,6 +63,86 @@ context count. The trial synthesis record gives the count by unit.
 
 This block is flat: flat timing across a hierarchy does not apply to it.
 
+## Release 2.0, compact derivative
+
+Release 2.0 is release 1.1's function on an outline one fifth smaller, for a
+DPU die that gives each of its two instances a slot of at most 52,380 um2 at
+1.3:1. It is a new implementation of the 1.1 netlist (the RTL of `rtl/` with
+the host fence patch, synthesized with release 1.0's settings) by the same
+flow scripts with the settings file `flow/settings_compact.tcl`, in
+`build/compact`. Its sign-off configuration is
+`signoff/ilminster_rfe_compact.toml`, which includes the locked limits
+`signoff/ilminster_rfe_compact.limits.toml`, and its hand-off views are in
+`handoff/compact/`.
+
+![Routed compact layout](runs/compact_routed_small.png)
+
+The picture is the routed compact design (`make compact-image`); the
+full-size picture is `runs/compact_routed.png`. The remote buffer groups are
+stacked against the east band, the local group is in the south-west and the
+control macros in the north-west. The compact floorplan record compares this
+arrangement with the rows of facing pairs at global route, and the compact
+closure record gives the stages, the repairs and the correlation with
+sign-off.
+
+Each figure comes from the whole sign-off of the compact configuration with
+`--record` at commit 3fbb5d6 (SIGNOFF PASS, 30 checks passed, frozen, antenna,
+levels and record not applicable), unless its row names another run.
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Die area | at most 52,380 um2, 1.3:1 | 52,344.8 um2, 260.928 x 200.610 um, 1.3007:1 | whole sign-off, recorded, 3fbb5d6 (goals); own floorplan check |
+| Setup, func and mbist, SS | 1.0666 ns, uncertainty 32 ps | +37.1 ps | whole sign-off, recorded, 3fbb5d6 |
+| Hold, all modes, SS and FF | 0 or better | +5.6 ps (FF), +11.8 ps (SS) | whole sign-off, recorded, 3fbb5d6 |
+| Shift at 100 MHz | setup and hold | setup +7.6 ns, hold as above | whole sign-off, recorded, 3fbb5d6 |
+| Sustained payload and descriptor rates | at least 990 and 247 per 1,000 cycles | 1,000 and 250 | whole sign-off, recorded, 3fbb5d6 (bench) |
+| MBIST, all 19 macros | at most 40,000 cycles | 2,566 on the RTL and on the routed netlist | whole sign-off, recorded, 3fbb5d6 (bench); own netlist simulation |
+| Coverage and mutants | 90%; 85% all and 70% control | 99.8% and 99.3%; 100% and 90% (the two control survivors of release 1.1) | whole sign-off, recorded, 3fbb5d6 |
+| Macro enables | none in reset or after the memory test | 12 of 12 runs clean | own check, `make compact-own-checks` |
+| Cells | ceiling 100,000 | 70,865 synthesized (release 1.1's netlist), 87,338 placed | whole sign-off, recorded, 3fbb5d6 |
+| Clock tree | port registers within 30 ps of the mean | 27.9 ps at SS, skew 48.9 ps, slew 31.8 ps | whole sign-off, recorded, 3fbb5d6; own clock report |
+| SLVT share | at most 35% of cells | 6.8% placed | own check, `make compact-own-checks` |
+| Scan | 16 chains within 10% | 16 chains of 1,474, traced in the hand-off netlist, shift simulation passes | own checks, `make compact-own-checks` |
+| Pin order | the compact pin plan, east edge on M4 alone | every pin of the placed and final DEF and of the LEF abstract in order, all 1,950 east pins on M4 | own check, `make compact-own-checks` |
+| Routing | M1 to M7 signal, M8 and M9 power, no violations | 0 opens, shorts or violations | whole sign-off, recorded, 3fbb5d6 |
+| DRC and LVS | no marker beyond stock; every pin on its net | pass; DRC in 191 of 567 windows over two draws | whole sign-off, recorded, 3fbb5d6; drc seed 2 |
+| Static IR drop | 2% per rail | 1.39% VDD, 1.21% VSS | whole sign-off, recorded, 3fbb5d6 |
+| Power | reported | 116.8 mW on the workload at SS | whole sign-off, recorded, 3fbb5d6 |
+| Hand-off views | equal to the views rebuilt from the routed layout | LEF, Liberty at SS and FF, scan chain list, memory test map and IR report of `handoff/compact` equal | whole sign-off, recorded, 3fbb5d6 (rebuilt) |
+| Equivalence | the final netlist equals the 1.1 netlist and RTL | 23,584 registers proved against both | whole sign-off, recorded, 3fbb5d6 (equiv, rtl) |
+
+Against release 1.1, from the recorded sign-offs of both:
+
+| Figure | Release 1.1 | Release 2.0 |
+| --- | --- | --- |
+| Die | 291.114 x 224.910 um, 65,474 um2 | 260.928 x 200.610 um, 52,344.8 um2 (79.9%) |
+| Core utilization at the floorplan | 52.0% | 65.2% |
+| Utilization of the final layout | 57.1% | 71.9% |
+| Standard cells, net of the macro halos, at placement | 36.5% (release 1.0's placement, setting 0.62) | 56.6% (setting 0.70) |
+| Placed cells (fill aside) | 84,622 | 87,338 |
+| Routed wire length | 1,219,156 um | 1,303,583 um (+6.9%) |
+| Setup at SS | +42.5 ps | +37.1 ps |
+| Hold at FF and SS | +6.5 and +11.4 ps | +5.6 and +11.8 ps |
+| Power | 115.3 mW | 116.8 mW |
+| Bumps at 40 um | 7 x 6, 21 VDD and 21 VSS | 7 x 5, 18 VDD and 17 VSS |
+| Static IR drop, VDD and VSS | 1.53% and 1.04% | 1.39% and 1.21% |
+| Clock insertion at SS, earliest and latest | 238 and 394 ps | 219 and 420 ps |
+
+Closed: the compact outline within its die area at 1.3:1, the arrangement
+chosen from both shapes at global route, the pin plan with the east edge on
+M4 alone, the bumps and grid, the placement density derived again, scan, the
+clock tree, routing, the ECO stage with margins from the compact layout's own
+correlation with sign-off, fill, GDS, the hand-off views, every check of the
+compact configuration and the project's own checks of the compact layout.
+Rows D1 to D6 of the design review's "Compact derivative" section name their
+tests and runs. `signoff/pending` is empty.
+
+Open: `make signoff` in a clean clone, which runs the three configurations
+with `--release` in one run, has not been run at the 2.0 commits; see the
+release runs below for what has. The weak points below hold for release 2.0
+too, with its own figures: hold at FF passes by 5.6 ps, and DRC has run on
+191 of the compact die's 567 windows.
+
 ## Release 1.1
 
 Release 1.1 is commit aac811a. `make signoff` in a fresh clone of that commit, with an empty
@@ -196,7 +276,11 @@ equivalence check of the placed netlist against the RTL, and `signoff run
 --early` on the placed design. For release 1.1 it applies the host fence patch
 to copies of the sources and runs the patched reference model's tests and
 `signoff run signoff/ilminster_rfe_1_1.toml --only
-lock,design,bench,mutants,coverage`.
+lock,design,bench,mutants,coverage`. For the compact derivative it runs the
+lock check of its configuration, its flow through placement on the 1.1
+netlist, its floorplan check, the pin order check of the compact plan with
+its self-test, the equivalence check of its placed netlist against the 1.1
+RTL, and the channel density.
 
 | Target | What it builds or runs |
 | --- | --- |
@@ -212,7 +296,7 @@ lock,design,bench,mutants,coverage`.
 | `make handoff` | abstract, timing models per corner, parasitics, constraints, test maps, IR report |
 | `make handoff-views` | copies the text views into `handoff/` for a commit |
 | `make own-checks` | the project's checks beside the sign-off, with their self-tests |
-| `make signoff` | every level of both releases from a clean checkout, and the whole sign-off of each with the release bars |
+| `make signoff` | every level of releases 1.0, 1.1 and 2.0 from a clean checkout, and the whole sign-off of each with the release bars |
 | `make signoff-1.0` | release 1.0 alone, as it was signed off |
 | `make eco-src` | the sources of release 1.1: copies of `rtl/`, `tb/` and `model/` with the host fence patch |
 | `make eco-synth` | synthesis of the 1.1 RTL, which equivalence holds the ECO layout to |
@@ -222,6 +306,19 @@ lock,design,bench,mutants,coverage`.
 | `make eco-own-checks` | the project's checks of the 1.1 layout: pins, hand-off maps, netlist simulation, macro enables, clock source and scan links of the new registers |
 | `make eco-handoff-views` | copies the 1.1 views into `handoff/1.1/` for a commit |
 | `make eco-image` | the picture of the ECO's region |
+| `make signoff-1.1` | release 1.1 alone: release 1.0's layout, the ECO and the 1.1 sign-off with the release bars |
+| `make compact-place` | the compact design's floorplan, grid, pins, scan and placement, on the 1.1 netlist |
+| `make compact-shapes` | both floorplan shapes of the compact design to global route, with congestion maps; `make compact-shapes-route` routes both in detail |
+| `make compact-final` | the compact design to GDS: clock tree, routing, ECO stage, final database, DEF, netlist and GDS |
+| `make compact-channels` | the standard-cell density in each channel of the compact floorplan |
+| `make compact-handoff` | the hand-off views of the compact design |
+| `make compact-own-checks` | the project's checks of the compact layout, with their self-tests |
+| `make compact-correlation` | the flow's final timing against a sign-off run of the compact layout |
+| `make compact-paths` | the worst setup and hold paths of the compact layout |
+| `make compact-handoff-views` | copies the compact views into `handoff/compact/` for a commit |
+| `make compact-power-sources` | the bump feed points of the compact die |
+| `make compact-image` | the picture of the routed compact layout |
+| `make signoff-compact` | the compact design alone, to its whole sign-off with the release bars |
 
 ## Documents
 
@@ -230,6 +327,7 @@ lock,design,bench,mutants,coverage`.
 - `doc/design_review.rst`: the review's failing cases and what covers each
 - `doc/integration.rst`: notes for chip integration
 - `handoff/`: the hand-off views of release 1.0 that integration reads, generated by `make handoff`; `handoff/1.1/` holds those of release 1.1, from `make eco-handoff`
+- `handoff/compact/`: the hand-off views of the compact derivative (release 2.0), from `make compact-handoff`
 - `eco/README.rst`: the host fence patch of release 1.1, its cells and make targets
 - `tb/README.rst`: the testbench runs
 - `model/README.rst`: the protocol models and the reference model
