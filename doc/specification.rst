@@ -867,15 +867,15 @@ carried to global route and compared (the compact floorplan record):
 
 Both routed globally without a gcell edge short of real tracks. The rows shape
 used less of the routing reserve (532 gcell edges against 7,490), because its
-channels between the rows run the whole width, but its ``local`` row covers
-the south edge, where the 711 ``local`` pins must enter through the pair
-channel between x = 85 and 110 um; detailed routing left 56 shorts and
-end-of-line faults there. The stacked shape's reserve use lies over the east
-columns of the remote groups, whose egress buses cross them on M6 to the east
-band, and in the gap between the groups; it routed in detail with no
-violation, and its SS setup after repair on the global routes (-27.5 ps
-before detailed routing, +34.5 ps after) and its hold were no worse than the
-rows shape's. The stacked shape is the chosen arrangement.
+channels between the rows run the whole width, and its repaired global routes
+read better setup at SS (-7.3 ps against -27.5 ps). But its ``local`` row
+covers the south edge, where the 711 ``local`` pins must enter through the
+pair channel between x = 85 and 110 um, and detailed routing left 56 shorts
+and end-of-line faults there. The stacked shape's reserve use lies over the
+east columns of the remote groups, whose egress buses cross them on M6 to the
+east band, and in the gap between the groups; it routed in detail with no
+violation and reads +34.5 ps of setup at SS on its extracted wires. The
+stacked shape is the chosen arrangement.
 
 Data flow sets the stacked arrangement. The east pins keep the order of the
 pin plan, ``remote1`` low, ``pass_out`` in the middle and ``remote0`` high, so

@@ -124,8 +124,10 @@ south edge in this shape wherever they go.
 Choice
 ------
 
-The stacked shape is chosen: it routes in detail with no violation, its
-timing after routing is as good, and it keeps release 1.0's data flow. Rows
+The stacked shape is chosen: it routes in detail with no violation, which
+the rows shape did not, and it keeps release 1.0's data flow. The rows shape's
+better setup on its repaired global routes (-7.3 against -27.5 ps) did not
+reach a routed layout to confirm it. Rows
 would need the ``local`` row lifted off the south edge, which takes height
 from the channels that make its global route easy. The specification's
 "Compact derivative (release 2.0)" section states the arrangement with its
