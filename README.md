@@ -77,7 +77,7 @@ flow scripts with the settings file `flow/settings_compact.tcl`, in
 
 ![Routed compact layout](runs/compact_routed_small.png)
 
-The picture is the routed compact design (`make compact-image`); the
+The picture is the routed compact design of commit 3fbb5d6 (`make compact-image`); the
 full-size picture is `runs/compact_routed.png`. The remote buffer groups are
 stacked against the east band, the local group is in the south-west and the
 control macros in the north-west. The compact floorplan record compares this
@@ -219,6 +219,26 @@ stage, GDS, equivalence of the netlist with the RTL, the hand-off views with the
 IR report, every check of the sign-off command and the project's own checks.
 
 ## Open, and known weak points
+
+- Release 2.0: `make signoff` of all three configurations with `--release`
+  in one clean-clone run has not been run at the 2.0 commits. Releases 1.0
+  and 1.1 rebuilt bit for bit with the flow scripts of 2.0 in this checkout
+  (final DEFs `4b3693c52fe74937ad1200208d887f30` and
+  `31a8ac9e5eca909fca8de2870ac38e51`), and their last release runs are those
+  of commit aac811a.
+- Release 2.0: hold at FF passes by 5.6 ps at sign-off. The compact ECO stage
+  repairs to 9 ps on the flow's extraction, which reads fast-corner hold up to
+  4.1 ps above sign-off on the final layout.
+- Release 2.0: the drc check samples 114 of the compact die's 567 windows a
+  run; the draws so far are listed in the compact closure record.
+- Release 2.0: the static drop came out below the estimate scaled from
+  release 1.0 (8.74 mV against about 12.0 mV on VDD), and why was not
+  analysed. Dynamic drop has not been analysed on the compact layout either.
+- Release 2.0: the rows shape of the floorplan was not carried past its first
+  detailed route, whose 56 violations lie where the `local` pins enter.
+- `make -j` is not supported: the hand-off map checks do not depend on the
+  phony hand-off target, so a parallel make can start them before the views
+  exist. Serial make works.
 
 - Hold at FF passes by 6.5 ps at sign-off in both releases. The ECO stage
   repairs to 8 ps on the flow's own extraction, which reads fast-corner hold up
