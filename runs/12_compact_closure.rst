@@ -142,3 +142,37 @@ hand-off scan chain list and memory test map with their self-tests, the
 netlist simulations (shift through every chain, four states after reset,
 memory test with and without a planted fault) and the macro enable check
 (12 of 12 runs).
+
+Release run
+-----------
+
+``make signoff-compact`` in a fresh clone of commit 96b6388, with an empty
+build folder beside the locked limits, ran from 21:34 to 22:53 UTC. It
+synthesized the 1.1 sources (netlist ``e6caa6bc704642c846b78918ad0a10c5``,
+the same as this checkout's), rebuilt the compact layout bit for bit (final
+DEF ``993ad2e3c7e299410053a8ed321cb74f``), built the hand-off views with the
+IR report, passed ``make compact-own-checks`` with its self-tests, and ran
+the whole sign-off with ``--release``. Its last lines:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 18 s
+   PASS  equiv        6 of 6 items passed, 222 s
+   PASS  slack        54 of 54 items passed, 979 s
+   PASS  gatesim      24 of 24 items passed, 1097 s
+   PASS  drc          3 of 3 items passed, 1215 s
+   PASS  mutants      2 of 2 items passed, 1370 s
+   PASS  ir           2 of 2 items passed, 1371 s
+   PASS  clocks       15 of 15 items passed, 2938 s
+   PASS  routing      6 of 6 items passed, 3087 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 46 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ilminster_rfe_compact: 31 passed; not applicable: frozen, antenna, levels
+   make exit 0
+
+Its figures equal those of the recorded run above. Releases 1.0 and 1.1 were
+not part of this run; in this checkout, at the 2.0 flow scripts, ``make
+final`` rebuilt release 1.0's final DEF bit for bit
+(``4b3693c52fe74937ad1200208d887f30``) and ``make eco-final`` release 1.1's
+(``31a8ac9e5eca909fca8de2870ac38e51``).

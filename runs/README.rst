@@ -188,3 +188,12 @@ corner. Each row names the record that gives its cause and reports.
      - none
      - none in 191 of 567 windows
      - 260.93 x 200.61 um
+   * - Compact closure: release run of the compact design
+     - 96b6388
+     - synthesis of the 1.1 sources to GDS on the compact outline from a clean clone, hand-off, own checks, whole sign-off with ``--release``
+     - +37.1 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - none
+     - none
+     - 260.93 x 200.61 um

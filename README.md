@@ -85,31 +85,38 @@ arrangement with the rows of facing pairs at global route, and the compact
 closure record gives the stages, the repairs and the correlation with
 sign-off.
 
-Each figure comes from the whole sign-off of the compact configuration with
-`--record` at commit 3fbb5d6 (SIGNOFF PASS, 30 checks passed, frozen, antenna,
-levels and record not applicable), unless its row names another run.
+The compact design's release run is `make signoff-compact` in a fresh clone
+of commit 96b6388 with an empty build folder, beside the locked limits. In 1
+hour 20 minutes it synthesized the 1.1 sources, rebuilt the compact layout bit
+for bit (final DEF `993ad2e3c7e299410053a8ed321cb74f`, the layout of the
+recorded run), built its hand-off views, passed the project's own checks of
+the compact layout with their self-tests, and ran the whole sign-off of
+`signoff/ilminster_rfe_compact.toml` with `--release`: **SIGNOFF PASS**, 31
+checks passed (frozen, antenna and levels not applicable), all 8 faults of the
+compact configuration caught and 17 of 17 record figures compared. Each
+figure below comes from that run, unless its row names another.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Die area | at most 52,380 um2, 1.3:1 | 52,344.8 um2, 260.928 x 200.610 um, 1.3007:1 | whole sign-off, recorded, 3fbb5d6 (goals); own floorplan check |
-| Setup, func and mbist, SS | 1.0666 ns, uncertainty 32 ps | +37.1 ps | whole sign-off, recorded, 3fbb5d6 |
-| Hold, all modes, SS and FF | 0 or better | +5.6 ps (FF), +11.8 ps (SS) | whole sign-off, recorded, 3fbb5d6 |
-| Shift at 100 MHz | setup and hold | setup +7.6 ns, hold as above | whole sign-off, recorded, 3fbb5d6 |
-| Sustained payload and descriptor rates | at least 990 and 247 per 1,000 cycles | 1,000 and 250 | whole sign-off, recorded, 3fbb5d6 (bench) |
-| MBIST, all 19 macros | at most 40,000 cycles | 2,566 on the RTL and on the routed netlist | whole sign-off, recorded, 3fbb5d6 (bench); own netlist simulation |
-| Coverage and mutants | 90%; 85% all and 70% control | 99.8% and 99.3%; 100% and 90% (the two control survivors of release 1.1) | whole sign-off, recorded, 3fbb5d6 |
+| Die area | at most 52,380 um2, 1.3:1 | 52,344.8 um2, 260.928 x 200.610 um, 1.3007:1 | release run 2.0, 96b6388 (goals); own floorplan check |
+| Setup, func and mbist, SS | 1.0666 ns, uncertainty 32 ps | +37.1 ps | release run 2.0, 96b6388 |
+| Hold, all modes, SS and FF | 0 or better | +5.6 ps (FF), +11.8 ps (SS) | release run 2.0, 96b6388 |
+| Shift at 100 MHz | setup and hold | setup +7.6 ns, hold as above | release run 2.0, 96b6388 |
+| Sustained payload and descriptor rates | at least 990 and 247 per 1,000 cycles | 1,000 and 250 | release run 2.0, 96b6388 (bench) |
+| MBIST, all 19 macros | at most 40,000 cycles | 2,566 on the RTL and on the routed netlist | release run 2.0, 96b6388 (bench); own netlist simulation |
+| Coverage and mutants | 90%; 85% all and 70% control | 99.8% and 99.3%; 100% and 90% (the two control survivors of release 1.1) | release run 2.0, 96b6388 |
 | Macro enables | none in reset or after the memory test | 12 of 12 runs clean | own check, `make compact-own-checks` |
-| Cells | ceiling 100,000 | 70,865 synthesized (release 1.1's netlist), 87,338 placed | whole sign-off, recorded, 3fbb5d6 |
-| Clock tree | port registers within 30 ps of the mean | 27.9 ps at SS, skew 48.9 ps, slew 31.8 ps | whole sign-off, recorded, 3fbb5d6; own clock report |
+| Cells | ceiling 100,000 | 70,865 synthesized (release 1.1's netlist), 87,338 placed | release run 2.0, 96b6388 |
+| Clock tree | port registers within 30 ps of the mean | 27.9 ps at SS, skew 48.9 ps, slew 31.8 ps | release run 2.0, 96b6388; own clock report |
 | SLVT share | at most 35% of cells | 6.8% placed | own check, `make compact-own-checks` |
 | Scan | 16 chains within 10% | 16 chains of 1,474, traced in the hand-off netlist, shift simulation passes | own checks, `make compact-own-checks` |
 | Pin order | the compact pin plan, east edge on M4 alone | every pin of the placed and final DEF and of the LEF abstract in order, all 1,950 east pins on M4 | own check, `make compact-own-checks` |
-| Routing | M1 to M7 signal, M8 and M9 power, no violations | 0 opens, shorts or violations | whole sign-off, recorded, 3fbb5d6 |
-| DRC and LVS | no marker beyond stock; every pin on its net | pass; DRC in 191 of 567 windows over two draws | whole sign-off, recorded, 3fbb5d6; drc seed 2 |
-| Static IR drop | 2% per rail | 1.39% VDD, 1.21% VSS | whole sign-off, recorded, 3fbb5d6 |
-| Power | reported | 116.8 mW on the workload at SS | whole sign-off, recorded, 3fbb5d6 |
-| Hand-off views | equal to the views rebuilt from the routed layout | LEF, Liberty at SS and FF, scan chain list, memory test map and IR report of `handoff/compact` equal | whole sign-off, recorded, 3fbb5d6 (rebuilt) |
-| Equivalence | the final netlist equals the 1.1 netlist and RTL | 23,584 registers proved against both | whole sign-off, recorded, 3fbb5d6 (equiv, rtl) |
+| Routing | M1 to M7 signal, M8 and M9 power, no violations | 0 opens, shorts or violations | release run 2.0, 96b6388 |
+| DRC and LVS | no marker beyond stock; every pin on its net | pass; DRC in 191 of 567 windows over two draws | release run 2.0, 96b6388; drc seed 2 |
+| Static IR drop | 2% per rail | 1.39% VDD, 1.21% VSS | release run 2.0, 96b6388 |
+| Power | reported | 116.8 mW on the workload at SS | release run 2.0, 96b6388 |
+| Hand-off views | equal to the views rebuilt from the routed layout | LEF, Liberty at SS and FF, scan chain list, memory test map and IR report of `handoff/compact` equal | release run 2.0, 96b6388 (rebuilt) |
+| Equivalence | the final netlist equals the 1.1 netlist and RTL | 23,584 registers proved against both | release run 2.0, 96b6388 (equiv, rtl) |
 
 Against release 1.1, from the recorded sign-offs of both:
 
