@@ -176,3 +176,22 @@ not part of this run; in this checkout, at the 2.0 flow scripts, ``make
 final`` rebuilt release 1.0's final DEF bit for bit
 (``4b3693c52fe74937ad1200208d887f30``) and ``make eco-final`` release 1.1's
 (``31a8ac9e5eca909fca8de2870ac38e51``).
+
+DRC draws
+---------
+
+Thirteen draws of the drc check on the compact layout (final DEF
+``993ad2e3c7e299410053a8ed321cb74f``), ``signoff run
+signoff/ilminster_rfe_compact.toml --only drc --seed N`` for N = 2 to 14,
+each with its own ``--out`` and none beside a whole sign-off, all passed
+(3 of 3 items each). A draw for seed 4 that was started beside the release
+run's sign-off was stopped and run again alone. ``scripts/drc_windows.py
+--windows 567`` on the recorded run's own draw and the thirteen:
+
+.. code-block:: text
+
+   union: 425 of 567 windows (27 x 21)
+   macros: 19 placed, 104 windows wholly on them, of which the union holds 39
+   others: 386 of 463 windows that are not wholly on macros
+
+The release run's own draw took the same windows as the recorded run's.

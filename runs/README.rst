@@ -181,12 +181,12 @@ corner. Each row names the record that gives its cause and reports.
      - 260.93 x 200.61 um
    * - Compact closure: whole sign-off, recorded, SIGNOFF PASS
      - 3fbb5d6
-     - synthesis of the 1.1 sources to GDS on the compact outline, hand-off, own checks, whole sign-off, recorded, drc seed 2
+     - synthesis of the 1.1 sources to GDS on the compact outline, hand-off, own checks, whole sign-off, recorded, drc seeds 2 to 14
      - +37.1 (sign-off)
      - 0
      - +5.6 (sign-off, FF)
      - none
-     - none in 191 of 567 windows
+     - none in 425 of 567 windows
      - 260.93 x 200.61 um
    * - Compact closure: release run of the compact design
      - 96b6388

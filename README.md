@@ -112,7 +112,7 @@ figure below comes from that run, unless its row names another.
 | Scan | 16 chains within 10% | 16 chains of 1,474, traced in the hand-off netlist, shift simulation passes | own checks, `make compact-own-checks` |
 | Pin order | the compact pin plan, east edge on M4 alone | every pin of the placed and final DEF and of the LEF abstract in order, all 1,950 east pins on M4 | own check, `make compact-own-checks` |
 | Routing | M1 to M7 signal, M8 and M9 power, no violations | 0 opens, shorts or violations | release run 2.0, 96b6388 |
-| DRC and LVS | no marker beyond stock; every pin on its net | pass; DRC in 191 of 567 windows over two draws | release run 2.0, 96b6388; drc seed 2 |
+| DRC and LVS | no marker beyond stock; every pin on its net | pass; DRC in 425 of 567 windows over fourteen draws (386 of the 463 not wholly on macros) | release run 2.0, 96b6388; drc seeds 2 to 14 on the same layout |
 | Static IR drop | 2% per rail | 1.39% VDD, 1.21% VSS | release run 2.0, 96b6388 |
 | Power | reported | 116.8 mW on the workload at SS | release run 2.0, 96b6388 |
 | Hand-off views | equal to the views rebuilt from the routed layout | LEF, Liberty at SS and FF, scan chain list, memory test map and IR report of `handoff/compact` equal | release run 2.0, 96b6388 (rebuilt) |
@@ -148,7 +148,7 @@ Open: `make signoff` in a clean clone, which runs the three configurations
 with `--release` in one run, has not been run at the 2.0 commits; see the
 release runs below for what has. The weak points below hold for release 2.0
 too, with its own figures: hold at FF passes by 5.6 ps, and DRC has run on
-191 of the compact die's 567 windows.
+425 of the compact die's 567 windows.
 
 ## Release 1.1
 
@@ -237,7 +237,9 @@ IR report, every check of the sign-off command and the project's own checks.
   repairs to 9 ps on the flow's extraction, which reads fast-corner hold up to
   4.1 ps above sign-off on the final layout.
 - Release 2.0: the drc check samples 114 of the compact die's 567 windows a
-  run; the draws so far are listed in the compact closure record.
+  run. Thirteen draws (seeds 2 to 14) and the whole run's own draw passed and
+  together cover 425 windows; 77 of the 463 windows not wholly on macros have
+  not been through the deck.
 - Release 2.0: the static drop came out below the estimate scaled from
   release 1.0 (8.74 mV against about 12.0 mV on VDD), and why was not
   analysed. Dynamic drop has not been analysed on the compact layout either.
