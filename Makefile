@@ -36,7 +36,7 @@ early: $(PLACED_DEF)
 
 # Everything that runs on every landing
 ci: test-model bench-signoff enable-check enable-selftest place check-floorplan check-pins check-pins-selftest equiv early \
-  eco-test-model eco-bench-signoff compact-lock compact-ci
+  eco-test-model eco-bench-signoff compact-lock compact-ci ir-hotspots-selftest
 
 # Feed points of the bumps, from the routed layout
 power-sources: $(FINAL_DEF)

@@ -158,6 +158,16 @@ ir-report:
 	  $(foreach pitch,$(IR_PITCHES),--coarse $(pitch) $(IR_RUN)-pitch/$(pitch)/ilminster_rfe.toml $(IR_RUN)-$(pitch)) \
 	  --text $(HANDOFF_DIR)/ir_report.txt --picture $(HANDOFF_DIR)/ir_drop.png
 
+# Worst points of the static drop in a sign-off output folder, with the power around each and the drop along
+# the row; IR_HOTSPOTS_RUN names the folder (build/signoff/NAME after a whole sign-off, or $(IR_RUN))
+IR_HOTSPOTS_RUN ?= $(IR_RUN)
+.PHONY: ir-hotspots ir-hotspots-selftest
+ir-hotspots:
+	$(PYTHON) scripts/ir_hotspots.py --supply 0.63 $(IR_HOTSPOTS_RUN)
+
+ir-hotspots-selftest:
+	$(PYTHON) scripts/ir_hotspots.py --self-test
+
 # Picture of the routed layout, for the README
 .PHONY: route-image
 route-image: $(FINAL_DEF) flow/image.tcl
