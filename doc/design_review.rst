@@ -174,4 +174,4 @@ that reading, with the test or run that covers it.
      - A 7 x 5 checkerboard at 40 um gives 18 VDD and 17 VSS bumps, so the current per bump rises by 17% on VDD and 24% on VSS, not a fifth on both. Release 1.0's 9.62 mV scaled by power density is about 12.0 mV against 12.6 mV.
      - minor
      - The specification states the bump count and the current per rail. The grid keeps both rails within 2% with release 1.0's straps, so the bump pattern is the one change and no strap is added over the stacked pair.
-     - Sign-off ir check of the compact layout (1.39% on VDD and 1.21% on VSS) and the compact IR report with its drop map (``handoff/compact/ir_report.txt``).
+     - Sign-off ir check of the compact layout (1.39% on VDD and 1.21% on VSS) and the compact IR report with its drop map (``handoff/compact/ir_report.txt``). The release run record of release 2.0 shows why the drop stayed below the scaled 12.0 mV: release 1.0's worst point is a rail end, which does not scale with the density (``scripts/ir_hotspots.py``).

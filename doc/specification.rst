@@ -1048,8 +1048,14 @@ the power density gave about 12.0 mV against the limit of 12.6 mV, so the grid
 was to be redesigned if the drop came out so near the limit. It did not: with
 release 1.0's straps (the power grid table above) the static drop is 8.74 mV
 (1.39%) on VDD, at the volume macro, and 7.62 mV (1.21%) on VSS (sign-off's ir
-check on the compact layout). Why the drop came out below the scaled figure
-was not analysed; the scaling counted the power density alone. The straps
+check on the compact layout). The scaling overstated it because release
+1.0's worst point is the end of an M1 rail at a macro's halo, which the grid
+reaches from one side only, in a square that draws little power: its drop is
+set by the floorplan, not by the density. The drop over the cells follows the
+density (median 29% higher on VDD, against 27% for the density), and the
+compact layout's worst point is the volume macro, 3% above release 1.0's
+figure for it. The release run record of release 2.0 gives the points and
+percentiles of both layouts (``scripts/ir_hotspots.py``). The straps
 therefore keep release 1.0's widths and pitches, no strap is added over the
 stacked pair, and the bump pattern is the one change.
 

@@ -27,36 +27,38 @@ release 1.0 stays buildable from the same checkout.
 
 ## Targets and results
 
-Each figure comes from the release run of release 1.1: `make signoff` in a
-clean clone of commit aac811a, whose sign-off of the 1.1 configuration
-(`signoff/ilminster_rfe_1_1.toml`, `--release`) ended in SIGNOFF PASS. A row
-that names another run takes its figure from that run. The records in
-[runs/](runs/README.rst) give the reports.
+Each figure comes from the release run of release 2.0: `make signoff` in a
+clean clone of commit d8bb3f2, which rebuilt all three layouts bit for bit and
+ended in SIGNOFF PASS with `--release` for each configuration. This table
+gives release 1.1, from that run's sign-off of `signoff/ilminster_rfe_1_1.toml`;
+every figure in it equals that of release 1.1's own release run (commit
+aac811a). A row that names another run takes its figure from that run. The
+records in [runs/](runs/README.rst) give the reports.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, func and mbist, SS 0.63 V 100 C | 1.0666 ns, uncertainty 32 ps | +42.5 ps | release run 1.1, aac811a |
-| Hold, all modes and corners | 0 or better | +6.5 ps (FF), +11.4 ps (SS) | release run 1.1, aac811a |
-| Shift at 100 MHz | setup and hold | setup +7.6 ns, hold as above | release run 1.1, aac811a |
-| Sustained payload rate | at least 990 beats per 1,000 cycles | 1,000 | release run 1.1 (bench run workload), aac811a |
-| Sustained descriptor rate | at least 247 per 1,000 cycles | 250 | release run 1.1 (bench run workload), aac811a |
-| MBIST, all 19 macros | at most 40,000 cycles | 2,566 on the RTL and on the routed netlist | release run 1.1 (bench run mbist, netlist simulation), aac811a |
-| Coverage | 90% of lines and branches | 99.8% and 99.3% | release run 1.1, aac811a |
-| Mutants | 85% all, 70% control | 100% and 90% (two control survivors, listed below) | release run 1.1, aac811a |
-| Macro enables | none in reset or after the memory test | 12 of 12 runs clean; both surviving control mutants caught | own check in the release run 1.1, aac811a |
-| Cells | about 50,000 planned, ceiling 100,000 | 70,865 synthesized from the 1.1 RTL at `CONTEXTS` = 128 (70,935 for release 1.0); the layout is release 1.0's with 33 cells added | release run 1.1, aac811a |
-| Clock tree | port registers within 30 ps of the mean | 18 ps at SS, skew 34 ps, slew 38 ps | release run 1.1, aac811a |
-| SLVT share | at most 35% of cells | 6.5% placed in release 1.0; the 33 added cells are RVT | own check in the release run 1.0, aac811a |
-| Outline | die 65,470 to 65,480 um2 (frozen), 52% starting utilization, 1.3:1 | 65,474 um2, 291.114 x 224.910 um, 52.0% | release run 1.1, aac811a |
-| Scan | 16 chains within 10% | 16 chains of 1,473 to 1,477 (0.20% from the mean), traced in the ECO netlist, shift simulation passes | own checks in the release run 1.1, aac811a |
-| Pin order | the specification's pin plan | every pin of the final DEF and the LEF abstract in order | own check in the release run 1.1, aac811a |
-| Routing | M1 to M7 signal, M8 and M9 power, no violations | 0 opens, shorts or violations | release run 1.1, aac811a |
-| DRC and LVS | no marker beyond stock; every pin on its net | pass; DRC in 426 of 690 windows over ten draws, all 12 windows of the added cells among them | release run 1.1, aac811a; drc seeds 2 to 11 on the same layout |
-| Static IR drop | 2% per rail | 1.53% VDD, 1.04% VSS | release run 1.1, aac811a |
-| Power | reported | 115.3 mW on the workload at SS | release run 1.1, aac811a |
-| Hand-off views | equal to the views rebuilt from the routed layout | LEF, Liberty at SS and FF, scan chain list, memory test map and IR report of `handoff/1.1` equal | release run 1.1 (rebuilt), aac811a |
-| ECO, frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.0 kept | 0 changes beyond the three new registers; 33 cells added (at most 33), 0 removed, moved or resized, 72 nets rerouted | release run 1.1 (frozen, goals), aac811a |
-| ECO, equivalence | the ECO netlist equals the 1.1 RTL | 23,584 of 23,584 registers and 2,611 outputs proved, against the resynthesised RTL and the RTL | release run 1.1 (equiv, rtl), aac811a |
+| Setup, func and mbist, SS 0.63 V 100 C | 1.0666 ns, uncertainty 32 ps | +42.5 ps | release run 2.0, d8bb3f2 |
+| Hold, all modes and corners | 0 or better | +6.5 ps (FF), +11.4 ps (SS) | release run 2.0, d8bb3f2 |
+| Shift at 100 MHz | setup and hold | setup +7.6 ns, hold as above | release run 2.0, d8bb3f2 |
+| Sustained payload rate | at least 990 beats per 1,000 cycles | 1,000 | release run 2.0 (bench run workload), d8bb3f2 |
+| Sustained descriptor rate | at least 247 per 1,000 cycles | 250 | release run 2.0 (bench run workload), d8bb3f2 |
+| MBIST, all 19 macros | at most 40,000 cycles | 2,566 on the RTL and on the routed netlist | release run 2.0 (bench run mbist, netlist simulation), d8bb3f2 |
+| Coverage | 90% of lines and branches | 99.8% and 99.3% | release run 2.0, d8bb3f2 |
+| Mutants | 85% all, 70% control | 100% and 90% (two control survivors, listed below) | release run 2.0, d8bb3f2 |
+| Macro enables | none in reset or after the memory test | 12 of 12 runs clean; both surviving control mutants caught | own check in the release run 2.0, d8bb3f2 |
+| Cells | about 50,000 planned, ceiling 100,000 | 70,865 synthesized from the 1.1 RTL at `CONTEXTS` = 128 (70,935 for release 1.0); the layout is release 1.0's with 33 cells added | release run 2.0, d8bb3f2 |
+| Clock tree | port registers within 30 ps of the mean | 18 ps at SS, skew 34 ps, slew 38 ps | release run 2.0, d8bb3f2 |
+| SLVT share | at most 35% of cells | 6.5% placed in release 1.0; the 33 added cells are RVT | own check in release run 2.0, d8bb3f2 |
+| Outline | die 65,470 to 65,480 um2 (frozen), 52% starting utilization, 1.3:1 | 65,474 um2, 291.114 x 224.910 um, 52.0% | release run 2.0, d8bb3f2 |
+| Scan | 16 chains within 10% | 16 chains of 1,473 to 1,477 (0.20% from the mean), traced in the ECO netlist, shift simulation passes | own checks in the release run 2.0, d8bb3f2 |
+| Pin order | the specification's pin plan | every pin of the final DEF and the LEF abstract in order | own check in the release run 2.0, d8bb3f2 |
+| Routing | M1 to M7 signal, M8 and M9 power, no violations | 0 opens, shorts or violations | release run 2.0, d8bb3f2 |
+| DRC and LVS | no marker beyond stock; every pin on its net | pass; DRC in 426 of 690 windows over ten draws, all 12 windows of the added cells among them | release run 2.0, d8bb3f2; drc seeds 2 to 11 on the same layout |
+| Static IR drop | 2% per rail | 1.53% VDD, 1.04% VSS | release run 2.0, d8bb3f2 |
+| Power | reported | 115.3 mW on the workload at SS | release run 2.0, d8bb3f2 |
+| Hand-off views | equal to the views rebuilt from the routed layout | LEF, Liberty at SS and FF, scan chain list, memory test map and IR report of `handoff/1.1` equal | release run 2.0 (rebuilt), d8bb3f2 |
+| ECO, frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.0 kept | 0 changes beyond the three new registers; 33 cells added (at most 33), 0 removed, moved or resized, 72 nets rerouted | release run 2.0 (frozen, goals), d8bb3f2 |
+| ECO, equivalence | the ECO netlist equals the 1.1 RTL | 23,584 of 23,584 registers and 2,611 outputs proved, against the resynthesised RTL and the RTL | release run 2.0 (equiv, rtl), d8bb3f2 |
 
 The design is 42% over its planned 50,000 cells at the smallest accepted
 context count. The trial synthesis record gives the count by unit.
@@ -85,38 +87,44 @@ arrangement with the rows of facing pairs at global route, and the compact
 closure record gives the stages, the repairs and the correlation with
 sign-off.
 
-The compact design's release run is `make signoff-compact` in a fresh clone
-of commit 96b6388 with an empty build folder, beside the locked limits. In 1
-hour 20 minutes it synthesized the 1.1 sources, rebuilt the compact layout bit
-for bit (final DEF `993ad2e3c7e299410053a8ed321cb74f`, the layout of the
-recorded run), built its hand-off views, passed the project's own checks of
-the compact layout with their self-tests, and ran the whole sign-off of
-`signoff/ilminster_rfe_compact.toml` with `--release`: **SIGNOFF PASS**, 31
-checks passed (frozen, antenna and levels not applicable), all 8 faults of the
-compact configuration caught and 17 of 17 record figures compared. Each
-figure below comes from that run, unless its row names another.
+The release run of release 2.0 is `make signoff` in a fresh clone of commit
+d8bb3f2 with an empty build folder, beside the locked limits. In 4 hours 5
+minutes it synthesized both sources, rebuilt release 1.0's layout, the 1.1 ECO
+and the compact layout bit for bit (final DEFs
+`4b3693c52fe74937ad1200208d887f30`, `31a8ac9e5eca909fca8de2870ac38e51` and
+`993ad2e3c7e299410053a8ed321cb74f`), built the hand-off views of all three,
+passed the project's own checks of each with their self-tests, and ran the
+whole sign-off of each configuration with `--release`. All three ended in
+**SIGNOFF PASS**: release 1.0 with 31 checks and 34 of 34 faults, release 1.1
+with 32 checks and 3 of 3 faults, and the compact design with 31 checks
+passed (frozen, antenna and levels not applicable), all 8 faults of the
+compact configuration caught and 17 of 17 record figures compared; each
+compared its record. Each figure below comes from that run's sign-off of
+`signoff/ilminster_rfe_compact.toml`, unless its row names another; every one
+equals that of the compact design's own release run (`make signoff-compact`,
+commit 96b6388).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Die area | at most 52,380 um2, 1.3:1 | 52,344.8 um2, 260.928 x 200.610 um, 1.3007:1 | release run 2.0, 96b6388 (goals); own floorplan check |
-| Setup, func and mbist, SS | 1.0666 ns, uncertainty 32 ps | +37.1 ps | release run 2.0, 96b6388 |
-| Hold, all modes, SS and FF | 0 or better | +5.6 ps (FF), +11.8 ps (SS) | release run 2.0, 96b6388 |
-| Shift at 100 MHz | setup and hold | setup +7.6 ns, hold as above | release run 2.0, 96b6388 |
-| Sustained payload and descriptor rates | at least 990 and 247 per 1,000 cycles | 1,000 and 250 | release run 2.0, 96b6388 (bench) |
-| MBIST, all 19 macros | at most 40,000 cycles | 2,566 on the RTL and on the routed netlist | release run 2.0, 96b6388 (bench); own netlist simulation |
-| Coverage and mutants | 90%; 85% all and 70% control | 99.8% and 99.3%; 100% and 90% (the two control survivors of release 1.1) | release run 2.0, 96b6388 |
-| Macro enables | none in reset or after the memory test | 12 of 12 runs clean | own check, `make compact-own-checks` |
-| Cells | ceiling 100,000 | 70,865 synthesized (release 1.1's netlist), 87,338 placed | release run 2.0, 96b6388 |
-| Clock tree | port registers within 30 ps of the mean | 27.9 ps at SS, skew 48.9 ps, slew 31.8 ps | release run 2.0, 96b6388; own clock report |
-| SLVT share | at most 35% of cells | 6.8% placed | own check, `make compact-own-checks` |
-| Scan | 16 chains within 10% | 16 chains of 1,474, traced in the hand-off netlist, shift simulation passes | own checks, `make compact-own-checks` |
-| Pin order | the compact pin plan, east edge on M4 alone | every pin of the placed and final DEF and of the LEF abstract in order, all 1,950 east pins on M4 | own check, `make compact-own-checks` |
-| Routing | M1 to M7 signal, M8 and M9 power, no violations | 0 opens, shorts or violations | release run 2.0, 96b6388 |
-| DRC and LVS | no marker beyond stock; every pin on its net | pass; DRC in 425 of 567 windows over fourteen draws (386 of the 463 not wholly on macros) | release run 2.0, 96b6388; drc seeds 2 to 14 on the same layout |
-| Static IR drop | 2% per rail | 1.39% VDD, 1.21% VSS | release run 2.0, 96b6388 |
-| Power | reported | 116.8 mW on the workload at SS | release run 2.0, 96b6388 |
-| Hand-off views | equal to the views rebuilt from the routed layout | LEF, Liberty at SS and FF, scan chain list, memory test map and IR report of `handoff/compact` equal | release run 2.0, 96b6388 (rebuilt) |
-| Equivalence | the final netlist equals the 1.1 netlist and RTL | 23,584 registers proved against both | release run 2.0, 96b6388 (equiv, rtl) |
+| Die area | at most 52,380 um2, 1.3:1 | 52,344.8 um2, 260.928 x 200.610 um, 1.3007:1 | release run 2.0, d8bb3f2 (goals); own floorplan check |
+| Setup, func and mbist, SS | 1.0666 ns, uncertainty 32 ps | +37.1 ps | release run 2.0, d8bb3f2 |
+| Hold, all modes, SS and FF | 0 or better | +5.6 ps (FF), +11.8 ps (SS) | release run 2.0, d8bb3f2 |
+| Shift at 100 MHz | setup and hold | setup +7.6 ns, hold as above | release run 2.0, d8bb3f2 |
+| Sustained payload and descriptor rates | at least 990 and 247 per 1,000 cycles | 1,000 and 250 | release run 2.0, d8bb3f2 (bench) |
+| MBIST, all 19 macros | at most 40,000 cycles | 2,566 on the RTL and on the routed netlist | release run 2.0, d8bb3f2 (bench); own netlist simulation |
+| Coverage and mutants | 90%; 85% all and 70% control | 99.8% and 99.3%; 100% and 90% (the two control survivors of release 1.1) | release run 2.0, d8bb3f2 |
+| Macro enables | none in reset or after the memory test | 12 of 12 runs clean | own check in release run 2.0, d8bb3f2 (`make compact-own-checks`) |
+| Cells | ceiling 100,000 | 70,865 synthesized (release 1.1's netlist), 87,338 placed | release run 2.0, d8bb3f2 |
+| Clock tree | port registers within 30 ps of the mean | 27.9 ps at SS, skew 48.9 ps, slew 31.8 ps | release run 2.0, d8bb3f2; own clock report |
+| SLVT share | at most 35% of cells | 6.8% placed | own check in release run 2.0, d8bb3f2 (`make compact-own-checks`) |
+| Scan | 16 chains within 10% | 16 chains of 1,474, traced in the hand-off netlist, shift simulation passes | own checks in release run 2.0, d8bb3f2 (`make compact-own-checks`) |
+| Pin order | the compact pin plan, east edge on M4 alone | every pin of the placed and final DEF and of the LEF abstract in order, all 1,950 east pins on M4 | own check in release run 2.0, d8bb3f2 (`make compact-own-checks`) |
+| Routing | M1 to M7 signal, M8 and M9 power, no violations | 0 opens, shorts or violations | release run 2.0, d8bb3f2 |
+| DRC and LVS | no marker beyond stock; every pin on its net | pass; DRC in 425 of 567 windows over fourteen draws (386 of the 463 not wholly on macros) | release run 2.0, d8bb3f2; drc seeds 2 to 14 on the same layout |
+| Static IR drop | 2% per rail | 1.39% VDD, 1.21% VSS | release run 2.0, d8bb3f2 |
+| Power | reported | 116.8 mW on the workload at SS | release run 2.0, d8bb3f2 |
+| Hand-off views | equal to the views rebuilt from the routed layout | LEF, Liberty at SS and FF, scan chain list, memory test map and IR report of `handoff/compact` equal | release run 2.0, d8bb3f2 (rebuilt) |
+| Equivalence | the final netlist equals the 1.1 netlist and RTL | 23,584 registers proved against both | release run 2.0, d8bb3f2 (equiv, rtl) |
 
 Against release 1.1, from the recorded sign-offs of both:
 
@@ -144,11 +152,13 @@ compact configuration and the project's own checks of the compact layout.
 Rows D1 to D6 of the design review's "Compact derivative" section name their
 tests and runs. `signoff/pending` is empty.
 
-Open: `make signoff` in a clean clone, which runs the three configurations
-with `--release` in one run, has not been run at the 2.0 commits; see the
-release runs below for what has. The weak points below hold for release 2.0
-too, with its own figures: hold at FF passes by 5.6 ps, and DRC has run on
-425 of the compact die's 567 windows.
+Also closed: `make signoff` in a clean clone, which ran the three
+configurations with `--release` in one run and ended in SIGNOFF PASS for each
+(the release run of release 2.0 above).
+
+Open: the weak points below, which hold for release 2.0 with its own figures:
+hold at FF passes by 5.6 ps, and DRC has run on part of the compact die's 567
+windows.
 
 ## Release 1.1
 
@@ -165,6 +175,11 @@ whole sign-off of each configuration with `--release`. Both ended in
 check and equivalence among them, its 3 faults caught and 17 of 17 record
 figures compared. Nothing was open, and the disk kept 101 GB free. The host
 fence ECO record in `runs/` gives the run.
+
+The release run of release 2.0 (commit d8bb3f2) rebuilt the 1.1 layout bit
+for bit and its sign-off of the 1.1 configuration passed again with
+`--release`, 32 checks, every figure equal to this run's; the tables here give
+figures from either run.
 
 What changed: register PORT_FENCE (index 0x08) fences each port whose bit is
 set, FENCE_STATUS_0 to FENCE_STATUS_2 gain bit 19 for a host fence, and an
@@ -214,6 +229,11 @@ gives both runs. Its views stay in `handoff/`, its configuration is
 `signoff/ilminster_rfe.toml`, and its rows of `runs/signoff.csv` are those of
 `ilminster_rfe`.
 
+The release run of release 2.0 (commit d8bb3f2) rebuilt release 1.0's
+netlist and final DEF bit for bit and its sign-off passed again with
+`--release`: 31 checks, all 34 faults caught, 17 of 17 record figures
+compared.
+
 To rebuild and sign off release 1.0 alone, run `make signoff-1.0` in this
 checkout: the build of `rtl/`, `tb/` and the flow is release 1.0's, and the
 sign-off compares its record. `make signoff` runs it too, before release 1.1.
@@ -227,12 +247,6 @@ IR report, every check of the sign-off command and the project's own checks.
 
 ## Open, and known weak points
 
-- Release 2.0: `make signoff` of all three configurations with `--release`
-  in one clean-clone run has not been run at the 2.0 commits. Releases 1.0
-  and 1.1 rebuilt bit for bit with the flow scripts of 2.0 in this checkout
-  (final DEFs `4b3693c52fe74937ad1200208d887f30` and
-  `31a8ac9e5eca909fca8de2870ac38e51`), and their last release runs are those
-  of commit aac811a.
 - Release 2.0: hold at FF passes by 5.6 ps at sign-off. The compact ECO stage
   repairs to 9 ps on the flow's extraction, which reads fast-corner hold up to
   4.1 ps above sign-off on the final layout.
@@ -240,9 +254,12 @@ IR report, every check of the sign-off command and the project's own checks.
   run. Thirteen draws (seeds 2 to 14) and the whole run's own draw passed and
   together cover 425 windows; 77 of the 463 windows not wholly on macros have
   not been through the deck.
-- Release 2.0: the static drop came out below the estimate scaled from
-  release 1.0 (8.74 mV against about 12.0 mV on VDD), and why was not
-  analysed. Dynamic drop has not been analysed on the compact layout either.
+- Release 2.0: dynamic drop has not been analysed on the compact layout. Its
+  static drop came out below the estimate scaled from release 1.0 (8.74 mV
+  against about 12.0 mV on VDD) because that estimate scaled release 1.0's
+  worst point, the end of an M1 rail at a macro's halo, whose drop the
+  floorplan sets and the power density does not; the release run record of
+  release 2.0 gives the points (`make ir-hotspots`).
 - Release 2.0: the rows shape of the floorplan was not carried past its first
   detailed route, whose 56 violations lie where the `local` pins enter.
 - `make -j` is not supported: the hand-off map checks do not depend on the
@@ -309,7 +326,8 @@ lock,design,bench,mutants,coverage`. For the compact derivative it runs the
 lock check of its configuration, its flow through placement on the 1.1
 netlist, its floorplan check, the pin order check of the compact plan with
 its self-test, the equivalence check of its placed netlist against the 1.1
-RTL, and the channel density.
+RTL, and the channel density. Last, the self-test of the static drop
+listing (`make ir-hotspots-selftest`).
 
 | Target | What it builds or runs |
 | --- | --- |
@@ -347,6 +365,7 @@ RTL, and the channel density.
 | `make compact-handoff-views` | copies the compact views into `handoff/compact/` for a commit |
 | `make compact-power-sources` | the bump feed points of the compact die |
 | `make compact-image` | the picture of the routed compact layout |
+| `make ir-hotspots` | the worst points of the static drop in a sign-off output folder (`IR_HOTSPOTS_RUN`), with the power around each |
 | `make signoff-compact` | the compact design alone, to its whole sign-off with the release bars |
 
 ## Documents
