@@ -1,6 +1,7 @@
 """Count the distinct DRC windows that several draws of the sign-off drc check have run.
 
-Usage: drc_windows.py --windows N [--def FINAL_DEF --lef-dir DIR] [--cells FILE] DRC_FOLDER [DRC_FOLDER ...]
+Usage: drc_windows.py --windows N [--def FINAL_DEF --lef-dir DIR] [--cells FILE] [--prior LIST] [--list LIST]
+                      DRC_FOLDER [DRC_FOLDER ...]
 
 Each DRC_FOLDER is the drc folder of one sign-off run (build/signoff-NAME/drc), which holds the clip of
 each window that the deck ran on as windowK.gds. The die is cut into N windows on the grid whose pitch is
@@ -14,6 +15,10 @@ and the grid pass over the macros' black boxes, and how many of the other window
 Given --cells, a file of "name master x y" lines with each cell's lower left corner in um (as the ECO patch
 writes 5_patch_cells.txt), it prints the windows that hold those corners and which of them the union holds.
 A line that can't be read, or a corner off the die, fails the script.
+--list writes the union as one "column row" line a window, under a first line "# windows N grid CxR" and lines
+of comment that start with "#", so that
+draws whose folders are gone can still count; --prior reads such a list into the union first, and fails on a
+list of another window count or grid, or a line that can't be read.
 """
 
 import argparse
@@ -106,12 +111,33 @@ def main():
     parser.add_argument("--def", dest="def_path", help="final DEF, to find the windows that lie on macros")
     parser.add_argument("--lef-dir", help="folder of the macros' LEF files")
     parser.add_argument("--cells", help="cells whose windows are listed, one 'name master x y' a line")
+    parser.add_argument("--prior", help="a window list that an earlier --list wrote, counted into the union")
+    parser.add_argument("--list", help="file to write the union's windows to")
     parser.add_argument("folders", nargs="+")
     args = parser.parse_args()
 
     union = set()
     grid = None
     cells = {}
+    prior_grid = None
+    if args.prior:
+        with open(args.prior) as handle:
+            lines = handle.read().splitlines()
+        header = re.fullmatch(r"# windows (\d+) grid (\d+)x(\d+)", lines[0]) if lines else None
+        if not header or int(header.group(1)) != args.windows:
+            sys.exit(f"drc_windows: {args.prior} is no window list of {args.windows} windows")
+        prior_grid = (int(header.group(2)), int(header.group(3)))
+        for number, line in enumerate(lines[1:], 2):
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 2 or not all(field.isdigit() for field in fields):
+                sys.exit(f"drc_windows: {args.prior}:{number}: cannot read '{line}'")
+            column, row = int(fields[0]), int(fields[1])
+            if column >= prior_grid[0] or row >= prior_grid[1]:
+                sys.exit(f"drc_windows: {args.prior}:{number}: window {column} {row} is off the grid")
+            union.add((column, row))
+        print(f"{args.prior}: {len(union)} windows of earlier draws")
     for folder in args.folders:
         clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
         if not clips:
@@ -138,7 +164,15 @@ def main():
         added = len(draw - union)
         union |= draw
         print(f"{folder}: {len(draw)} windows, {added} new, {len(union)} so far")
+    if prior_grid is not None and prior_grid != grid:
+        sys.exit(f"drc_windows: {args.prior} has a grid of {prior_grid[0]} x {prior_grid[1]}, the clips {grid[0]} x {grid[1]}")
     print(f"union: {len(union)} of {args.windows} windows ({grid[0]} x {grid[1]})")
+    if args.list:
+        with open(args.list, "w") as handle:
+            handle.write(f"# windows {args.windows} grid {grid[0]}x{grid[1]}\n")
+            handle.write("# written by scripts/drc_windows.py --list: the union of the drc draws that it was given, one\n"
+                         "# 'column row' line a window, counted from the die's lower left; do not edit\n")
+            handle.write("".join(f"{column} {row}\n" for column, row in sorted(union)))
     if args.def_path:
         if not args.lef_dir:
             sys.exit("drc_windows: --def needs --lef-dir")
