@@ -240,3 +240,41 @@ So a scaled estimate of the static drop should scale a percentile of the
 drop over the cells, not the worst point; scaled so, release 1.0's P99 of
 4.84 mV gives 6.1 mV, against the 5.70 mV read. Dynamic drop was not
 analysed.
+
+DRC draws on the compact layout
+-------------------------------
+
+After the run, eleven draws of the drc check on its compact layout (final DEF
+``993ad2e3c7e299410053a8ed321cb74f``), ``signoff run
+signoff/ilminster_rfe_compact.toml --only drc --seed N --out
+build/drc-compact-N`` for N = 15 to 21 and 41 to 44, each with its own
+``--out``, none beside a whole sign-off, three and then two at a time, all
+passed (3 of 3 items each). ``scripts/drc_windows.py --windows 567 --def
+build/compact/flow/final.def --lef-dir $FLOW_HOME/platforms/asap7/lef --list
+runs/compact_drc_windows.txt`` on the release run's own draw and the eleven:
+
+.. code-block:: text
+
+   signoff/ilminster_rfe_compact/drc: 114 windows, 114 new, 114 so far
+   drc-compact-15/drc: 114 windows, 75 new, 189 so far
+   drc-compact-16/drc: 114 windows, 53 new, 242 so far
+   drc-compact-17/drc: 114 windows, 45 new, 287 so far
+   drc-compact-18/drc: 114 windows, 22 new, 309 so far
+   drc-compact-19/drc: 114 windows, 21 new, 330 so far
+   drc-compact-20/drc: 114 windows, 18 new, 348 so far
+   drc-compact-21/drc: 114 windows, 10 new, 358 so far
+   drc-compact-41/drc: 114 windows, 10 new, 368 so far
+   drc-compact-42/drc: 114 windows, 13 new, 381 so far
+   drc-compact-43/drc: 114 windows, 13 new, 394 so far
+   drc-compact-44/drc: 114 windows, 7 new, 401 so far
+   union: 401 of 567 windows (27 x 21)
+   macros: 19 placed, 104 windows wholly on them, of which the union holds 35
+   others: 366 of 463 windows that are not wholly on macros
+
+The thirteen earlier draws of the compact closure record (seeds 2 to 14, with
+the recorded run's own draw: 425 windows, 386 of the others) ran on the same
+layout, but their folders were not kept, so the two unions can't be joined:
+at least 425 windows have been through the deck, and how many of the 401
+above are new is not known. ``runs/compact_drc_windows.txt`` holds this
+union, so that later draws can count it in with ``--prior``. The draws' own
+output folders were not kept.

@@ -199,10 +199,10 @@ corner. Each row names the record that gives its cause and reports.
      - 260.93 x 200.61 um
    * - Release run of release 2.0: ``make signoff`` of all three configurations
      - d8bb3f2
-     - synthesis, release 1.0's layout, the 1.1 ECO and the compact layout from a clean clone, hand-off, own checks, the whole sign-off of each with ``--release``
+     - synthesis, release 1.0's layout, the 1.1 ECO and the compact layout from a clean clone, hand-off, own checks, the whole sign-off of each with ``--release``; compact drc seeds 15 to 21 and 41 to 44
      - +42.6, +42.5 and +37.1 (sign-off, 1.0, 1.1 and compact)
      - 0
      - +6.5, +6.5 and +5.6 (sign-off, FF)
      - none
-     - none
+     - none; compact: none in 401 of 567 windows
      - 291.11 x 224.91 um; compact 260.93 x 200.61 um

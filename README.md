@@ -120,7 +120,7 @@ commit 96b6388).
 | Scan | 16 chains within 10% | 16 chains of 1,474, traced in the hand-off netlist, shift simulation passes | own checks in release run 2.0, d8bb3f2 (`make compact-own-checks`) |
 | Pin order | the compact pin plan, east edge on M4 alone | every pin of the placed and final DEF and of the LEF abstract in order, all 1,950 east pins on M4 | own check in release run 2.0, d8bb3f2 (`make compact-own-checks`) |
 | Routing | M1 to M7 signal, M8 and M9 power, no violations | 0 opens, shorts or violations | release run 2.0, d8bb3f2 |
-| DRC and LVS | no marker beyond stock; every pin on its net | pass; DRC in 425 of 567 windows over fourteen draws (386 of the 463 not wholly on macros) | release run 2.0, d8bb3f2; drc seeds 2 to 14 on the same layout |
+| DRC and LVS | no marker beyond stock; every pin on its net | pass; DRC in 425 of 567 windows over fourteen earlier draws (386 of the 463 not wholly on macros), and in 401 (366) over the release run's draw and eleven more; the two unions can't be joined | release run 2.0, d8bb3f2; drc seeds 2 to 14, 15 to 21 and 41 to 44 on the same layout |
 | Static IR drop | 2% per rail | 1.39% VDD, 1.21% VSS | release run 2.0, d8bb3f2 |
 | Power | reported | 116.8 mW on the workload at SS | release run 2.0, d8bb3f2 |
 | Hand-off views | equal to the views rebuilt from the routed layout | LEF, Liberty at SS and FF, scan chain list, memory test map and IR report of `handoff/compact` equal | release run 2.0, d8bb3f2 (rebuilt) |
@@ -157,8 +157,8 @@ configurations with `--release` in one run and ended in SIGNOFF PASS for each
 (the release run of release 2.0 above).
 
 Open: the weak points below, which hold for release 2.0 with its own figures:
-hold at FF passes by 5.6 ps, and DRC has run on part of the compact die's 567
-windows.
+hold at FF passes by 5.6 ps, and DRC has run on at least 425 of the compact
+die's 567 windows, not all.
 
 ## Release 1.1
 
@@ -251,9 +251,12 @@ IR report, every check of the sign-off command and the project's own checks.
   repairs to 9 ps on the flow's extraction, which reads fast-corner hold up to
   4.1 ps above sign-off on the final layout.
 - Release 2.0: the drc check samples 114 of the compact die's 567 windows a
-  run. Thirteen draws (seeds 2 to 14) and the whole run's own draw passed and
-  together cover 425 windows; 77 of the 463 windows not wholly on macros have
-  not been through the deck.
+  run. Thirteen draws (seeds 2 to 14) with the recorded run's own draw passed
+  and cover 425 windows; the release run's draw and eleven more (seeds 15 to
+  21 and 41 to 44) passed and cover 401. The earlier draws' folders were not
+  kept, so the two unions can't be joined: at least 425 windows, and at least
+  386 of the 463 not wholly on macros, have been through the deck. The later
+  union is in `runs/compact_drc_windows.txt`.
 - Release 2.0: dynamic drop has not been analysed on the compact layout. Its
   static drop came out below the estimate scaled from release 1.0 (8.74 mV
   against about 12.0 mV on VDD) because that estimate scaled release 1.0's
