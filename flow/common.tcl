@@ -7,6 +7,10 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $results $reports
 
+# Folder of the design's constraint files, one for each mode: the settings name it, and make passes it on
+# (release 1.0, 1.1 and 2.0 read constraints/, the speed grade constraints/fast/)
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne "" ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+
 set macro_masters {fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeram7_128x64}
 
 # Read the slow-corner timing views, macros last

@@ -14,7 +14,7 @@ foreach master $macro_masters {
 
 read_verilog $::env(NETLIST)
 link_design $top
-read_sdc constraints/func.sdc
+read_sdc $constraints_dir/func.sdc
 
 # Size the core from the synthesized cells and the macros
 set block [ord::get_db_block]

@@ -7,13 +7,21 @@ file mkdir $handoff/sdc $handoff/model_sdc
 read_db $results/final.odb
 set block [ord::get_db_block]
 
-# Copy the constraints, and a set for the timing models without the port drivers
-foreach sdc [glob constraints/*.sdc] {
-    file copy -force $sdc $handoff/sdc/
+# Copy the constraints, and a set for the timing models without the port drivers. A design whose constraint
+# files lie in a subfolder of constraints/ (the speed grade's fast/) keeps that subfolder, with the shared port
+# budgets of constraints/ beside it, so that each file still finds the files it sources.
+set sdc_files [glob $constraints_dir/*.sdc]
+if {$constraints_dir ne "constraints"} {
+    lappend sdc_files constraints/interfaces.sdc
+}
+foreach sdc $sdc_files {
+    set relative [string range $sdc [string length constraints/] end]
+    file mkdir [file dirname $handoff/sdc/$relative] [file dirname $handoff/model_sdc/$relative]
+    file copy -force $sdc $handoff/sdc/$relative
     set in [open $sdc]
     set text [read $in]
     close $in
-    set out [open $handoff/model_sdc/[file tail $sdc] w]
+    set out [open $handoff/model_sdc/$relative w]
     foreach line [split $text "\n"] {
         if {![string match "set_driving_cell*" [string trim $line]]} {
             puts $out $line
@@ -21,11 +29,12 @@ foreach sdc [glob constraints/*.sdc] {
     }
     close $out
 }
-puts "copied [llength [glob constraints/*.sdc]] constraint files"
+puts "copied [llength $sdc_files] constraint files"
+set sdc_folder [string range $constraints_dir [string length constraints] end]
 
 # Extract the parasitics once and give each corner a copy, since ASAP7 has one rule set
 set ::clock_tree_built 1
-read_sdc $handoff/sdc/func.sdc
+read_sdc $handoff/sdc$sdc_folder/func.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner $corners {

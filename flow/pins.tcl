@@ -87,12 +87,78 @@ if {$pin_regions eq "frozen"} {
 } elseif {$pin_regions eq "computed"} {
     # Compact derivative: regions computed from the edge lengths and the pin counts
     source flow/pins_computed.tcl
+} elseif {$pin_regions eq "reference"} {
+    # Speed grade: every pin at its position and on its layer in a reference abstract, release 1.0's, so that the
+    # block drops into that release's slot. Each pin of the reference has one rectangle on one layer; a pin that the
+    # netlist has and the reference lacks, or the other way round, stops the stage.
+    proc reference_pins {lef} {
+        set in [open $lef]
+        set text [read $in]
+        close $in
+        set pins [dict create]
+        set name ""
+        foreach line [split $text "\n"] {
+            set line [string trim $line]
+            if {[regexp {^PIN (\S+)$} $line -> pin]} {
+                set name $pin
+                set layer ""
+            } elseif {$name ne "" && [regexp {^LAYER (\S+) ;$} $line -> found]} {
+                set layer $found
+            } elseif {$name ne "" && [regexp {^RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> x0 y0 x1 y1]} {
+                dict lappend pins $name [list $layer $x0 $y0 $x1 $y1]
+            } elseif {$name ne "" && $line eq "END $name"} {
+                if {![dict exists $pins $name]} {
+                    error "pin $name has no rectangle in $lef"
+                }
+                set name ""
+            }
+        }
+        return $pins
+    }
+    # The one rectangle of a signal pin
+    proc reference_rect {reference pin} {
+        set rects [dict get $reference $pin]
+        if {[llength $rects] != 1} {
+            error "pin $pin has [llength $rects] rectangles in $::pin_reference, not one"
+        }
+        return [lindex $rects 0]
+    }
+    set reference [reference_pins $pin_reference]
+    set signal_pins {}
+    foreach port [get_ports *] {
+        set pin [get_full_name $port]
+        if {$pin ni {clk VDD VSS}} {
+            lappend signal_pins $pin
+        }
+    }
+    set placed 0
+    foreach pin $signal_pins {
+        if {![dict exists $reference $pin]} {
+            error "pin $pin of the netlist is not in $pin_reference"
+        }
+        lassign [reference_rect $reference $pin] layer x0 y0 x1 y1
+        place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
+    }
+    foreach pin [dict keys $reference] {
+        if {$pin ni {clk VDD VSS} && $pin ni $signal_pins} {
+            error "pin $pin of $pin_reference is not in the netlist"
+        }
+    }
+    lassign [reference_rect $reference clk] layer x0 y0 x1 y1
+    if {$layer ne "M5" || abs(($x0 + $x1) / 2.0 - $clock_x) > 0.0005} {
+        error "the clock pin of $pin_reference is not at the clock's place"
+    }
+    puts "placed $placed signal pins at their positions in $pin_reference"
 } else {
     error "unknown pin regions $pin_regions"
 }
 
-foreach group $pin_groups {
-    puts [format "pin group on %-6s %8.3f to %8.3f: %4d pins, %s to %s" {*}$group]
-}
+if {$pin_regions ne "reference"} {
+    foreach group $pin_groups {
+        puts [format "pin group on %-6s %8.3f to %8.3f: %4d pins, %s to %s" {*}$group]
+    }
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+}

@@ -4,7 +4,7 @@ source flow/common.tcl
 
 set mode $::env(MODE)
 read_db $results/3_placed.odb
-read_sdc constraints/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -6,6 +6,10 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $results $reports
 
+# Folder of the design's constraint files, one for each mode: the settings name it, and make passes it on
+# (release 1.0, 1.1 and 2.0 read constraints/, the speed grade constraints/fast/)
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne "" ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+
 set macro_masters {fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeram7_128x64}
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss ff}}]
 set corner_label [dict create ss SS ff FF]
@@ -37,7 +41,7 @@ proc set_wire_estimates {} {
 
 # Read a mode's constraints, with port budgets from the tree once it stands
 proc read_constraints {{mode func}} {
-    read_sdc constraints/$mode.sdc
+    read_sdc $::constraints_dir/$mode.sdc
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
@@ -107,6 +111,35 @@ proc report_stage {stage} {
         }
     }
     close $summary
+    write_setup_ends $::reports/${stage}_ends_ss.txt 30
+}
+
+# Kind of the pin at either end of a path: a port, an SRAM's pin or a register's (or other cell's) pin
+proc pin_kind {pin_name} {
+    if {[string first "/" $pin_name] < 0} {
+        return port
+    }
+    set inst [$::ends_block findInst [string range $pin_name 0 [expr {[string last "/" $pin_name] - 1}]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        return sram
+    }
+    return cell
+}
+
+# Every setup end at SS below a slack limit (ps), worst first: slack, the kinds of both ends, start and end pins
+proc write_setup_ends {file_name limit} {
+    set ::ends_block [ord::get_db_block]
+    set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max $limit -sort_by_slack]
+    set out [open $file_name w]
+    puts $out "# setup ends at SS below $limit ps: slack_ps start_kind end_kind startpoint endpoint"
+    foreach path_end $ends {
+        set start [get_full_name [$path_end startpoint]]
+        set end [get_full_name [$path_end endpoint]]
+        puts $out [format "%.2f %s %s %s %s" [expr {[$path_end slack] * 1e12}] [pin_kind $start] [pin_kind $end] $start $end]
+    }
+    puts $out "# end of list: [llength $ends] ends"
+    close $out
 }
 
 # Write a stage's database and its DEF

@@ -11,7 +11,7 @@ read_db $results/final.odb
 # driver into every arc; read after the parasitics, the port budgets count from the extracted clock arrivals
 set ::clock_tree_built 1
 read_spef $handoff/${top}_$corner.spef
-read_sdc $handoff/model_sdc/func.sdc
+read_sdc $handoff/model_sdc[string range $constraints_dir [string length constraints] end]/func.sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top $handoff/${top}_$corner.lib

@@ -90,7 +90,7 @@ compact-equiv: compact-place
 # the placed and final DEF and of the LEF, channel density, scan chains, memory test map, netlist simulations and
 # macro enables
 compact-own-checks: compact-handoff
-	$(COMPACT_MAKE) $(COMPACT_LAYOUT_DONE) check-floorplan check-slvt check-clocks check-pins check-pins-selftest \
+	$(COMPACT_MAKE) $(COMPACT_LAYOUT_DONE) check-floorplan check-slvt check-slvt-final check-clocks check-pins check-pins-selftest \
 	  check-pins-final check-handoff-maps check-handoff-maps-selftest netsim enable-check
 	$(MAKE) --no-print-directory compact-channels
 

@@ -97,7 +97,7 @@ eco-test-model: $(ECO_STAMP)
 # The project's own checks on release 1.1: pins, hand-off maps, netlist simulation, macro enables, and the clocks and
 # scan links of the new registers
 eco-own-checks: eco-handoff
-	$(ECO_MAKE) -o $(ECO_FLOW)/6_eco.odb -o $(ECO_FLOW)/final.odb check-pins-final check-handoff-maps \
+	$(ECO_MAKE) -o $(ECO_FLOW)/6_eco.odb -o $(ECO_FLOW)/final.odb check-slvt-final check-pins-final check-handoff-maps \
 	  check-handoff-maps-selftest netsim enable-check
 	$(MAKE) --no-print-directory check-clock-source check-clock-source-selftest eco-links eco-links-selftest
 

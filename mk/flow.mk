@@ -9,6 +9,11 @@ CONTEXTS ?= 128
 PYTHON ?= python3
 SETTINGS ?= flow/settings.tcl
 PIN_PLAN ?= release-1.0
+# Abstract whose pin positions and layers the design must keep (the speed grade's: release 1.0's), if any
+PIN_REFERENCE ?=
+PIN_REFERENCE_ARGS = $(if $(PIN_REFERENCE),--reference $(PIN_REFERENCE))
+# Folder of the design's constraint files, as its settings name it (constraints/ where they name none)
+CONSTRAINTS_DIR = $(or $(shell sed -n 's/^set constraints_dir //p' $(SETTINGS)),constraints)
 
 RTL_SOURCES = rtl/rfe_pkg.sv $(filter-out rtl/rfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 NETLIST = $(SYN_DIR)/ilminster_rfe.v
@@ -21,7 +26,7 @@ FLOORPLAN_SCRIPTS = flow/common.tcl $(SETTINGS) flow/floorplan.tcl flow/macros.t
 PLACE_SCRIPTS = $(SETTINGS) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl
 SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(group)_$(vt)))
 MACROS = fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeram7_128x64
-FLOW_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) SETTINGS=$(SETTINGS) \
+FLOW_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) SETTINGS=$(SETTINGS) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \
   RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_DIR)/reports NETLIST=$(NETLIST)
 
 .PHONY: flow-libs synth synth-sizes place congestion check-floorplan check-slvt check-cells check-pins check-pins-selftest flow-image flow-checks
@@ -43,9 +48,9 @@ $(LIB_DIR)/.unpacked:
 
 # Synthesis at the chosen size
 synth: $(NETLIST)
-$(NETLIST): $(RTL_SOURCES) constraints/func.sdc constraints/interfaces.sdc tools/synth.tcl $(LIB_DIR)/.unpacked
+$(NETLIST): $(RTL_SOURCES) $(CONSTRAINTS_DIR)/func.sdc constraints/interfaces.sdc tools/synth.tcl $(LIB_DIR)/.unpacked
 	mkdir -p $(SYN_DIR)
-	$(FLOW_ENV) CONTEXTS=$(CONTEXTS) SOURCES="$(RTL_SOURCES)" SDC=constraints/func.sdc \
+	$(FLOW_ENV) CONTEXTS=$(CONTEXTS) SOURCES="$(RTL_SOURCES)" SDC=$(CONSTRAINTS_DIR)/func.sdc \
 	  REPORT_DIR=$(SYN_DIR) NETLIST=$@ $(SYNTHESIZE) > $(SYN_DIR)/synth.log 2>&1 || (tail -20 $(SYN_DIR)/synth.log; false)
 	tail -12 $(SYN_DIR)/synth.log
 	$(PYTHON) scripts/cells_by_unit.py $@ --lib-dir $(LIB_DIR) > $(SYN_DIR)/cells_by_unit.txt
@@ -55,7 +60,7 @@ $(NETLIST): $(RTL_SOURCES) constraints/func.sdc constraints/interfaces.sdc tools
 synth-sizes: $(LIB_DIR)/.unpacked
 	for size in 128 256; do \
 	  mkdir -p $(SYN_DIR)/contexts_$$size; \
-	  $(FLOW_ENV) CONTEXTS=$$size SOURCES="$(RTL_SOURCES)" SDC=constraints/func.sdc \
+	  $(FLOW_ENV) CONTEXTS=$$size SOURCES="$(RTL_SOURCES)" SDC=$(CONSTRAINTS_DIR)/func.sdc \
 	    REPORT_DIR=$(SYN_DIR)/contexts_$$size NETLIST=$(SYN_DIR)/contexts_$$size/ilminster_rfe.v \
 	    $(SYNTHESIZE) > $(SYN_DIR)/contexts_$$size/synth.log 2>&1 || exit 1; \
 	  $(PYTHON) scripts/cells_by_unit.py $(SYN_DIR)/contexts_$$size/ilminster_rfe.v --lib-dir $(LIB_DIR) \
@@ -64,13 +69,13 @@ synth-sizes: $(LIB_DIR)/.unpacked
 	done
 
 # Floorplan, grid and pins
-$(FLOORPLAN_DB): $(NETLIST) $(FLOORPLAN_SCRIPTS) constraints/func.sdc constraints/interfaces.sdc
+$(FLOORPLAN_DB): $(NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS_DIR)/func.sdc constraints/interfaces.sdc
 	mkdir -p $(FLOW_DIR)/reports
 	$(FLOW_ENV) $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; false)
 
 # Scan, global placement, stitching, repair and detailed placement
 place: $(PLACED_DEF)
-$(PLACED_DEF): $(FLOORPLAN_DB) $(PLACE_SCRIPTS) constraints/mbist.sdc
+$(PLACED_DEF): $(FLOORPLAN_DB) $(PLACE_SCRIPTS) $(CONSTRAINTS_DIR)/mbist.sdc
 	$(FLOW_ENV) $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; false)
 	for mode in func mbist; do \
 	  $(FLOW_ENV) MODE=$$mode $(LAYOUT) flow/report.tcl > $(FLOW_DIR)/report_$$mode.log 2>&1 \
@@ -100,11 +105,12 @@ check-cells: $(NETLIST)
 
 # Pin order, layers and pitch against the pin plan
 check-pins: $(PLACED_DEF) $(NETLIST)
-	$(PYTHON) scripts/check_pin_order.py --plan $(PIN_PLAN) --def $(PLACED_DEF) --netlist $(NETLIST)
+	$(PYTHON) scripts/check_pin_order.py --plan $(PIN_PLAN) --def $(PLACED_DEF) --netlist $(NETLIST) $(PIN_REFERENCE_ARGS)
 
 # The pin check must fail on broken copies of the placed pins
 check-pins-selftest: $(PLACED_DEF) $(NETLIST)
-	$(PYTHON) scripts/check_pin_order.py --plan $(PIN_PLAN) --self-test --def $(PLACED_DEF) --netlist $(NETLIST) --work $(FLOW_DIR)/pin_order
+	$(PYTHON) scripts/check_pin_order.py --plan $(PIN_PLAN) --self-test --def $(PLACED_DEF) --netlist $(NETLIST) --work $(FLOW_DIR)/pin_order \
+	  $(PIN_REFERENCE_ARGS)
 
 flow-checks: check-floorplan check-slvt
 	$(PYTHON) scripts/test_checks.py

@@ -3,6 +3,7 @@
 ROUTE_DIR = build/route
 FAST_LIB_DIR = $(ROUTE_DIR)/lib
 HANDOFF_DIR = build/handoff
+HANDOFF_STAMP = $(HANDOFF_DIR)/.views
 ROUTE_RESULTS ?= $(FLOW_DIR)
 ROUTE_REPORTS = $(ROUTE_RESULTS)/reports
 PLACED_DB ?= $(FLOW_DIR)/3_placed.odb
@@ -16,14 +17,14 @@ FINAL_NETLIST = $(ROUTE_RESULTS)/final.v
 ROUTE_THREADS ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python
 ROUTE_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) FAST_LIB_DIR=$(FAST_LIB_DIR) SETTINGS=$(SETTINGS) \
-  RESULTS_DIR=$(ROUTE_RESULTS) REPORTS_DIR=$(ROUTE_REPORTS)
+  CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) RESULTS_DIR=$(ROUTE_RESULTS) REPORTS_DIR=$(ROUTE_REPORTS)
 ROUTE_LAYOUT = $(LAYOUT)
 
-.PHONY: route-libs cts route eco final handoff check-clocks test-clock-report check-pins-final
+.PHONY: route-libs cts route eco final handoff check-clocks test-clock-report check-pins-final check-slvt-final
 
 # Layout runs of these stages take eight threads
 # The setting is private, so that synthesis and placement keep their own count when make builds them on the way.
-$(CTS_DB) $(ROUTED_DB) $(ECO_DB) $(FINAL_DB) handoff: private THREADS = $(ROUTE_THREADS)
+$(CTS_DB) $(ROUTED_DB) $(ECO_DB) $(FINAL_DB) $(HANDOFF_STAMP): private THREADS = $(ROUTE_THREADS)
 
 # Fast-corner views, with the same releases as the slow ones
 route-libs: $(FAST_LIB_DIR)/.unpacked
@@ -82,8 +83,11 @@ $(FINAL_GDS): $(FINAL_DB) flow/route_gds.py
 	  > $(ROUTE_RESULTS)/gds.log 2>&1 || (tail -20 $(ROUTE_RESULTS)/gds.log; false)
 	tail -4 $(ROUTE_RESULTS)/gds.log
 
-# Views for the level above: abstract, timing models per corner, netlist, parasitics, constraints and test maps
-handoff: $(FINAL_GDS) flow/handoff.tcl flow/route_maps.tcl flow/route_model.tcl
+# Views for the level above: abstract, timing models per corner, netlist, parasitics, constraints and test maps.
+# The stamp is written last, so that the checks that read the views wait for all of them under make -j.
+handoff: $(HANDOFF_STAMP)
+$(HANDOFF_STAMP): $(FINAL_GDS) flow/handoff.tcl flow/route_maps.tcl flow/route_model.tcl
+	rm -f $@
 	mkdir -p $(HANDOFF_DIR)
 	$(ROUTE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) SCAN_CHAINS=$(FLOW_DIR)/scan_chains_cts.txt $(ROUTE_LAYOUT) flow/handoff.tcl \
 	  > $(HANDOFF_DIR)/handoff.log 2>&1 || (tail -20 $(HANDOFF_DIR)/handoff.log; false)
@@ -93,6 +97,7 @@ handoff: $(FINAL_GDS) flow/handoff.tcl flow/route_maps.tcl flow/route_model.tcl
 	done
 	$(MAKE) --no-print-directory ir-report
 	ls -l $(HANDOFF_DIR)
+	touch $@
 
 # Skew and port register spread after the tree and after routing
 check-clocks: $(ECO_DB)
@@ -104,20 +109,26 @@ check-clocks: $(ECO_DB)
 test-clock-report:
 	$(PYTHON) scripts/clock_report.py --self-test $(ROUTE_REPORTS)/5_routed_clock.txt
 
+# SLVT share of the final layout: the clock tree stage swaps most of placement's SLVT repair buffers and the later
+# stages add cells, so the cap binds the signed-off layout, not the placed one
+check-slvt-final: $(FINAL_DEF)
+	$(PYTHON) scripts/slvt_share.py $(FINAL_DEF)
+
 # Pins of the final layout and of its abstract against the pin plan
-check-pins-final: $(FINAL_DEF) $(NETLIST)
-	$(PYTHON) scripts/check_pin_order.py --plan $(PIN_PLAN) --def $(FINAL_DEF) --netlist $(NETLIST) --lef $(HANDOFF_DIR)/ilminster_rfe.lef
+check-pins-final: $(FINAL_DEF) $(NETLIST) $(HANDOFF_STAMP)
+	$(PYTHON) scripts/check_pin_order.py --plan $(PIN_PLAN) --def $(FINAL_DEF) --netlist $(NETLIST) --lef $(HANDOFF_DIR)/ilminster_rfe.lef \
+	  $(PIN_REFERENCE_ARGS)
 
 # Scan chains and memory test map of the hand-off against its own netlist
 HANDOFF_NETLIST = $(HANDOFF_DIR)/ilminster_rfe.v
 HANDOFF_TESTS = build/handoff_tests
 .PHONY: check-handoff-maps check-handoff-maps-selftest
-check-handoff-maps:
+check-handoff-maps: $(HANDOFF_STAMP)
 	$(PYTHON) scripts/check_scan_chains.py --netlist $(HANDOFF_NETLIST) --chains $(HANDOFF_DIR)/scan_chains.txt
 	$(PYTHON) scripts/check_mbist_map.py --netlist $(HANDOFF_NETLIST) --map $(HANDOFF_DIR)/mbist_map.txt --rtl-dir rtl
 
 # Both map checks must fail on broken copies of the hand-off maps
-check-handoff-maps-selftest:
+check-handoff-maps-selftest: $(HANDOFF_STAMP)
 	$(PYTHON) scripts/check_scan_chains.py --self-test --netlist $(HANDOFF_NETLIST) --chains $(HANDOFF_DIR)/scan_chains.txt \
 	  --work $(HANDOFF_TESTS)
 	$(PYTHON) scripts/check_mbist_map.py --self-test --netlist $(HANDOFF_NETLIST) --map $(HANDOFF_DIR)/mbist_map.txt \

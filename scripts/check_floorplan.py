@@ -105,8 +105,14 @@ def check_outline(check, design, settings, sizes):
         # A design with a die area limit: the die within it, and the die itself at the aspect ratio
         die_width, die_height = design.die[2] - design.die[0], design.die[3] - design.die[1]
         die_area = die_width * die_height
-        check.result("die area", die_area <= settings["die_area_max"] + 1e-6,
-                     f"die {die_width:.3f} x {die_height:.3f} um, {die_area:.1f} um2, limit {settings['die_area_max']:.0f} um2")
+        if "die_area_min" in settings:
+            # A design held to a given outline (the speed grade to release 1.0's): the die within both bounds
+            check.result("die area", settings["die_area_min"] - 1e-6 <= die_area <= settings["die_area_max"] + 1e-6,
+                         f"die {die_width:.3f} x {die_height:.3f} um, {die_area:.1f} um2, "
+                         f"bounds {settings['die_area_min']:.0f} to {settings['die_area_max']:.0f} um2")
+        else:
+            check.result("die area", die_area <= settings["die_area_max"] + 1e-6,
+                         f"die {die_width:.3f} x {die_height:.3f} um, {die_area:.1f} um2, limit {settings['die_area_max']:.0f} um2")
         die_aspect = die_width / die_height
         check.result("die aspect", abs(die_aspect - settings["core_aspect"]) <= TOLERANCE,
                      f"die {die_aspect:.4f}:1, target {settings['core_aspect']}:1")

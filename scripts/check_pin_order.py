@@ -223,7 +223,7 @@ def microns(place, units):
     return f"{place / 2 / units:.3f}"
 
 
-def check(def_path, netlist_path, lef_path=None, show=print):
+def check(def_path, netlist_path, lef_path=None, show=print, reference_path=None):
     """Check the DEF pins (and the LEF abstract) against the pin plan; return the report."""
     report = Report()
     show(f"reading netlist {netlist_path}")
@@ -367,7 +367,49 @@ def check(def_path, netlist_path, lef_path=None, show=print):
 
     if lef_path:
         compare_lef(lef_path, design, signal_pins, report, show)
+    if reference_path:
+        compare_reference(reference_path, "DEF", signal_pins, report, show)
+        if lef_path:
+            _, lef_pins = read_lef(lef_path)
+            lef_signals = {}
+            for name, pin in lef_pins.items():
+                if name in SUPPLIES or pin["use"] in ("POWER", "GROUND") or len(pin["shapes"]) != 1:
+                    continue
+                layer, rect = pin["shapes"][0]
+                lef_signals[name] = {"placed": True, "layer": layer, "box": rect}
+            compare_reference(reference_path, "LEF", lef_signals, report, show)
     return report
+
+
+def compare_reference(reference_path, source, pins, report, show):
+    """Every signal pin must lie where and on the layer that the reference abstract puts it (the speed grade
+    against release 1.0's abstract, so that the block drops into release 1.0's slot)."""
+    show(f"reading reference LEF {reference_path} for the {source} pins")
+    _, reference_pins = read_lef(reference_path)
+    reference = {name: pin for name, pin in reference_pins.items()
+                 if name not in SUPPLIES and pin["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(reference) - set(pins)):
+        report.add("reference", f"{name} of the reference is missing from the {source}")
+    for name in sorted(set(pins) - set(reference)):
+        report.add("reference", f"{name} of the {source} is not in the reference")
+    same = 0
+    for name in sorted(set(reference) & set(pins)):
+        shapes = reference[name]["shapes"]
+        pin = pins[name]
+        if len(shapes) != 1:
+            report.add("reference", f"{name} has {len(shapes)} shapes in the reference, not one")
+            continue
+        layer, rect = shapes[0]
+        if not pin["placed"]:
+            report.add("reference", f"{name} is not placed in the {source}")
+            continue
+        if layer != pin["layer"] or any(abs(got - want) > LEF_TOLERANCE for got, want in zip(rect, pin["box"])):
+            report.add("reference", f"{name} differs from the reference in the {source}: {source} {pin['layer']} "
+                                    f"{' '.join(f'{value:g}' for value in pin['box'])}, reference {layer} "
+                                    f"{' '.join(f'{value:g}' for value in rect)}")
+            continue
+        same += 1
+    show(f"  {same} of {len(reference)} signal pins of the {source} at their reference position and layer")
 
 
 def compare_lef(lef_path, design, signal_pins, report, show):
@@ -434,6 +476,10 @@ class DefCopy:
         self.names = [plain(match.group(1)) for match in PIN_STATEMENT.finditer(pins.group(1))]
         size = [int(value) for value in die.group(0).replace("(", " ").replace(")", " ").split()[1:5]]
         self.width = size[2]
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+        if not units:
+            raise FormatError(f"{path}: no UNITS DISTANCE MICRONS to copy with")
+        self.units = int(units.group(1))
 
     def index(self, name):
         return self.names.index(name)
@@ -464,7 +510,7 @@ class DefCopy:
         return path
 
 
-def self_test(def_path, netlist_path, lef_path, work):
+def self_test(def_path, netlist_path, lef_path, work, reference_path=None):
     """The clean input must pass, and every broken copy must fail with its own message."""
     work = Path(work)
     work.mkdir(parents=True, exist_ok=True)
@@ -476,7 +522,7 @@ def self_test(def_path, netlist_path, lef_path, work):
 
     def run_case(name, marker, def_file, netlist_file=netlist_path, lef_file=None):
         try:
-            report = check(def_file, netlist_file, lef_file, show=quiet)
+            report = check(def_file, netlist_file, lef_file, show=quiet, reference_path=reference_path)
             texts = [text for _, text in report.violations]
         except FormatError as error:
             texts = [f"cannot read: {error}"]
@@ -552,6 +598,18 @@ def self_test(def_path, netlist_path, lef_path, work):
     copy.statements[position] = copy.statements[position].replace("- ", "", 1)
     run_case("unreadable pin statement", "cannot read", copy.write(work / "unreadable.def"))
 
+    # Against a reference abstract: one pin moved two tracks along its edge in the DEF, within its region and order
+    if reference_path:
+        moved = members[EDGES["north"][0][0]][len(members[EDGES["north"][0][0]]) // 2]
+        copy = DefCopy(def_path)
+        layer, place = copy.geometry(moved)
+        step = PITCH_TRACKS * TRACKS[layer.group(1)][1]
+        shift = round(step * copy.units)
+        copy.set_geometry(moved, layer.group(0),
+                          f"+ {place.group(1)} ( {int(place.group(2)) + shift} {place.group(3)} ) {place.group(4)}")
+        run_case(f"{moved} moved in the DEF against the reference", f"{moved} differs from the reference in the DEF",
+                 copy.write(work / "moved_from_reference.def"))
+
     # A netlist without the module header
     broken_netlist = work / "no_header.v"
     broken_netlist.write_text(f"module {TOP}_shell;\nendmodule\n")
@@ -571,6 +629,9 @@ def self_test(def_path, netlist_path, lef_path, work):
         moved_block = block.group(0).replace(rect.group(0), f"RECT  {shifted}")
         (work / "moved.lef").write_text(text.replace(block.group(0), moved_block))
         run_case(f"{pin} moved in the LEF", f"{pin} differs from the DEF", def_path, lef_file=work / "moved.lef")
+        if reference_path:
+            run_case(f"{pin} moved in the LEF against the reference", f"{pin} differs from the reference in the LEF",
+                     def_path, lef_file=work / "moved.lef")
         (work / "dropped.lef").write_text(text.replace(block.group(0), ""))
         run_case(f"{pin} dropped from the LEF", f"{pin} is missing from the LEF", def_path, lef_file=work / "dropped.lef")
 
@@ -588,6 +649,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed or final DEF")
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the port order")
     parser.add_argument("--lef", help="abstract of the block, compared pin by pin with the DEF")
+    parser.add_argument("--reference", help="abstract whose pin positions and layers every pin must keep (release 1.0's)")
     parser.add_argument("--self-test", action="store_true", help="show that the check fails on broken copies")
     parser.add_argument("--work", default="build/flow/pin_order", help="folder for the broken copies")
     args = parser.parse_args()
@@ -597,8 +659,8 @@ def main():
 
     try:
         if args.self_test:
-            return self_test(args.def_path, args.netlist, args.lef, args.work)
-        report = check(args.def_path, args.netlist, args.lef)
+            return self_test(args.def_path, args.netlist, args.lef, args.work, args.reference)
+        report = check(args.def_path, args.netlist, args.lef, reference_path=args.reference)
     except FormatError as error:
         print(f"FAIL cannot read: {error}")
         return 1
