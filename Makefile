@@ -13,6 +13,12 @@ include tools/netsim.mk
 include tools/enable.mk
 include mk/eco.mk
 include mk/compact.mk
+include mk/fast.mk
+
+# Under make -j, the release run and CI still build their parts one after another: the configurations' own makes
+# share folders (releases 1.1 and 2.0 one synthesis, 1.1 release 1.0's layout), and each part's checks wait for the
+# files they read
+.NOTPARALLEL: signoff ci
 
 .PHONY: all ci model test-model bench-signoff early signoff signoff-1.0 signoff-1.1 own-checks power-sources clean
 
@@ -36,25 +42,29 @@ early: $(PLACED_DEF)
 
 # Everything that runs on every landing
 ci: test-model bench-signoff enable-check enable-selftest place check-floorplan check-pins check-pins-selftest equiv early \
-  eco-test-model eco-bench-signoff compact-lock compact-ci ir-hotspots-selftest
+  eco-test-model eco-bench-signoff compact-lock compact-ci ir-hotspots-selftest fast-lock fast-ci
 
 # Feed points of the bumps, from the routed layout
 power-sources: $(FINAL_DEF)
 	$(PYTHON) scripts/bump_sources.py $(FINAL_DEF) --output signoff/power_sources.toml
 
 # The project's own checks beside the sign-off command
-own-checks: check-floorplan check-slvt check-clocks check-pins-final check-pins-selftest check-handoff-maps \
+own-checks: check-floorplan check-slvt check-slvt-final check-clocks check-pins-final check-pins-selftest check-handoff-maps \
   check-handoff-maps-selftest netsim netsim-selftest enable-check enable-selftest
 
-# Whole sign-off of releases 1.0, 1.1 and the compact derivative (2.0) from a clean checkout, with the release bars.
+# Whole sign-off of releases 1.0, 1.1, the compact derivative (2.0) and the speed grade (3.0) from a clean checkout,
+# with the release bars, one configuration after another, each with its memory and disk sampled.
 # The coarse-pitch drop runs have served the IR reports, and are removed so that the fault copies stay small.
-signoff: final handoff own-checks eco-own-checks compact-own-checks
-	rm -rf build/signoff-ir-report* $(ECO_BUILD)/signoff-ir-report* $(COMPACT_BUILD)/signoff-ir-report*
+RELEASE_CONFIGS = $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(COMPACT_SIGNOFF_CONFIG) $(FAST_SIGNOFF_CONFIG)
+signoff: final handoff own-checks eco-own-checks compact-own-checks fast-own-checks
+	rm -rf build/signoff-ir-report* $(ECO_BUILD)/signoff-ir-report* $(COMPACT_BUILD)/signoff-ir-report* \
+	  $(FAST_BUILD)/signoff-ir-report*
 	df -h build/ | tail -1
 	status=0; \
-	  signoff run $(SIGNOFF_CONFIG) --release || status=1; \
-	  signoff run $(ECO_SIGNOFF_CONFIG) --release || status=1; \
-	  signoff run $(COMPACT_SIGNOFF_CONFIG) --release || status=1; \
+	  for config in $(RELEASE_CONFIGS); do \
+	    $(PYTHON) scripts/usage_monitor.py --log build/signoff-usage-$$(basename $$config .toml).log --disk build/ -- \
+	      signoff run $$config --release || status=1; \
+	  done; \
 	  test $$status -eq 0
 
 # Release 1.0 alone, as it was signed off
