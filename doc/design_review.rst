@@ -175,3 +175,65 @@ that reading, with the test or run that covers it.
      - minor
      - The specification states the bump count and the current per rail. The grid keeps both rails within 2% with release 1.0's straps, so the bump pattern is the one change and no strap is added over the stacked pair.
      - Sign-off ir check of the compact layout (1.39% on VDD and 1.21% on VSS) and the compact IR report with its drop map (``handoff/compact/ir_report.txt``). The release run record of release 2.0 shows why the drop stayed below the scaled 12.0 mV: release 1.0's worst point is a rail end, which does not scale with the density (``scripts/ir_hotspots.py``).
+
+
+Speed grade
+-----------
+
+The plan of the speed grade (release 1.1's function at 1.000 GHz in release
+1.0's slot, outside port budgets kept in picoseconds) was read against the
+requirements, the proposed limits and the signed-off implementation's reports,
+for faults in ordinary operation, at mode changes and limits, and against the
+budgets. The specification's "Speed grade (release 3.0)" section carries the
+fixes. Each row is a finding of that reading, with the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Release 1.0's placed timing shifted to 1.0 ns has seven ends below zero, four in the ack collector, while its routed sign-off shifted the same way has one, the ``remote0_desc_ready`` hop at -24.0 ps. Placement uses ideal clocks, while the port budget counts from the reference register's late-derated insertion and the capture register is clocked early, so the ready hop has about 358 ps of data path at 1.0 ns, not 433 ps. Placement counts point at the wrong paths and could prompt a needless RTL change.
+     - serious
+     - The design is judged on propagated-clock timing: the clock tree stage with the constraints read after the tree, and sign-off's slack on the first routed build. Every timing stage writes its setup ends below 30 ps with the kinds of both ends, counted by class and unit (``scripts/end_classes.py``, ``make fast-ends``). The specification states each port hop net of the tree. Placement counts justify nothing, and no RTL change was made.
+     - The speed grade's run record: after the tree, before its repair, 33 ends below 0 ps and 61 below 30 ps on the first layout (4 and 9 on the final one), none after the tree's repair; sign-off's slack on the first routed build +25.1 ps with one end below 30 ps, and on the final layout +31.9 ps with none (``make fast-port-hops`` for the hops net of the tree). The fault ``fast_end_list_cut`` shows that the count refuses a list cut short.
+   * - E2
+     - The SLVT check read only the placed DEF. Release 1.0 has 6.5% SLVT at placement but 0.8% in its final DEF, since the clock tree stage swaps most of placement's SLVT repair buffers, so the cap binds the signed-off layout, which no check counted.
+     - serious
+     - Every design's own checks count the share on its final DEF as well as its placed one (``make check-slvt-final``). Baseline 0.8%; planned at most about 10%.
+     - The own checks of all four configurations; the speed grade's final DEF has 1.2% SLVT (6.0% at placement). The sign-off fault ``fast_final_slvt_heavy`` (every other RVT or LVT cell of the final DEF made SLVT) fails the check.
+   * - E3
+     - Four configurations one after another take about 5.5 hours, and a second clean-clone run of three took 6 h 13 min, so four may take 8 hours. Two whole sign-offs side by side on 15 cores, 48 GB and no swap risk the memory killer.
+     - serious
+     - Measure one sign-off's peak memory and disk (``scripts/usage_monitor.py`` samples both around each sign-off of the release run); run two at a time only if two fit, never two faults checks together; start the release run early in a session.
+     - The speed grade's whole sign-off, with its timeline, peak memory and disk, in its run record. The release run of all four configurations is not yet run (README, weak points).
+   * - E4
+     - ``cells = 100000`` was commented as a ceiling, but the size check allows 1.5 times the setting.
+     - minor
+     - The speed grade's limits set ``size_ratio = 1.0``, so 100,000 synthesized cells is the ceiling.
+     - Sign-off size check of the speed grade: 70,941 synthesized cells, within the ceiling of 100,000.
+   * - E5
+     - Useful skew moves the port budgets' reference, the register nearest the mean arrival: 2,000 internal registers made 40 ps later move the mean about 3.4 ps, which comes off every input hop and off the port register spread.
+     - minor
+     - Useful skew on a few internal registers only, with every ready hop timed again and the mean's shift reported after each change.
+     - No register was skewed, so the mean did not move (the speed grade's run record). The clock report of every stage holds the port registers within 30 ps of the mean (12.4 ps at SS and 11.0 ps at FF after the ECO stage), and the sign-off fault ``fast_port_register_late`` fails it.
+   * - E6
+     - The pin order check accepts either layer of an edge and any offset within a region, and the pin placer chooses the positions, so a re-implementation can move pins while passing, and the block no longer drops into release 1.0's slot.
+     - minor
+     - Each pin is placed at its release 1.0 position, layer and shape, read from release 1.0's LEF abstract, and the pin check compares the placed and final DEF and the LEF with that abstract pin by pin (``--reference``).
+     - ``make check-pins``, ``check-pins-final`` and ``check-pins-selftest`` of the speed grade: 4,019 of 4,019 pins at their reference position and layer; the self-test's pin moved two tracks within its region fails only the comparison, and the sign-off fault ``fast_lef_pin_moved`` fails it.
+   * - E7
+     - ``func.sdc`` holds the period (1,066.6 ps), ``mbist.sdc`` sources it, and sign-off reads them without the flow's settings, so "the period from the design's settings" and "release 1.0's constraints unchanged" cannot both hold.
+     - minor
+     - The speed grade has its own constraint files per mode in ``constraints/fast/``, named in its configuration and, as a folder, in its settings; release 1.0's stay as they are.
+     - Releases 1.0, 1.1 and 2.0 rebuilt bit for bit with the changed flow (``4b3693c52fe74937ad1200208d887f30``, ``31a8ac9e5eca909fca8de2870ac38e51``, ``993ad2e3c7e299410053a8ed321cb74f``); the speed grade's sign-off timing in func, mbist and shift at every corner.
+   * - E8
+     - At about 124 mW each VDD bump carries about 9.4 mA instead of 8.7 mA (+7.5%), and the chip's bump and package drop adds to the block's.
+     - minor
+     - The integration notes state the current per bump.
+     - The speed grade's IR report (``handoff/fast/ir_report.txt``) and the integration notes' speed grade section.

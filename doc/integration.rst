@@ -97,6 +97,78 @@ built by ``make compact-handoff`` into ``build/compact/handoff``; ``make
 compact-final`` builds its GDS, netlist, SPEF and SDC.
 
 
+Speed grade (release 3.0)
+-------------------------
+
+The speed grade is release 1.1's function clocked at 1.000 GHz, for a DPU
+variant that clocks the block from its 1 GHz fabric clock. Software sees
+release 1.1. It drops into release 1.0's slot. For chip integration:
+
+- Clock: ``clk`` at 1.000 GHz (period 1,000.0 ps) in func and mbist, and
+  100 MHz in shift, as before. The outside port budgets keep their
+  picoseconds (*Ilminster-RFE Specification*, section Speed grade, gives the
+  hops that remain in the block).
+- Outline and pins: release 1.0's. Die 291.114 x 224.910 um; every signal pin
+  at its release 1.0 position, on its layer and with its shape, and ``clk`` on
+  the same M5 track. The signal pins of the speed grade's LEF abstract
+  (``handoff/fast/``) equal release 1.0's pin by pin (``make
+  check-pins-final`` of the speed grade compares them); its obstructions
+  follow its own routing. The chip's floorplan, bumps
+  and routing to the block stay as they are.
+- Liberty: ``handoff/fast/ilminster_rfe_ss.lib`` and ``_ff.lib``, written as
+  release 1.1's (mode func, without ``set_driving_cell``, one corner a
+  session), at 1.000 GHz. The layout is new, so the arcs differ from release
+  1.1's (``scripts/liberty_diff.py``, on the tables' entries where both views
+  use the same index points and on the least entry elsewhere): at SS by
+  51.3 ps on average and up to 250.4 ps for a clock-to-output arc
+  (``pass_out[378]``, faster in the speed grade), and by 46.1 and 42.4 ps on
+  average for setup and hold constraints (up to 147.7 and 134.2 ps, at
+  ``host_pay_data[428]``, whose hold constraint falls from about 270 to about
+  136 ps); at FF by 22.2 ps on average for clock-to-output arcs and 18.8 and
+  17.2 ps for setup and hold constraints. Time the chip with the speed
+  grade's views, not release 1.1's.
+- Clock insertion delay from ``clk`` at a clock slew of 20 ps (the models'
+  ``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge), against
+  release 1.1:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 20 20 20 20 20
+
+     * - Corner
+       - Earliest, 3.0
+       - Earliest, 1.1
+       - Latest, 3.0
+       - Latest, 1.1
+     * - SS
+       - 224 ps
+       - 238 ps
+       - 368 ps
+       - 394 ps
+     * - FF
+       - 134 ps
+       - 136 ps
+       - 211 ps
+       - 224 ps
+
+  The tree is built again and is shorter: balance the chip's clock to these
+  figures for a speed grade instance.
+- Power and bumps: 123.3 mW on the workload at SS (release 1.1: 115.3 mW),
+  about 196 mA from each rail at 0.63 V, so each of the 21 VDD and 21 VSS
+  bumps carries about 9.3 mA (release 1.0: 8.7 mA), 7% more. The chip's bump
+  and package drop comes on top of the block's static drop of 1.73% on VDD
+  and 1.11% on VSS at SS (``handoff/fast/ir_report.txt``, with the macro powers
+  of the requirements scaled to 1.000 GHz), and must be budgeted at this
+  current.
+- Scan: 16 chains of 1,474 flip-flops each, listed in
+  ``handoff/fast/scan_chains.txt``; the memory test map is
+  ``handoff/fast/mbist_map.txt``.
+
+The views of the speed grade are committed in ``handoff/fast/`` and built by
+``make fast-handoff`` into ``build/fast/handoff``; ``make fast-final`` builds
+its GDS, netlist, SPEF and SDC (``constraints/fast/``).
+
+
 Pins
 ----
 

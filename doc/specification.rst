@@ -1073,6 +1073,188 @@ first stage in the west strip to the second in the east band, has a whole
 cycle.
 
 
+Speed grade (release 3.0)
+-------------------------
+
+The speed grade is release 1.1's function at 1.000 GHz, for a DPU variant that
+clocks the block from its 1 GHz fabric clock, so that no clock crossing sits
+between the fabric and the block. It drops into release 1.0's slot: the same
+outline (die 291.114 x 224.910 um, 65,474 um2), the same 19 macros, ports,
+pins, pin order and pin positions, and the same grid and bumps. Its level is
+``ilminster_rfe_fast``, its configuration ``signoff/ilminster_rfe_fast.toml``
+with the limits of that name. Its RTL and testbench are release 1.1's (``rtl/``
+with the host fence patch); no RTL change was needed. It is a new
+implementation, not an ECO: synthesis at the new period, floorplan, scan,
+placement, clock tree and routing are redone by the flow scripts of release
+1.0 with the settings file ``flow/settings_fast.tcl``, in the build folder
+``build/fast``. Every other target is the requirements': the uncertainty
+(32 ps setup, 8 ps hold), the outside port budgets in picoseconds, the SLVT
+cap, the layers, the drop limit, the memory test's cycle limit, the scan
+balance, the port register spread of 30 ps and the rates per 1,000 cycles.
+The static drop takes the macro powers scaled by 1,000/937.5 and rounded up
+(2.14 mW for a 64x256 macro, 1.07 mW for the others).
+
+Constraints
+~~~~~~~~~~~
+
+Sign-off reads each mode's constraints in a session of its own, without the
+flow's settings, so the period cannot come from the settings. The speed grade
+has its own files, ``constraints/fast/func.sdc`` (clock of 1,000.0 ps),
+``mbist.sdc`` (the functional constraints, as in release 1.0) and
+``shift.sdc`` (100 MHz, as in release 1.0), which source the shared port
+budgets of ``constraints/interfaces.sdc``. The settings file names the folder
+(``constraints_dir``), the make files pass it to every stage, and the
+configuration names the three files. Release 1.0's files are unchanged.
+
+Budgets
+~~~~~~~
+
+After 32 ps of setup uncertainty 968 ps are left, about 920 ps of path delay
+with the 5% derate, some 17 to 21 gate levels. The outside budgets keep their
+picoseconds, so every hop between a pin and its register loses the whole
+66.6 ps. The hop in the block is the period less the uncertainty and the
+outside budget; net of the clock tree, the hop's data path has what the worst
+path of each interface shows in the flow's timing of the final layout
+(``make fast-port-hops``, SS, on the flow's extraction): the budgets count
+from the reference register's late-derated clock arrival, while the capture
+register is clocked early-derated, and the register's setup time comes off
+too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Interface
+     - Outside budget
+     - Hop in the block
+     - Data path of the worst hop, net of the tree
+     - Its data delay
+     - Its slack
+   * - host inputs, north (``host_cpl_ready``)
+     - 480 ps
+     - 488 ps
+     - 396.2 ps
+     - 331.6 ps
+     - +64.6 ps
+   * - host outputs, north
+     - 430 ps
+     - 538 ps
+     - 381.5 ps
+     - 249.4 ps
+     - +132.1 ps
+   * - ``local`` inputs, south (``local_desc_ready``)
+     - 430 ps
+     - 538 ps
+     - 432.7 ps
+     - 345.4 ps
+     - +87.3 ps
+   * - ``local`` outputs, south
+     - 430 ps
+     - 538 ps
+     - 354.3 ps
+     - 250.1 ps
+     - +104.2 ps
+   * - ``remote0`` and ``remote1`` inputs, east (``remote1_desc_ready``)
+     - 535 ps
+     - 433 ps
+     - 349.3 ps
+     - 314.9 ps
+     - +34.4 ps
+   * - ``remote0`` and ``remote1`` outputs, east
+     - 535 ps
+     - 433 ps
+     - 282.8 ps
+     - 218.6 ps
+     - +64.1 ps
+   * - ``pass_in``, west
+     - 585 ps
+     - 383 ps
+     - 243.2 ps
+     - 161.4 ps
+     - +81.8 ps
+   * - ``pass_out``, east
+     - 585 ps
+     - 383 ps
+     - 193.2 ps
+     - 129.6 ps
+     - +63.6 ps
+
+For an output the data path runs from the launching register's clock pin, so
+its clock-to-output time is in it. The ready hops of the east edge have about
+349 ps for their data path, not 433 ps, as the plan expected (about 358 ps on
+release 1.0's layout). An SRAM read (240 ps derated into its capture register)
+and the SRAM input setup (55 ps derated) are unchanged in absolute terms.
+
+Pins and outline
+~~~~~~~~~~~~~~~~
+
+The pin order check of release 1.0 allows any offset within a region and either
+layer of an edge, so a re-implementation could move pins and still pass. The
+speed grade therefore places each signal pin at its position, on its layer and
+with its shape in release 1.0's LEF abstract (``handoff/ilminster_rfe.lef``,
+``pin_regions reference`` in the settings), and ``clk`` on the same M5 track.
+The pin check compares the placed DEF, the final DEF and the speed grade's LEF
+with release 1.0's abstract pin by pin (``--reference``): a pin moved by two
+tracks within its region passes the plan but fails this comparison, in the
+check's self-test and in the sign-off fault ``fast_lef_pin_moved``. The
+floorplan check holds the die area between 65,470 and 65,480 um2.
+
+Closure
+~~~~~~~
+
+The design is judged on propagated-clock timing: the clock tree stage reads
+the constraints again once the tree stands, and every stage writes its setup
+ends below 30 ps at SS with both ends' kinds (``make fast-ends`` counts them by
+class and unit: port hop, SRAM read, SRAM input, register to register).
+Placement with ideal clocks reads no end below zero at either stage and
+justifies nothing. The speed grade's run record gives the counts. In short:
+
+* First layout (release 1.0's floorplan and settings, synthesis at 1.000 ns):
+  after the tree, before its repair, 33 ends below 0 ps (28 register to
+  register, all in ``u_egress_remote1`` and 27 of them behind the fan-out of
+  ``hold_valid`` to the port data registers, and 5 ready hops), 61 below
+  30 ps. The tree stage's repair cleared them all (+30.5 ps). Sign-off's
+  slack on the first routed build read +25.1 ps of setup and +1.9 ps of hold
+  at SS, with one end below 30 ps: ``pass_in[320]``.
+* The ``pass_in`` hops were the tightest ends because the placer had pulled
+  the pass-through's first stage towards its second: the 528 registers lay a
+  median of 149 um (up to 220 um) from their pins, and hold repair then put
+  delay cells at the pin end of those long wires, which took setup down to
+  +13 ps in the flow. The plan has the first stage at the west edge. The
+  settings now hold its registers in a box 20 x 72 um at the west edge
+  beside the pins (``pass_in_stage_box``, an inclusive placement region), which
+  brought them to a median of 22 um from their pins.
+* With the box, the routed layout reads +63.6 ps in the flow before the ECO
+  stage, and sign-off reads +31.9 ps of setup (``remote1_desc_ready`` to
+  ``desc_count[2]``, the ready hop that the plan expected to bind), +7.7 ps of
+  hold at FF and +21.0 ps at SS, with no end below 30 ps.
+
+Of the plan's levers, synthesis at the period and the flow's own cell choice
+sufficed. SLVT cells are 6.0% of the cells at placement, 0.7% after the clock
+tree stage and 1.2% in the final layout (``make check-slvt-final``), against
+0.8% in release 1.0's final layout and the cap of 35%. No ready input's loads
+were moved or cloned and no register was skewed, so the mean clock arrival
+that the port budgets count from did not move: the port registers lie within
+12.4 ps of the mean at SS and 11.0 ps at FF.
+
+The flow's timing was compared with sign-off at the 20 worst setup and hold
+endpoints of each corner in func (``make fast-correlation``). On the first
+layout the flow read hold up to 4.1 ps above sign-off at FF and 7.1 ps at SS
+(on ``pass_in[371]``), and setup up to 11.9 ps above it at SS, so the speed
+grade's ECO stage repairs hold to 11 ps and setup to 12 ps (release 1.0: 8 ps
+and 3 ps). On the final layout the differences are smaller (hold up to 4.5 ps
+above sign-off at FF and 0.6 to 1.7 ps below it at SS, setup up to 5.2 ps
+above it), so the margins hold.
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+Power rises about in step with the clock. The speed grade keeps release 1.0's
+grid and its 21 VDD and 21 VSS bumps. The IR report of the speed grade
+(``handoff/fast/ir_report.txt``) gives the power and the drop, and the
+integration notes the current per bump.
+
+
 Verification
 ------------
 
