@@ -1249,10 +1249,15 @@ above it), so the margins hold.
 Power and bumps
 ~~~~~~~~~~~~~~~
 
-Power rises about in step with the clock. The speed grade keeps release 1.0's
-grid and its 21 VDD and 21 VSS bumps. The IR report of the speed grade
-(``handoff/fast/ir_report.txt``) gives the power and the drop, and the
-integration notes the current per bump.
+Power rises about in step with the clock: 123.3 mW on the workload at SS
+against 115.3 mW (sign-off's power check of the speed grade), so each of the
+21 VDD and 21 VSS bumps carries about 9.3 mA against 8.7 mA. With the macro
+powers scaled to 1.000 GHz, the static drop is 10.9 mV (1.73%) on VDD, at a
+clock buffer of the SRAM tree at (214.0, 76.4) um, and 7.0 mV (1.11%) on VSS,
+at the volume macro, within the 2% limit and near the expected 1.65%, so the
+speed grade keeps release 1.0's grid and bumps (``handoff/fast/ir_report.txt``
+gives the drop map and the coarser bump pitches; at 50 um the drop would be
+1.99% on VDD). The integration notes give the current per bump.
 
 
 Verification

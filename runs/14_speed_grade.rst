@@ -235,3 +235,50 @@ Port hops net of the clock tree (``make fast-port-hops``, the flow's timing
 of the final layout at SS): the specification's speed grade section gives the
 table. The east ready hops have 349.3 ps for their data path against a nominal
 hop of 433 ps.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/ilminster_rfe_fast.toml --record`` in the working
+checkout, on the final layout (final DEF ``2e8335c594d305a5e04932c5fdd7f974``,
+the settings of commit 98b91d8), from 16:12 to 17:33 UTC on 2026-12-24, ended
+in SIGNOFF PASS: 30 checks passed, frozen, antenna, levels and record not
+applicable (the record check wrote its 15 figures, committed at 4a8df23), and
+all 6 faults of the speed grade caught. From its report:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed
+   PASS  size         2 of 2 items passed        synth_cells=70941
+   PASS  equiv        6 of 6 items passed        2611 of 2611 outputs, 23584 of 23584 registers
+   PASS  mutants      2 of 2 items passed        100 % all, 90 % control (survivors 98 and 102)
+   PASS  drc          3 of 3 items passed        the deck ran on 138 of the die's 690 windows
+   PASS  slack        54 of 54 items passed      setup_slack_ns=0.03193 hold_slack_ns=0.007684
+   PASS  clocks       15 of 15 items passed      port skew 0.012584 ns at SS, clock skew 0.026 ns, slew 32.7 ps
+   PASS  ir           2 of 2 items passed        VDD 1.7286 %, VSS 1.1067 %
+   PASS  power        3 of 3 items passed        123.3 mW on test=workload, mode func, corner SS
+   PASS  goals        5 of 5 items passed        die_area_um2 65474 within 65470 to 65480
+   PASS  faults       6 of 6 items passed
+   SIGNOFF PASS ilminster_rfe_fast: 30 passed; not applicable: frozen, antenna, levels, record
+
+Memory and disk, sampled every 20 s by ``scripts/usage_monitor.py`` (log
+``build/signoff-usage-fast-record.log``): the memory in use peaked at 35.2 GB
+of the machine's 47 GB six minutes in, while most checks run side by side, and
+80% of the samples lie between 21.6 and 28.8 GB (median 26.9 GB); the largest single process
+reached 23.5 GB; the disk's used space peaked at 30.9 GB of 252 GB. Two whole
+sign-offs would need about 70 GB at their peaks, so ``make signoff`` runs the
+four configurations one after another and records each run's samples in
+``build/signoff-usage-NAME.log``.
+
+DRC draws
+---------
+
+The drc check runs the deck on 138 of the die's 690 windows a run. Two more
+draws on the final layout's GDS, ``signoff run signoff/ilminster_rfe_fast.toml
+--only drc --seed N --out build/fast/drc-seedN`` for seeds 2 and 3, side by
+side and beside no whole sign-off, passed (3 of 3 items each, 0 violations).
+``scripts/drc_windows.py`` counts the union of those two and the recorded
+run's draw: 273 of 690 windows, 272 of the 599 windows not wholly on macros
+(138, then 83 and 52 new). The list is committed as
+``runs/fast_drc_windows.txt`` for later draws to extend with ``--prior``. 417
+windows, 327 of them not wholly on macros, have not been through the deck.

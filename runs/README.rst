@@ -206,3 +206,21 @@ corner. Each row names the record that gives its cause and reports.
      - none
      - none; compact: none in 401 of 567 windows
      - 291.11 x 224.91 um; compact 260.93 x 200.61 um
+   * - Speed grade closure: first layout at 1.000 ns, sign-off slack and electrical
+     - settings of 98b91d8 without the pass-through box, ECO margins 3 and 8 ps
+     - synthesis of the 1.1 sources at 1.000 ns to GDS in release 1.0's outline and pins; ``--only slack,electrical``
+     - +25.1 (sign-off)
+     - 0
+     - +4.5 (sign-off, FF); +1.9 at SS
+     - none (118 tracks of the reserve on 85 gcell edges)
+     - 0 router violations
+     - 291.11 x 224.91 um
+   * - Speed grade closure: final layout, whole sign-off, recorded, SIGNOFF PASS
+     - 98b91d8 (recorded at 4a8df23)
+     - synthesis to GDS with the pass-through box and ECO margins 12 and 11 ps, hand-off, own checks, whole sign-off, recorded
+     - +31.9 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - none (162 tracks of the reserve on 113 gcell edges)
+     - none in 273 of 690 windows (the run's draw and seeds 2 and 3)
+     - 291.11 x 224.91 um
