@@ -282,3 +282,29 @@ run's draw: 273 of 690 windows, 272 of the 599 windows not wholly on macros
 (138, then 83 and 52 new). The list is committed as
 ``runs/fast_drc_windows.txt`` for later draws to extend with ``--prior``. 417
 windows, 327 of them not wholly on macros, have not been through the deck.
+
+Release run of the speed grade
+------------------------------
+
+``make signoff-fast`` in a fresh clone of commit 4a8df23 with an empty build
+folder, from 17:37 to 20:13 UTC on 2026-12-24 (2 h 36 min). CI (``.ci/run``)
+ran in another clean clone beside it until about 18:30, and the two DRC draws
+until 18:21, so its build phase shared the machine; its sign-off ran alone
+from 18:39. It synthesized the 1.1 sources at 1.000 ns (netlist
+``715e7450a4d2f686a4f97f9eef6845be``, equal to the working checkout's), rebuilt
+the layout bit for bit (final DEF ``2e8335c594d305a5e04932c5fdd7f974``), built
+the hand-off views with the IR report (done at 18:37), passed the own checks
+with their self-tests, and ran ``signoff run signoff/ilminster_rfe_fast.toml
+--release``, which took 94.4 minutes and ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed
+   PASS  faults       6 of 6 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS ilminster_rfe_fast: 31 passed; not applicable: frozen, antenna, levels
+   usage_monitor: exit status 0 after 94.4 min; peak memory in use 33.6 GB, largest process 24.6 GB,
+   process tree 33.3 GB, disk used 56.6 GB
+
+The disk figure is the machine's used space, with the working checkout's and
+the CI clone's build folders on the same disk.
