@@ -525,8 +525,7 @@ of ``rst_n`` going low, all valid and ready outputs are low, and they stay low
 while ``rst_n`` is low.
 
 After ``rst_n`` rises, the block runs an initialisation sweep of 256 cycles that
-clears the volume table and the ordering table and fills the free list of
-contexts. The valid and ready outputs stay low until the sweep ends. Then
+clears the volume table and the ordering table and frees every context. The valid and ready outputs stay low until the sweep ends. Then
 ``host_desc_ready`` and the three ``<port>_ack_ready`` rise together, within 300
 cycles of ``rst_n`` rising, and the block is fully operational in that first
 cycle. A descriptor or ack offered in that cycle is accepted. After a reset
@@ -672,7 +671,10 @@ when its four candidate ordering entries and the overflow store are all taken.
 These waits change only timing, never order.
 
 A write also waits while no context is free, while the descriptor queue of a
-live port is full, or while the fan-out cannot take another write.
+live port is full, or while the fan-out cannot take another write. Free
+contexts are taken in index order, and a context is offered again no sooner
+than 4 x ``CONTEXTS`` cycles after its previous allocation (512 at 128
+contexts).
 
 Same context
 ~~~~~~~~~~~~
@@ -766,8 +768,9 @@ partial write before the port is brought up, because beats of writes issued
 before the fence are never sent after it. Software resynchronises the replica
 before it brings the port up. Acks already on the wire can still arrive after
 the bring-up, and the generation and answered checks drop and count them. Such
-an ack can match a reused context only when 16 x ``CONTEXTS`` allocations fall
-between its send and its arrival.
+an ack can match a reused context only when it arrives at least
+16 x 4 x ``CONTEXTS`` cycles (8,192 at 128 contexts) after the allocation that
+it answers.
 
 Ack timeout
 ~~~~~~~~~~~

@@ -62,7 +62,7 @@ in its own file, and the common sizes, field positions and status codes are in
      - 4 x 256x32
    * - ``context_table``
      - ``u_context_table``
-     - Write contexts as one 128-bit word each, and the free list
+     - Write contexts as one 128-bit word each, and the free contexts
      - 2 x 256x64
    * - ``fanout``
      - ``u_fanout``
@@ -125,7 +125,7 @@ The descriptor pipeline takes one descriptor per slot of four cycles.
    * - C1
      - The macros deliver the read data into their capture registers
    * - C2
-     - Compare the four tags and the overflow store, choose a free way or overflow slot, take a context from the free list, and check the reasons to wait
+     - Compare the four tags and the overflow store, choose a free way or overflow slot, take the next free context, and check the reasons to wait
    * - C3
      - Write the ordering entry and the context word, push the egress descriptors, issue the write to the fan-out, send a completion that is due at once, and apply a configuration or register write
 
@@ -230,11 +230,12 @@ up to 256. At 128 contexts the store covers a replica round trip of 8,192
 cycles at one 4 KiB write per 64 cycles, and 512 cycles at one 4-beat write per
 slot.
 
-The free list is a FIFO of context index and generation, filled with all
-contexts at generation 0 by the initialisation sweep. A context returns to the
-list only when its ordering entry has been cleared, its completion has been
-accepted on ``host_cpl`` and its last beat has been buffered at every live port
-or dropped, and its generation is incremented on the way. A held completion
+The context table keeps a free flag and the next generation of every context,
+and the initialisation sweep frees all contexts at generation 0. Free contexts
+are taken in index order from the last one taken, passing over held ones. A
+context is freed only when its ordering entry has been cleared, its completion
+has been accepted on ``host_cpl`` and its last beat has been buffered at every
+live port or dropped, and its generation is incremented on the way. A held completion
 port therefore backs up into context allocation instead of overwriting a
 command ID. The beat condition is needed because ``beats_done`` names the
 context by index alone, so a context reused before the old write's last beat
@@ -249,10 +250,18 @@ and a later ack from a fenced port is dropped until bring-up, which software
 performs only after it has resynchronised the replica. Acks already on the wire
 can still arrive after a bring-up, and the generation and answered checks drop
 them, as they do a repeated or stray ack from a replica that is in error.
-Because the free list is a FIFO, a context is reused only after all the others,
-so such an ack can match a reused context with the same generation only when
-16 x ``CONTEXTS`` allocations fall between its send and its arrival (2,048 at
-128 contexts, at least 8,192 cycles).
+The ack collector stamps every allocation, and the context table offers a freed
+context again no sooner than 4 x ``CONTEXTS`` cycles after its previous
+allocation (512 cycles at 128 contexts), the time of ``CONTEXTS`` allocations at
+the full descriptor rate. Its generation therefore comes round only after
+16 x 4 x ``CONTEXTS`` cycles, so such an ack can match a reused context with the
+same generation only when at least 8,192 cycles at 128 contexts (the time of
+2,048 allocations at the full rate) fall between the allocation that it answers
+and its arrival, whatever number of contexts is held. While every context is in
+use, the index order reuses each one after exactly ``CONTEXTS`` allocations, so
+the spacing costs no rate. It delays allocation only while some contexts stay
+held and the others are reused sooner, for example a single free context
+is offered once every 512 cycles at 128 contexts.
 
 
 Fan-out and egress
@@ -263,7 +272,15 @@ mask and whether it holds a context. The
 payload moves only after the write's C3. Each beat goes to each port of the
 head write's beat mask, and ``host_pay_ready`` is high only while that write
 needs beats and all ports of its beat mask have room. A write with an empty mask
-consumes its beats at one per cycle. The beat is registered once per port group
+consumes its beats at one per cycle. Each egress port reports its free words,
+counting a started word as used. Before the payload pins take a beat, the
+fan-out counts the words that the beats between the pins and the buffers and
+that beat can take at each port of their writes, from the cycle in which each
+will arrive there. The pins take the beat only when every such port has that
+many words free. Every beat that the block takes therefore enters the buffers
+of its ports two cycles after the pins take it, and a full port holds back only the
+beats of its own writes. The pins take no beat while a write with no beats
+lies among the next three, because popping it delays the beats behind it. The beat is registered once per port group
 to split the fan-out to three ports and twelve buffer macros.
 
 Each egress port packs its beat stream into 1,024-bit words of two beats
@@ -306,7 +323,11 @@ over the contexts, one per cycle, fences each live replica that has not
 answered once a context has seen 8 ticks since arming. The timeout fires
 between 7 and 8 ticks after arming plus up to ``CONTEXTS`` cycles of scan. An
 egress port that holds data and has taken no transfer for 8 ticks asks for its
-own fence, and an accepted error ack fences its port. A fence pulse in cycle *t*
+own fence, and an accepted error ack fences its port. A request formed before
+an event that answers it is withdrawn for that port up to the cycle before the
+fence pulse. An ack accepted for the scanned context drops its port from the
+timeout request, and a transfer on a blocked port drops that port's request,
+so an ack or a transfer before the fence pulse keeps the port up. A fence pulse in cycle *t*
 applies to everything issued in cycle *t* or earlier, and the port is down from
 *t* + 1. A request is taken only while its port is up and not in its fence
 pulse, so each fence is one pulse and is counted once. FENCE_STATUS keeps the
@@ -335,7 +356,7 @@ Reset
 which is one clock domain. Only control state is reset (valids, pointers,
 counters and state machines), never data, and no register has an asynchronous
 reset. After reset an initialisation sweep of 256 cycles clears the volume
-table and the four ordering ways in parallel and fills the free list. The
+table and the four ordering ways in parallel and frees every context. The
 valid and ready outputs stay low until the sweep ends. The two pass-through
 stages have no reset. While ``mbist_start`` is high the functional logic is
 held in reset, and when it falls the block runs the same sweep.
@@ -1399,8 +1420,8 @@ frees its context while the fan-out still waits for its beats. If that
 context is allocated again before those beats arrive, the old write's last beat
 arms the timer of the new write, and a host that holds back payload can then time out healthy
 replicas. The free rule in section Contexts gained the beat condition as a
-result. A FIFO free list makes the case rare at 256 contexts, but it is not
-excluded while the issue queue of the fan-out can hold as many writes as there
+result. The reuse spacing of section Generation width makes the case rare, but
+it is not excluded while the issue queue of the fan-out can hold as many writes as there
 are contexts.
 
 The models also settled these rules, which are stated in the sections above:

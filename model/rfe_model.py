@@ -154,7 +154,8 @@ class RfeModel:
         self.volumes = [0] * VOLUMES
         self.timeout_tick = 8192
         self.ports = [EgressPort() for _ in range(PORT_COUNT)]
-        self.free_list = deque((index, 0) for index in range(self.context_count))
+        self.free_contexts_by_index = {index: 0 for index in range(self.context_count)}
+        self.turn = 0
         self.contexts: dict[int, Context] = {}
         self.ordering: dict[tuple[int, int], Context] = {}
         self.head: deque = deque()
@@ -323,7 +324,7 @@ class RfeModel:
             return self.refuse_write(data, "invalid_namespace", length)
 
         # Reasons to wait
-        if (volume, block) in self.ordering or not self.free_list:
+        if (volume, block) in self.ordering or not self.free_contexts_by_index:
             return False
         if len(self.fanout) >= self.issue_queue:
             return False
@@ -335,7 +336,8 @@ class RfeModel:
             return self.refuse_write(data, "invalid_namespace", length)
 
         # Issue
-        index, generation = self.free_list.popleft()
+        index = self.take_context()
+        generation = self.free_contexts_by_index.pop(index)
         context = Context(index, generation, command, volume, block, quorum, live,
                           failed=mask & ~live)
         self.contexts[index] = context
@@ -553,12 +555,19 @@ class RfeModel:
                 context.accepted = True
         return True
 
+    def take_context(self) -> int:
+        # Take free contexts in index order from the last one taken, passing over held ones
+        later = [index for index in self.free_contexts_by_index if index >= self.turn]
+        index = min(later) if later else min(self.free_contexts_by_index)
+        self.turn = (index + 1) % self.context_count
+        return index
+
     def free_contexts(self) -> bool:
         freed = [context for context in self.contexts.values()
                  if context.retired and context.accepted and context.beats_done]
         for context in freed:
             del self.contexts[context.index]
-            self.free_list.append((context.index, (context.generation + 1) % GENERATIONS))
+            self.free_contexts_by_index[context.index] = (context.generation + 1) % GENERATIONS
         return bool(freed)
 
     # Timers, fences and bring-up

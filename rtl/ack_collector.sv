@@ -16,7 +16,7 @@ module ack_collector
   output logic [PORTS-1:0]              ack_ready,
   input  logic [PORTS-1:0][ACK_BITS-1:0] ack_data,
 
-  // Port state from port_control, registered requests back to it
+  // Port state from port_control, requests back to it
   input  logic [PORTS-1:0]              port_up,
   input  logic [PORTS-1:0]              fence,
   input  logic                          timeout_tick,
@@ -43,10 +43,13 @@ module ack_collector
   input  logic                          retire_done_valid,
   input  logic [CTX_BITS-1:0]           retire_done_context,
 
-  // Freed context to the free list, generation already incremented
+  // Freed context to the free list, generation already incremented, and
+  // whether the free list head may be allocated again
   output logic                          free_valid,
   output logic [CTX_BITS-1:0]           free_context,
   output logic [GEN_BITS-1:0]           free_generation,
+  input  logic [CTX_BITS-1:0]           head_context,
+  output logic                          head_cooled,
 
   // Write completions to the completion unit, held until write_cpl_ready
   output logic                          write_cpl_valid,
@@ -58,6 +61,10 @@ module ack_collector
   input  logic                          cpl_accepted_valid,
   input  logic [CTX_BITS-1:0]           cpl_accepted_context
 );
+
+  // A context waits 4 x CONTEXTS cycles from one allocation to the next
+  localparam int STAMP_BITS = CTX_BITS + 3;
+  localparam logic [STAMP_BITS-1:0] COOL_CYCLES = STAMP_BITS'(4 * CONTEXTS);
 
   // Replica states
   localparam logic [1:0] REPLICA_NONE = 2'b00;
@@ -123,6 +130,14 @@ module ack_collector
   logic                 free_stage_valid;
   logic [CTX_BITS-1:0]  free_stage_index;
 
+  // Reuse spacing
+  logic [STAMP_BITS-1:0] cycle_count;
+  logic [STAMP_BITS-1:0] alloc_stamp [CONTEXTS];
+  logic [CONTEXTS-1:0]   cooled;
+  logic [STAMP_BITS-1:0] cool_stamp;
+  logic [CTX_BITS-1:0]   cool_index;
+  logic                  cool_fresh;
+
   // Timer
   logic [3:0]           tick_count;
   logic [CTX_BITS-1:0]  scan_index;
@@ -130,6 +145,9 @@ module ack_collector
   logic [3:0]           scan_stamp;
   logic [PORTS-1:0]     scan_waiting;
   logic                 scan_aged;
+  logic [CTX_BITS-1:0]  scan_stage_index;
+  logic [CTX_BITS-1:0]  timeout_index;
+  logic [PORTS-1:0]     timeout_request;
 
   // Evaluate every context
   // waiting is gated by outstanding because replica states are not reset.
@@ -413,6 +431,46 @@ module ack_collector
     free_generation <= generation[free_stage_index] + GEN_BITS'(1);
   end
 
+  // Stamp each allocation and mark a context cooled once the scan finds it
+  // old enough
+  // The stamp spans twice the longest age that the scan can leave unmarked,
+  // so it cannot wrap before the mark is set.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cool_stamp <= alloc_stamp[scan_index];
+    cool_index <= scan_index;
+    cool_fresh <= !(alloc_valid && alloc_context == scan_index);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (alloc_valid && alloc_context == CTX_BITS'(i)) begin
+        alloc_stamp[i] <= cycle_count;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (reset) begin
+        cooled[i] <= 1'b1;
+      end else if (alloc_valid && alloc_context == CTX_BITS'(i)) begin
+        cooled[i] <= 1'b0;
+      end else if (cool_fresh && cool_index == CTX_BITS'(i) && cycle_count - cool_stamp >= COOL_CYCLES) begin
+        cooled[i] <= 1'b1;
+      end
+    end
+  end
+
+  assign head_cooled = cooled[head_context] || (cycle_count - alloc_stamp[head_context] >= COOL_CYCLES);
+
   // Count ticks
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -431,10 +489,15 @@ module ack_collector
     end
   end
 
+  // An ack accepted while a context's request is on its way to the fence
+  // still applies, so every stage drops the ports that such an ack answers.
   always_ff @(posedge clk) begin
     scan_armed <= armed[scan_index];
     scan_stamp <= stamp[scan_index];
-    scan_waiting <= waiting[scan_index];
+    scan_stage_index <= scan_index;
+    for (int p = 0; p < PORTS; p++) begin
+      scan_waiting[p] <= waiting[scan_index][p] && !(accept[p] && check_index[p] == scan_index);
+    end
   end
 
   // Fence the waiting replicas of an aged context
@@ -446,9 +509,22 @@ module ack_collector
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      timeout_fence_req <= '0;
+      timeout_request <= '0;
     end else begin
-      timeout_fence_req <= scan_armed && scan_aged ? scan_waiting : '0;
+      for (int p = 0; p < PORTS; p++) begin
+        timeout_request[p] <= scan_armed && scan_aged && scan_waiting[p]
+                           && !(accept[p] && check_index[p] == scan_stage_index);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    timeout_index <= scan_stage_index;
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      timeout_fence_req[p] = timeout_request[p] && !(accept[p] && check_index[p] == timeout_index);
     end
   end
 

@@ -1,4 +1,4 @@
-// Write context table and free list
+// Write context table and free contexts
 
 module context_table #(
   parameter int CONTEXTS = 256,
@@ -9,7 +9,7 @@ module context_table #(
   input  logic                reset,
   input  logic                scan_en,
 
-  // Free list fill during the initialisation sweep
+  // Contexts filled during the initialisation sweep
   input  logic                fill_valid,
   input  logic [CTX_BITS-1:0] fill_context,
 
@@ -18,10 +18,12 @@ module context_table #(
   input  logic [CTX_BITS-1:0] free_context,
   input  logic [GEN_BITS-1:0] free_generation,
 
-  // Allocation: take the free list head and write its word in the next cycle
+  // Allocation: take the head context and write its word in the next cycle.
+  // The head is offered once the ack collector finds it cooled.
   output logic                free_head_valid,
   output logic [CTX_BITS-1:0] free_head_context,
   output logic [GEN_BITS-1:0] free_head_generation,
+  input  logic                head_cooled,
   input  logic                take_valid,
   input  logic [127:0]        take_word,
 
@@ -46,8 +48,6 @@ module context_table #(
   output logic [63:0]         bist_rdata_1
 );
 
-  localparam int ENTRY_BITS = GEN_BITS + CTX_BITS;
-
   logic                  macro_ce;
   logic                  macro_we;
   logic [7:0]            macro_addr;
@@ -57,13 +57,22 @@ module context_table #(
   logic                  ack_take;
   logic                  grant_delayed;
 
-  logic [ENTRY_BITS-1:0] free_entries [CONTEXTS];
-  logic [CTX_BITS-1:0]   write_pointer;
-  logic [CTX_BITS-1:0]   read_pointer;
-  logic [CTX_BITS:0]     stored_count;
+  logic [CONTEXTS-1:0]   context_free;
+  logic [GEN_BITS-1:0]   next_generation [CONTEXTS];
+  logic [CONTEXTS-1:0]   after_last;
+  logic                  later_any;
+  logic [CTX_BITS-1:0]   later_index;
+  logic                  first_any;
+  logic [CTX_BITS-1:0]   first_index;
   logic                  push_valid;
-  logic [ENTRY_BITS-1:0] push_entry;
+  logic [CTX_BITS-1:0]   push_context;
+  logic [GEN_BITS-1:0]   push_generation;
+  logic [CTX_BITS-1:0]   pick;
+  logic                  candidate_valid;
+  logic [CTX_BITS-1:0]   candidate;
   logic                  refill;
+  logic                  head_loaded;
+  logic                  head_ready;
 
   // Pick the macro access for the next cycle
   assign ack_take = ctx_read_req && !ctx_read_grant && !take_valid && !retire_read_valid;
@@ -129,67 +138,122 @@ module context_table #(
   assign bist_rdata_0 = rdata_lo;
   assign bist_rdata_1 = rdata_hi;
 
-  // Push a filled or freed context
+  // Return a filled or freed context
   assign push_valid = fill_valid || free_valid;
-  assign push_entry = fill_valid ? {GEN_BITS'(0), fill_context} : {free_generation, free_context};
+  assign push_context = fill_valid ? fill_context : free_context;
+  assign push_generation = fill_valid ? GEN_BITS'(0) : free_generation;
 
-  // Each entry has its own clock gate, which replaces a hold multiplexer on
-  // every stored bit.
+  // Each stored generation has its own clock gate, which replaces a hold
+  // multiplexer on every bit.
   for (genvar index = 0; index < CONTEXTS; index++) begin : g_free_entry
-    logic                  entry_clock;
-    logic [ENTRY_BITS-1:0] stored;
+    logic                entry_clock;
+    logic [GEN_BITS-1:0] stored;
 
     clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (push_valid && write_pointer == CTX_BITS'(index)),
+      .enable    (push_valid && push_context == CTX_BITS'(index)),
       .scan_en   (scan_en),
       .gated_clk (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      stored <= push_entry;
+      stored <= push_generation;
     end
 
-    assign free_entries[index] = stored;
+    assign next_generation[index] = stored;
   end
 
-  // Move the oldest stored entry into the head register
-  assign refill = (!free_head_valid || take_valid) && (stored_count != '0);
+  // Take free contexts in index order from the last one taken, passing over
+  // held ones. Contexts in steady use are then reused in the order of their
+  // last allocation, so the reuse spacing of the ack collector costs no rate.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < CONTEXTS; index++) begin
+      if (reset) begin
+        after_last[index] <= 1'b1;
+      end else if (refill) begin
+        after_last[index] <= CTX_BITS'(index) > candidate;
+      end
+    end
+  end
+
+  ack_collector_pick #(.WIDTH(CONTEXTS)) u_later_pick (
+    .request (context_free & after_last),
+    .any     (later_any),
+    .grant   (),
+    .index   (later_index)
+  );
+
+  ack_collector_pick #(.WIDTH(CONTEXTS)) u_first_pick (
+    .request (context_free),
+    .any     (first_any),
+    .grant   (),
+    .index   (first_index)
+  );
+
+  assign pick = later_any ? later_index : first_index;
+
+  // Register the pick, and pick again after a refill, so that the search and
+  // the generation read do not share a cycle. A context freed meanwhile ahead
+  // of the candidate waits for the next round.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= first_any && !refill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate <= pick;
+  end
+
+  assign refill = (!head_loaded || take_valid) && candidate_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      stored_count <= '0;
-      free_head_valid <= 1'b0;
+      context_free <= '0;
+      head_loaded <= 1'b0;
     end else begin
-      if (push_valid) begin
-        write_pointer <= (write_pointer == CTX_BITS'(CONTEXTS - 1)) ? '0 : write_pointer + 1'b1;
+      for (int index = 0; index < CONTEXTS; index++) begin
+        if (push_valid && push_context == CTX_BITS'(index)) begin
+          context_free[index] <= 1'b1;
+        end else if (refill && candidate == CTX_BITS'(index)) begin
+          context_free[index] <= 1'b0;
+        end
       end
       if (refill) begin
-        read_pointer <= (read_pointer == CTX_BITS'(CONTEXTS - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      stored_count <= stored_count + (CTX_BITS + 1)'(push_valid) - (CTX_BITS + 1)'(refill);
-      if (refill) begin
-        free_head_valid <= 1'b1;
+        head_loaded <= 1'b1;
       end else if (take_valid) begin
-        free_head_valid <= 1'b0;
+        head_loaded <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (refill) begin
-      {free_head_generation, free_head_context} <= free_entries[read_pointer];
+      free_head_context <= candidate;
+      free_head_generation <= next_generation[candidate];
     end
   end
+
+  // Offer the head a cycle after it is found cooled, so that the check of a
+  // new head starts from its own register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_ready <= 1'b0;
+    end else begin
+      head_ready <= head_loaded && !refill && !take_valid && head_cooled;
+    end
+  end
+
+  assign free_head_valid = head_loaded && head_ready;
 
   // Hazards the pipeline must rule out
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(take_valid && !free_head_valid));
       assert (!(take_valid && retire_read_valid));
-      assert (!(push_valid && stored_count == (CTX_BITS + 1)'(CONTEXTS)));
+      assert (!(push_valid && context_free[push_context]));
     end
   end
 

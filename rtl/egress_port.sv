@@ -25,7 +25,9 @@ module egress_port
   input  logic                 beat_valid,
   input  logic                 beat_last,
   input  logic [BEAT_BITS-1:0] beat_data,
-  output logic                 buffer_space,
+  output logic [6:0]           space_words,
+  output logic                 pack_open,
+  output logic                 write_phase,
 
   // Replica streams
   output logic                 port_desc_valid,
@@ -51,10 +53,6 @@ module egress_port
   localparam int WORDS = 64;
   localparam int PTR_BITS = 7;
   localparam int DESC_PTR_BITS = $clog2(DESC_DEPTH);
-
-  // Keep four words of margin, because the pack register and two beats in
-  // flight can each need a word of their own once half words are written.
-  localparam logic [PTR_BITS-1:0] SPACE_LIMIT = PTR_BITS'(WORDS - 4);
 
   logic flush;
 
@@ -431,25 +429,32 @@ module egress_port
     end
   end
 
-  // Tell the fan-out whether the next cycle has room
-  logic [PTR_BITS-1:0] words_kept;
-  logic [PTR_BITS-1:0] words_after_landing;
+  // Tell the fan-out how many words are free
+  // A started word in the pack register counts as used. A word that lands in
+  // the output registers is freed a cycle late, which keeps the receiver's
+  // ready out of the count.
+  logic [PTR_BITS-1:0] words_used_next;
+  logic                pack_low_valid_next;
 
-  assign words_kept = write_pointer_next - read_pointer;
-  assign words_after_landing = words_kept - 1'b1;
+  assign pack_low_valid_next = write_cycle ? beat_take : (pack_low_valid || beat_take);
+  assign words_used_next = write_pointer_next - read_pointer + {{(PTR_BITS - 1){1'b0}}, pack_low_valid_next};
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      buffer_space <= 1'b1;
+      space_words <= 7'(WORDS);
     end else begin
-      buffer_space <= landing ? (words_after_landing <= SPACE_LIMIT) : (words_kept <= SPACE_LIMIT);
+      space_words <= 7'(WORDS) - words_used_next;
     end
   end
+
+  assign pack_open = pack_low_valid;
+  assign write_phase = write_cycle;
 
   // Time a blocked port
   logic       holding;
   logic       handshake;
   logic [3:0] blocked_ticks;
+  logic       blocked_request;
 
   assign holding = port_desc_valid || (desc_count != '0) || port_data_valid || pack_low_valid
                 || (write_pointer != read_pointer);
@@ -463,19 +468,23 @@ module egress_port
     end
   end
 
+  // Withdraw the request if the port moves in the cycle that presents it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      blocked_fence_req <= 1'b0;
+      blocked_request <= 1'b0;
     end else begin
-      blocked_fence_req <= !flush && holding && !handshake && timeout_tick
-                        && blocked_ticks == 4'(TIMEOUT_TICKS - 1);
+      blocked_request <= !flush && holding && !handshake && timeout_tick
+                      && blocked_ticks == 4'(TIMEOUT_TICKS - 1);
     end
   end
 
-  // Check the space margin and the queue limit
+  assign blocked_fence_req = blocked_request && !handshake;
+
+  // Check the buffer and queue limits
   always_ff @(posedge clk) begin
     if (rst_n && !flush) begin
       assert (!(writing && (write_pointer - read_pointer) == PTR_BITS'(WORDS)));
+      assert (words_used_next - PTR_BITS'(landing) <= PTR_BITS'(WORDS));
       assert (!(desc_take && desc_full));
     end
   end

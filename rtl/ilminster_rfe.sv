@@ -114,6 +114,7 @@ module ilminster_rfe
   logic                        free_valid;
   logic [CTX_BITS-1:0]         free_context;
   logic [GEN_BITS-1:0]         free_generation;
+  logic                        head_cooled;
   logic                        ctx_read_req;
   logic [CTX_BITS-1:0]         ctx_read_context;
   logic                        ctx_read_grant;
@@ -139,7 +140,12 @@ module ilminster_rfe
   logic [PORTS-1:0]            beat_valid;
   logic [PORTS-1:0]            beat_last;
   logic [PORTS-1:0][BEAT_BITS-1:0] beat_data;
-  logic [PORTS-1:0]            buffer_space;
+  logic                        pay_pin_taken;
+  logic                        pay_skid_empty;
+  logic                        pay_room;
+  logic [PORTS-1:0][6:0]       space_words;
+  logic [PORTS-1:0]            pack_open;
+  logic [PORTS-1:0]            write_phase;
   logic                        beats_done_valid;
   logic [CTX_BITS-1:0]         beats_done_context;
 
@@ -278,7 +284,10 @@ module ilminster_rfe
     .desc_data       (desc_data),
     .pay_valid       (pay_valid),
     .pay_ready       (pay_ready),
-    .pay_data        (pay_data)
+    .pay_data        (pay_data),
+    .pay_pin_taken   (pay_pin_taken),
+    .pay_skid_empty  (pay_skid_empty),
+    .pay_room        (pay_room)
   );
 
   // Descriptor slots, lookups and issue
@@ -411,6 +420,7 @@ module ilminster_rfe
     .free_valid           (free_valid),
     .free_context         (free_context),
     .free_generation      (free_generation),
+    .head_cooled          (head_cooled),
     .free_head_valid      (free_head_valid),
     .free_head_context    (free_head_context),
     .free_head_generation (free_head_generation),
@@ -449,10 +459,16 @@ module ilminster_rfe
     .pay_valid          (pay_valid),
     .pay_ready          (pay_ready),
     .pay_data           (pay_data),
+    .pin_ready          (host_pay_ready),
+    .pin_taken          (pay_pin_taken),
+    .skid_empty         (pay_skid_empty),
+    .pay_room           (pay_room),
     .beat_valid         (beat_valid),
     .beat_last          (beat_last),
     .beat_data          (beat_data),
-    .buffer_space       (buffer_space),
+    .space_words        (space_words),
+    .pack_open          (pack_open),
+    .write_phase        (write_phase),
     .beats_done_valid   (beats_done_valid),
     .beats_done_context (beats_done_context)
   );
@@ -473,7 +489,9 @@ module ilminster_rfe
     .beat_valid        (beat_valid[PORT_LOCAL]),
     .beat_last         (beat_last[PORT_LOCAL]),
     .beat_data         (beat_data[PORT_LOCAL]),
-    .buffer_space      (buffer_space[PORT_LOCAL]),
+    .space_words       (space_words[PORT_LOCAL]),
+    .pack_open         (pack_open[PORT_LOCAL]),
+    .write_phase       (write_phase[PORT_LOCAL]),
     .port_desc_valid   (port_desc_valid[PORT_LOCAL]),
     .port_desc_ready   (port_desc_ready[PORT_LOCAL]),
     .port_desc_data    (port_desc_data[PORT_LOCAL]),
@@ -507,7 +525,9 @@ module ilminster_rfe
     .beat_valid        (beat_valid[PORT_REMOTE0]),
     .beat_last         (beat_last[PORT_REMOTE0]),
     .beat_data         (beat_data[PORT_REMOTE0]),
-    .buffer_space      (buffer_space[PORT_REMOTE0]),
+    .space_words       (space_words[PORT_REMOTE0]),
+    .pack_open         (pack_open[PORT_REMOTE0]),
+    .write_phase       (write_phase[PORT_REMOTE0]),
     .port_desc_valid   (port_desc_valid[PORT_REMOTE0]),
     .port_desc_ready   (port_desc_ready[PORT_REMOTE0]),
     .port_desc_data    (port_desc_data[PORT_REMOTE0]),
@@ -541,7 +561,9 @@ module ilminster_rfe
     .beat_valid        (beat_valid[PORT_REMOTE1]),
     .beat_last         (beat_last[PORT_REMOTE1]),
     .beat_data         (beat_data[PORT_REMOTE1]),
-    .buffer_space      (buffer_space[PORT_REMOTE1]),
+    .space_words       (space_words[PORT_REMOTE1]),
+    .pack_open         (pack_open[PORT_REMOTE1]),
+    .write_phase       (write_phase[PORT_REMOTE1]),
     .port_desc_valid   (port_desc_valid[PORT_REMOTE1]),
     .port_desc_ready   (port_desc_ready[PORT_REMOTE1]),
     .port_desc_data    (port_desc_data[PORT_REMOTE1]),
@@ -594,6 +616,8 @@ module ilminster_rfe
     .free_valid           (free_valid),
     .free_context         (free_context),
     .free_generation      (free_generation),
+    .head_context         (free_head_context),
+    .head_cooled          (head_cooled),
     .write_cpl_valid      (write_cpl_valid),
     .write_cpl_ready      (write_cpl_ready),
     .write_cpl_context    (write_cpl_context),

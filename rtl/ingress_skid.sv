@@ -13,6 +13,7 @@ module ingress_skid #(
   output logic             pin_ready,
   input  logic [WIDTH-1:0] pin_data,
   output logic             pin_taken,
+  output logic             skid_empty,
 
   // Unit side
   output logic             out_valid,
@@ -57,6 +58,7 @@ module ingress_skid #(
   end
 
   assign pin_taken = sampled_valid & sampled_ready;
+  assign skid_empty = (skid_count == 2'd0);
 
   // Offer the oldest entry
   assign out_valid = pin_taken | (skid_count != 2'd0);
