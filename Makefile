@@ -37,8 +37,9 @@ bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 # Constraints and taps on the placed design
+EARLY_OUT ?= build/signoff-early
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT)
 
 # Everything that runs on every landing
 ci: test-model bench-signoff enable-check enable-selftest place check-floorplan check-pins check-pins-selftest equiv early \

@@ -12,7 +12,8 @@ COMPACT_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 COMPACT_INNER=1 SETTINGS
   HANDOFF_DIR=$(COMPACT_BUILD)/handoff HANDOFF_TESTS=$(COMPACT_BUILD)/handoff_tests NETSIM_DIR=$(COMPACT_BUILD)/netsim \
   IR_RUN=$(COMPACT_BUILD)/signoff-ir-report SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) RTL_SOURCES="$(ECO_RTL_SOURCES)" \
   ENABLE_DIR=$(COMPACT_BUILD)/enable ENABLE_RTL="$(ECO_ENABLE_RTL)" ENABLE_BENCH="$(ECO_ENABLE_BENCH)" \
-  EQUIV_DIR=$(COMPACT_BUILD)/equiv POWER_SOURCES=signoff/power_sources_compact.toml
+  EQUIV_DIR=$(COMPACT_BUILD)/equiv POWER_SOURCES=signoff/power_sources_compact.toml \
+  EARLY_OUT=$(COMPACT_BUILD)/signoff-early
 COMPACT_FINAL_DEF = $(COMPACT_FLOW)/final.def
 COMPACT_LAYOUT_DONE = -o $(COMPACT_FLOW)/6_eco.odb -o $(COMPACT_FLOW)/final.odb
 
@@ -99,9 +100,10 @@ compact-own-checks: compact-handoff
 compact-lock: $(ECO_STAMP)
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --only lock --out build/signoff-compact-lock
 
-# What CI runs of the compact design: its flow through global placement, floorplan and pin checks, and equivalence
+# What CI runs of the compact design: its flow through global placement, floorplan and pin checks, equivalence, and
+# the early sign-off of the placed DEF
 compact-ci: $(ECO_STAMP)
-	$(COMPACT_MAKE) place check-floorplan check-pins check-pins-selftest equiv
+	$(COMPACT_MAKE) place check-floorplan check-pins check-pins-selftest equiv early
 	$(MAKE) --no-print-directory compact-channels
 
 # Copy the hand-off views of the compact design into handoff/compact, for a commit

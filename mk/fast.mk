@@ -13,7 +13,8 @@ FAST_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 COMPACT_INNER=1 FAST_INNER=
   HANDOFF_DIR=$(FAST_BUILD)/handoff HANDOFF_TESTS=$(FAST_BUILD)/handoff_tests NETSIM_DIR=$(FAST_BUILD)/netsim \
   IR_RUN=$(FAST_BUILD)/signoff-ir-report SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) RTL_SOURCES="$(ECO_RTL_SOURCES)" \
   ENABLE_DIR=$(FAST_BUILD)/enable ENABLE_RTL="$(ECO_ENABLE_RTL)" ENABLE_BENCH="$(ECO_ENABLE_BENCH)" \
-  EQUIV_DIR=$(FAST_BUILD)/equiv POWER_SOURCES=signoff/power_sources.toml NETSIM_FUNC_PERIOD=1.0
+  EQUIV_DIR=$(FAST_BUILD)/equiv POWER_SOURCES=signoff/power_sources.toml NETSIM_FUNC_PERIOD=1.0 \
+  EARLY_OUT=$(FAST_BUILD)/signoff-early
 FAST_FINAL_DEF = $(FAST_FLOW)/final.def
 FAST_LAYOUT_DONE = -o $(FAST_FLOW)/6_eco.odb -o $(FAST_FLOW)/final.odb
 
@@ -67,11 +68,11 @@ signoff-fast: fast-own-checks
 fast-lock: $(ECO_STAMP)
 	signoff run $(FAST_SIGNOFF_CONFIG) --only lock --out build/signoff-fast-lock
 
-# What CI runs of the speed grade: its synthesis at the 1.000 ns period and the equivalence of that netlist with the
-# 1.1 RTL, and its flow through global placement with the floorplan check and the pin checks against the plan and
-# against release 1.0's abstract
+# What CI runs of the speed grade: its synthesis at the 1.000 ns period, its flow through global placement with the
+# floorplan check and the pin checks against the plan and against release 1.0's abstract, the equivalence of the
+# placed netlist with the 1.1 RTL, and the early sign-off of the placed DEF
 fast-ci: $(ECO_STAMP)
-	$(FAST_MAKE) synth equiv-synth place check-floorplan check-pins check-pins-selftest
+	$(FAST_MAKE) synth place check-floorplan check-pins check-pins-selftest equiv early
 
 # Picture of the routed speed grade
 fast-image: fast-final
