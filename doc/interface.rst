@@ -37,7 +37,7 @@ none of them depends combinationally on an input.
    * - ``host_desc_ready``
      - out
      - 1
-     - Block can take a host descriptor
+     - Block can take a host descriptor (high in an idle operational block)
    * - ``host_desc_data``
      - in
      - 128
@@ -323,7 +323,8 @@ the table does not list are ignored.
      - Write: each 1 in [2:0] fences that port (see PORT_FENCE), and each 0 does nothing
 
 A CONFIG_WRITE or CONFIG_READ with space 1 and an index above 0x08 gets status
-Invalid Field and changes nothing. Any write to a counter register clears the
+Invalid Field and changes nothing, and a CONFIG_READ there returns zero in DW0
+and DW1. Any write to a counter register clears the
 whole register, whatever its data. The cause bits describe the most recent
 fence, so a new fence clears the bits of older causes. A cause that arrives
 while its port is down or already being fenced does nothing and is not
@@ -391,6 +392,9 @@ completions between descriptors is free.
 
 An issued WRITE is one that received a context. Its success mask holds the
 replicas whose success ack had been accepted when the completion was formed.
+The masks are taken between the cycle in which the quorum is reached or becomes
+unreachable and the cycle in which the completion is first offered, so an ack
+accepted in between may or may not show.
 Its failed mask holds the replicas of the volume mask that were down at issue,
 returned an error ack or were fenced before the completion was formed. A WRITE
 that received no context has DW0 equal to zero.
@@ -555,9 +559,13 @@ first rising edge with ``mbist_start`` high (the design takes about 2,600), and
 stays high while ``mbist_start`` stays high.
 
 Each ``mbist_fail`` bit is sticky. It is valid while ``mbist_done`` is high and
-holds until ``rst_n`` is asserted or ``mbist_start`` rises again. When
-``mbist_start`` falls, ``mbist_done`` falls and the block goes through the reset
-and initialisation sequence above.
+holds until ``rst_n`` is asserted or ``mbist_start`` rises again. If ``rst_n``
+is asserted during the test, the controllers stop, ``mbist_done`` and
+``mbist_fail`` clear, and the test starts again once ``rst_n`` is high with
+``mbist_start`` still high. When ``mbist_start`` falls, ``mbist_done`` falls
+within 3 cycles, and the block goes through the reset and initialisation
+sequence above, with the readies rising within 300 cycles of ``mbist_start``
+falling. Hold ``mbist_start`` low for at least 4 cycles between two tests.
 
 .. list-table::
    :header-rows: 1
@@ -639,6 +647,12 @@ returned after a round trip near what ``CONTEXTS`` covers.
    * - ``mbist_cycles``
      - at most 40,000
      - about 2,600
+
+In an idle block with the egress ports ready, a configuration completion is
+offered within 16 cycles of its descriptor being taken, a write's egress
+descriptors and last beats leave within 16 cycles of their transfer on the host
+streams, and a write's completion is offered within 16 cycles of the ack that
+decides it.
 
 
 Where requests meet
@@ -782,22 +796,29 @@ The timeout is 8 ticks of TIMEOUT_TICK cycles. It fires between 7 and 8 ticks
 after arming, plus up to ``CONTEXTS`` cycles while the timer scan reaches the
 context. When it fires, each live port of that context that has not answered
 is fenced, with cause ack timeout. With the reset value of TIMEOUT_TICK the
-timeout is between 57,344 and 65,536 cycles plus the scan.
+timeout is between 57,344 and 65,536 cycles plus the scan. The window is counted
+at the ports, from the cycle in which the write's last beat is taken on
+``host_pay`` to the fence, within 16 cycles.
 
 Error ack
 ~~~~~~~~~
 
 An accepted ack with an error status counts that replica as failed for its
 context and fences the port, with cause error ack. The other outstanding
-contexts of that port then count it as failed as well.
+contexts of that port then count it as failed as well. An ack taken on that
+port in the cycle after the error ack is still applied, and from the second
+cycle after it acks on that port are dropped.
 
 Blocked port
 ~~~~~~~~~~~~
 
 A port that holds a descriptor or a beat to send and takes no transfer on
 either its descriptor or its data stream for 8 ticks (between 7 and 8 ticks
-of TIMEOUT_TICK cycles) is fenced, with cause blocked port. The payload stream
-then moves again for writes of other ports.
+of TIMEOUT_TICK cycles) is fenced, with cause blocked port. The ticks count
+only while the port holds something to send, so time spent idle does not count.
+The window is counted from the port's last transfer, or from the first cycle in
+which it holds something to send, to the fence, within 16 cycles. The payload
+stream then moves again for writes of other ports.
 
 Reset and memory test against traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -322,8 +322,8 @@ that withholds payload cannot time out the healthy replicas of a write. A scan
 over the contexts, one per cycle, fences each live replica that has not
 answered once a context has seen 8 ticks since arming. The timeout fires
 between 7 and 8 ticks after arming plus up to ``CONTEXTS`` cycles of scan. An
-egress port that holds data and has taken no transfer for 8 ticks asks for its
-own fence, and an accepted error ack fences its port. A request formed before
+egress port that has held data for 8 ticks without a transfer asks for its own
+fence, and an accepted error ack fences its port. A request formed before
 an event that answers it is withdrawn for that port up to the cycle before the
 fence pulse. An ack accepted for the scanned context drops its port from the
 timeout request, and a transfer on a blocked port drops that port's request,
