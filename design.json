@@ -58,7 +58,10 @@
       "+test=backpressure",
       "+test=reset",
       "+test=passthrough",
-      "+test=random"
+      "+test=random",
+      "+test=fullport",
+      "+test=reuse",
+      "+test=fencerace"
     ]
   },
   "spec": "doc/specification.rst",
