@@ -30,8 +30,9 @@ Gate-level patch
 DEF has the released digest, and adds the logic below by hand. It finds every
 object by query from register names and connectivity. The request net of a
 port is the output of the AND3 ahead of the fence register's input that reads
-the timeout and error request registers, and the status clear is the AND2
-that reads the ``write_fence_status`` register.
+the error request register and, within five gates, the timeout request
+register, and the status clear is the AND2 that reads the
+``write_fence_status`` register.
 
 .. list-table::
    :header-rows: 1

@@ -48,6 +48,24 @@ proc reads {inst net} {
     return 0
 }
 
+# Whether a net reaches an instance's inputs through at most depth gates
+proc reads_within {inst net depth} {
+    if {[reads $inst $net]} {
+        return 1
+    }
+    if {$depth == 0} {
+        return 0
+    }
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        set gate [driver [$term getNet]]
+        if {$gate ne "NULL" && [reads_within $gate $net [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Release 1.0 names its registers after the RTL, with the bit indexes escaped
 proc register {name} {
     return [string map {[ \\[ ] \\]} $name]
@@ -134,7 +152,7 @@ for {set port 0} {$port < $ports} {incr port} {
 
 # Find each port's fence request, fence pulse input and status clear
 for {set port 0} {$port < $ports} {incr port} {
-    set timeout_n [pin_net [register "u_ack_collector.timeout_fence_req\[$port\]\$_DFF_P_"] QN]
+    set timeout_n [pin_net [register "u_ack_collector.timeout_request\[$port\]\$_DFF_P_"] QN]
     set error_n [pin_net [register "u_ack_collector.error_fence_req\[$port\]\$_DFF_P_"] QN]
     set fence_next($port) [pin_net [register "u_port_control.fence\[$port\]\$_DFF_P_"] D]
     set gates {}
@@ -142,7 +160,7 @@ for {set port 0} {$port < $ports} {incr port} {
         if {[$term isOutputSignal] || [$term getNet] eq "NULL"} continue
         set gate [driver [$term getNet]]
         if {$gate ne "NULL" && [string match AND3* [[$gate getMaster] getName]]
-            && [reads $gate $timeout_n] && [reads $gate $error_n]} {
+            && [reads_within $gate $timeout_n 5] && [reads $gate $error_n]} {
             lappend gates $gate
         }
     }

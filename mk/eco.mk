@@ -7,7 +7,7 @@ ECO_PATCH = eco/host_fence.patch
 ECO_STAMP = $(ECO_SRC)/.applied
 ECO_SIGNOFF_CONFIG = signoff/ilminster_rfe_1_1.toml
 ECO_RTL_SOURCES = $(ECO_SRC)/rtl/rfe_pkg.sv $(filter-out $(ECO_SRC)/rtl/rfe_pkg.sv,$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES)))
-ECO_START_DIGEST = 4b3693c52fe74937ad1200208d887f30
+ECO_START_DIGEST = fd84c4163ce88ca77934a70414a8bd20
 
 # The same make, on the 1.1 sources and folders, for synthesis, the stages after the ECO stage and the hand-off
 ECO_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 FLOW_DIR=$(ECO_FLOW) ROUTE_RESULTS=$(ECO_FLOW) \
