@@ -8,6 +8,7 @@ module ack_collector
 ) (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
   input  logic                          operational,
 
   // Ack streams at the pins, index 0 local, 1 remote0, 2 remote1.
@@ -62,9 +63,9 @@ module ack_collector
   input  logic [CTX_BITS-1:0]           cpl_accepted_context
 );
 
-  // A context waits 4 x CONTEXTS cycles from one allocation to the next
-  localparam int STAMP_BITS = CTX_BITS + 3;
-  localparam logic [STAMP_BITS-1:0] COOL_CYCLES = STAMP_BITS'(4 * CONTEXTS);
+  // A context waits CONTEXTS slots of 4 cycles from one allocation to the next
+  localparam int STAMP_BITS = CTX_BITS + 1;
+  localparam logic [STAMP_BITS-1:0] COOL_SLOTS = STAMP_BITS'(CONTEXTS);
 
   // Replica states
   localparam logic [1:0] REPLICA_NONE = 2'b00;
@@ -131,7 +132,8 @@ module ack_collector
   logic [CTX_BITS-1:0]  free_stage_index;
 
   // Reuse spacing
-  logic [STAMP_BITS-1:0] cycle_count;
+  logic [STAMP_BITS+1:0] cycle_count;
+  logic [STAMP_BITS-1:0] slot_count;
   logic [STAMP_BITS-1:0] alloc_stamp [CONTEXTS];
   logic [CONTEXTS-1:0]   cooled;
   logic [STAMP_BITS-1:0] cool_stamp;
@@ -433,8 +435,9 @@ module ack_collector
 
   // Stamp each allocation and mark a context cooled once the scan finds it
   // old enough
-  // The stamp spans twice the longest age that the scan can leave unmarked,
-  // so it cannot wrap before the mark is set.
+  // Allocations come only in C3 of a slot and the slot phase starts with
+  // reset, so a stamp in slots is exact. It spans twice the longest age that
+  // the scan can leave unmarked, so it cannot wrap before the mark is set.
   always_ff @(posedge clk) begin
     if (reset) begin
       cycle_count <= '0;
@@ -443,18 +446,32 @@ module ack_collector
     end
   end
 
+  assign slot_count = cycle_count[STAMP_BITS+1:2];
+
   always_ff @(posedge clk) begin
     cool_stamp <= alloc_stamp[scan_index];
     cool_index <= scan_index;
     cool_fresh <= !(alloc_valid && alloc_context == scan_index);
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < CONTEXTS; i++) begin
-      if (alloc_valid && alloc_context == CTX_BITS'(i)) begin
-        alloc_stamp[i] <= cycle_count;
-      end
+  // Each stamp has its own clock gate, which replaces a hold multiplexer on
+  // every stored bit.
+  for (genvar index = 0; index < CONTEXTS; index++) begin : g_stamp
+    logic                  stamp_clock;
+    logic [STAMP_BITS-1:0] stored;
+
+    clock_gate u_stamp_gate (
+      .clk       (clk),
+      .enable    (alloc_valid && alloc_context == CTX_BITS'(index)),
+      .scan_en   (scan_en),
+      .gated_clk (stamp_clock)
+    );
+
+    always_ff @(posedge stamp_clock) begin
+      stored <= slot_count;
     end
+
+    assign alloc_stamp[index] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -463,13 +480,13 @@ module ack_collector
         cooled[i] <= 1'b1;
       end else if (alloc_valid && alloc_context == CTX_BITS'(i)) begin
         cooled[i] <= 1'b0;
-      end else if (cool_fresh && cool_index == CTX_BITS'(i) && cycle_count - cool_stamp >= COOL_CYCLES) begin
+      end else if (cool_fresh && cool_index == CTX_BITS'(i) && slot_count - cool_stamp >= COOL_SLOTS) begin
         cooled[i] <= 1'b1;
       end
     end
   end
 
-  assign head_cooled = cooled[head_context] || (cycle_count - alloc_stamp[head_context] >= COOL_CYCLES);
+  assign head_cooled = cooled[head_context] || (slot_count - alloc_stamp[head_context] >= COOL_SLOTS);
 
   // Count ticks
   always_ff @(posedge clk) begin

@@ -590,6 +590,7 @@ module ilminster_rfe
   ) u_ack_collector (
     .clk                  (clk),
     .reset                (reset),
+    .scan_en              (scan_en),
     .operational          (operational),
     .ack_valid            (port_ack_valid),
     .ack_ready            (port_ack_ready),
