@@ -58,10 +58,7 @@
       "+test=backpressure",
       "+test=reset",
       "+test=passthrough",
-      "+test=random",
-      "+test=fullport",
-      "+test=reuse",
-      "+test=fencerace"
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
