@@ -69,7 +69,7 @@ set clock_x [expr {0.012 + 0.048 * round(($die_width / 2 - 0.012) / 0.048)}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0.25] -pin_size {0.024 0.5}
 
 if {$pin_regions eq "frozen"} {
-    # Release 1.0: the literal regions that built it
+    # Release 1.0 as first built: the literal regions that gave its abstract
     # North, west to east: the host interface over the middle of the edge
     pin_group top [expr {0.2 * $die_width}] [expr {0.8 * $die_width}] host_*
 
@@ -88,9 +88,10 @@ if {$pin_regions eq "frozen"} {
     # Compact derivative: regions computed from the edge lengths and the pin counts
     source flow/pins_computed.tcl
 } elseif {$pin_regions eq "reference"} {
-    # Speed grade: every pin at its position and on its layer in a reference abstract, release 1.0's, so that the
-    # block drops into that release's slot. Each pin of the reference has one rectangle on one layer; a pin that the
-    # netlist has and the reference lacks, or the other way round, stops the stage.
+    # Releases 1.0 and 1.1 built again, and the speed grade: every pin at its position and on its layer in
+    # release 1.0's abstract, so that the block keeps that release's slot. Each pin of the reference has one
+    # rectangle on one layer; a pin that the netlist has and the reference lacks, or the other way round, stops the
+    # stage.
     proc reference_pins {lef} {
         set in [open $lef]
         set text [read $in]

@@ -8,7 +8,9 @@ set core_margin 2.16
 set core_width 286.794
 set core_height 220.590
 set macro_arrangement quadrants
-set pin_regions frozen
+# Pins: each at its position and layer in release 1.0's abstract, so that a layout built again keeps its slot
+set pin_regions reference
+set pin_reference handoff/ilminster_rfe.lef
 
 # Macro groups
 set macro_halo 2.16

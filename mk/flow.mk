@@ -9,8 +9,8 @@ CONTEXTS ?= 128
 PYTHON ?= python3
 SETTINGS ?= flow/settings.tcl
 PIN_PLAN ?= release-1.0
-# Abstract whose pin positions and layers the design must keep (the speed grade's: release 1.0's), if any
-PIN_REFERENCE ?=
+# Abstract whose pin positions and layers the design must keep (release 1.0's), if any
+PIN_REFERENCE ?= handoff/ilminster_rfe.lef
 PIN_REFERENCE_ARGS = $(if $(PIN_REFERENCE),--reference $(PIN_REFERENCE))
 # Folder of the design's constraint files, as its settings name it (constraints/ where they name none)
 CONSTRAINTS_DIR = $(or $(shell sed -n 's/^set constraints_dir //p' $(SETTINGS)),constraints)
