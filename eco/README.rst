@@ -1,12 +1,13 @@
-Host Fence ECO
-==============
+Release 1.1
+===========
 
 Release 1.1 adds the host fence of *Ilminster-RFE Interface*, section
 PORT_FENCE: a write of register 0x08 fences each port whose bit is set,
 FENCE_STATUS_0 to FENCE_STATUS_2 gain bit 19 for a host fence, and Invalid
-Field starts above index 0x08. The change is made as a functional ECO on the
-routed database of release 1.0, so the released placement, pins, clock tree
-and most of the wiring stay as they are.
+Field starts above index 0x08. The patched sources are synthesized and laid out
+by release 1.0's flow scripts and settings in their own build folder, with
+release 1.0's outline and every pin at its position and layer in release 1.0's
+abstract, so release 1.1 drops into release 1.0's slot.
 
 Sources
 -------
@@ -23,8 +24,41 @@ not from the registered decode, so that the fence pulse comes one cycle later
 and a PORT_STATUS read in the next descriptor slot already shows the port
 down.
 
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it builds or runs
+   * - ``make eco-src``
+     - the patched sources under ``build/eco/src``
+   * - ``make eco-synth``
+     - synthesis of the patched RTL
+   * - ``make eco-final``
+     - release 1.1 through placement, clock tree, routing and the ECO stage to the final database and GDS
+   * - ``make eco-handoff``
+     - the hand-off views of release 1.1
+   * - ``make eco-own-checks``
+     - outline, SLVT share, port register spread, pins against release 1.0's abstract, scan chains, memory test map, netlist simulation and macro enables
+   * - ``make eco-handoff-views``
+     - copies the views into ``handoff/1.1`` for a commit
+
 Gate-level patch
 ----------------
+
+Release 1.1 was first made as a functional ECO on release 1.0's routed
+database, which kept the released placement, clock tree and most of the
+wiring. The script and its checks stay in this folder, outside the build and
+CI: ``make eco-final`` at commit fdfaf2a runs the patch on release 1.0's
+layout of that commit (final DEF ``fd84c4163ce88ca77934a70414a8bd20``), and at
+commit abdfed8 on the layout first released (``4b3693c52fe74937ad1200208d887f30``).
+On later layouts of release 1.0 the repair stage folds the fence request of a
+port into the gate that forms the fence input, so the net that the patch
+widens no longer exists. The rest of this section describes the patch as it
+ran.
 
 ``host_fence.tcl`` reads release 1.0's final database, refuses it unless its
 DEF has the released digest, and adds the logic below by hand. It finds every
@@ -57,11 +91,11 @@ register, and the status clear is the AND2 that reads the
      - 3
      - Two NOR3 and an AO21 let ``head_register_ok`` pass index 0x08 too.
 
-That is 33 cells, three of them registers. The sign-off configuration of
-release 1.1 bounds the added cells to this count.
+That is 33 cells, three of them registers, and the sign-off configuration of
+release 1.1 bounded the added cells to this count at those commits.
 
 Each new register is clocked from the leaf net of cause bit 0 of its port,
-which no clock gate drives (``make check-clock-source``), and follows that bit
+which no clock gate drives (``scripts/check_clock_source.py``), and follows that bit
 in its scan chain, with the same scan enable. All three cause bits 0 lie on
 chain 6, which grows from 1,474 to 1,477 registers, against 1,473 to 1,474 for
 the others. The script rewrites the chain list to match.
@@ -72,27 +106,3 @@ changed lose their wires and are routed again incrementally. The patched
 database is then passed to the ECO stage of the flow (``flow/eco.tcl``), which
 repairs only what its reports call for, and to the final stage, which places
 the fill again.
-
-Make targets
-------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Target
-     - What it builds or runs
-   * - ``make eco-src``
-     - the patched sources under ``build/eco/src``
-   * - ``make eco-synth``
-     - synthesis of the patched RTL, which equivalence holds the layout to
-   * - ``make eco-patch``
-     - the gate-level patch on release 1.0's routed database
-   * - ``make eco-final``
-     - the ECO stage, the final database, timing by mode and the GDS
-   * - ``make eco-handoff``
-     - the hand-off views of release 1.1
-   * - ``make eco-own-checks``
-     - pins, hand-off maps, netlist simulation, the clock source and the scan links of the new registers
-   * - ``make eco-handoff-views``
-     - copies the views into ``handoff/1.1`` for a commit

@@ -12,7 +12,7 @@ synth = "$synthesis/ilminster_rfe.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Hand-off views of release 1.1, committed and rebuilt from the ECO database by make eco-handoff
+# Hand-off views of release 1.1, committed and rebuilt from its routed layout by make eco-handoff
 [[rebuilt]]
 committed = "handoff/1.1/ilminster_rfe.lef"
 built = "build/eco/handoff/ilminster_rfe.lef"
@@ -33,33 +33,11 @@ built = "build/eco/handoff/mbist_map.txt"
 committed = "handoff/1.1/ir_report.txt"
 built = "build/eco/handoff/ir_report.txt"
 
-# The ECO keeps the released layout: ports, pins and their order, outline, placement and clock tree
+# Release 1.1 keeps release 1.0's slot: ports, pins and their order, and outline
 [frozen]
 start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_port_control.fence_cause[0][3]$_DFFE_PP_",
-  "u_port_control.fence_cause[1][3]$_DFFE_PP_",
-  "u_port_control.fence_cause[2][3]$_DFFE_PP_",
-]
-reason = "the three registers are the new host fence cause bits, bit 3 of fence_cause for ports 0 to 2 (FENCE_STATUS_0 to FENCE_STATUS_2 bit 19); each is added to the clock tree as a sink of the leaf that clocks cause bit 0 of its port, which is not behind a clock gate, and no cell of the tree is added, moved or resized"
-
-# The patch plan adds 33 cells (eco/README.rst) and keeps every released cell in place and size
-[[goal]]
-figure = "cells_added"
-max = 33
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 is laid out anew from its own sources by release 1.0's flow and settings, and takes every pin from release 1.0's abstract, so that it drops into release 1.0's slot; placement and clock tree are its own"
 
 # Modes
 [[mode]]
@@ -253,28 +231,3 @@ names = [
   "remote1_ack_data[60]", "remote1_ack_data[61]", "remote1_ack_data[62]", "remote1_ack_data[63]",
 ]
 reason = "bits [63:24] of an ack from remote1 are ignored, as the interface description's ack format states: only the context tag [15:0] and the status [23:16] are read"
-
-# Faults of the ECO's own checks, each planted in a copy of the project and its build
-
-# Port 0 host cause register clocked behind the head clock gate, caught by the clock source check
-[[fault]]
-name = "eco_gated_clock"
-build = "python3 tests/faults/break_eco.py gated-clock build/eco/flow/final.v"
-command = "python3 scripts/check_clock_source.py --netlist build/eco/flow/final.v --register 'u_port_control.fence_cause[0][3]$_DFFE_PP_=u_port_control.fence_cause[0][0]$_DFFE_PP_'"
-says = "is gated"
-needs = ["build/eco/flow/final.v"]
-
-# Port 0 host cause register missing from the hand-off chain list, caught by the scan chain list check
-[[fault]]
-name = "eco_chain_without_register"
-build = "python3 tests/faults/break_eco.py chain-without-register build/eco/handoff/scan_chains.txt"
-command = "python3 scripts/check_scan_chains.py --netlist build/eco/handoff/ilminster_rfe.v --chains build/eco/handoff/scan_chains.txt"
-says = "differs from the netlist"
-needs = ["build/eco/handoff/ilminster_rfe.v", "build/eco/handoff/scan_chains.txt"]
-
-# ECO started from a layout other than release 1.0, refused by the patch script's digest check
-[[fault]]
-patch = "tests/faults/eco_wrong_start.patch"
-command = "make -o build/flow/final.def -o build/flow/final.odb -W eco/host_fence.tcl eco-patch"
-says = "the start layout is not release 1.0"
-needs = ["build/flow/final.odb", "build/flow/final.def", "build/flow/scan_chains_cts.txt"]
