@@ -16,19 +16,23 @@ FENCE_STATUS_2 records a host fence as the last cause. *Ilminster-RFE
 Interface*, section PORT_FENCE, describes both. Release 1.0 answers index 0x08
 with Invalid Field, so software can tell the releases apart by that write.
 
-The change was made as a functional ECO on the routed layout of release 1.0.
-The block has no spare cells, since every cell serves the function, so a
-functional change is an ECO on all layers that keeps the placement of the
-released cells. For chip integration:
+Release 1.1 is laid out from its own sources by release 1.0's flow and
+settings. For chip integration:
 
-- Ports, pins, outline, port budgets, memories and the clock tree are those
-  of release 1.0, and the LEF abstract has the same pins. Only its
-  obstructions change where the new wires run.
-- The scan chain list changes. The three new registers lie on chain 6, which
-  grows from 1,474 to 1,477 flip-flops, and its shifted data is now inverted.
-- The Liberty models are rebuilt from the ECO layout. Their arcs differ from
-  release 1.0's by at most 4.0 ps at SS and 1.8 ps at FF, and the clock
-  insertion delay by under 0.1 ps.
+- Ports, outline, port budgets and memories are those of release 1.0, and
+  every signal pin of the LEF abstract equals release 1.0's in position, layer
+  and shape (``make check-pins-final`` compares them). Its obstructions
+  follow its own routing.
+- Its scan chains are its own: 16 chains of 1,508 or 1,509 flip-flops, listed
+  in ``handoff/1.1/scan_chains.txt``.
+- Its Liberty models come from its own layout, so its arcs differ from
+  release 1.0's (``scripts/liberty_diff.py``): at SS by 51.2 ps on average and
+  up to 215.2 ps for a clock-to-output arc (``pass_out[288]``), and by 41.1
+  and 43.0 ps on average for setup and hold constraints; at FF by 19.9, 16.4
+  and 16.4 ps. The clock insertion delay at a clock slew of 20 ps is 221 to
+  401 ps at SS and 130 to 230 ps at FF, against 206 to 375 ps and 125 to
+  221 ps for release 1.0. Time the chip with release 1.1's views for a release
+  1.1 instance.
 - The memory test map is unchanged.
 
 The views of release 1.1 are committed in ``handoff/1.1/`` and built by
@@ -55,8 +59,8 @@ integration:
   ``handoff/compact/`` gives every pin.
 - Bumps: 7 x 5 micro-bumps at 40 um pitch centred on the die, 18 VDD and 17
   VSS in a checkerboard, the lower left one VDD at (10.464, 20.305) um; about
-  10.3 mA a VDD bump and 10.9 mA a VSS bump at the workload's power. Static
-  drop within the block is 1.39% on VDD and 1.21% on VSS at SS
+  10.4 mA a VDD bump and 11.0 mA a VSS bump at the workload's power (117.9 mW
+  at SS). Static drop within the block is 1.58% on VDD and 1.22% on VSS at SS
   (``handoff/compact/ir_report.txt``).
 - Liberty: ``handoff/compact/ilminster_rfe_ss.lib`` and ``_ff.lib``, written
   as release 1.1's (mode func, without ``set_driving_cell``, one corner a
@@ -75,20 +79,20 @@ integration:
        - Latest, 2.0
        - Latest, 1.1
      * - SS
-       - 219 ps
-       - 238 ps
-       - 420 ps
-       - 394 ps
+       - 201 ps
+       - 221 ps
+       - 425 ps
+       - 401 ps
      * - FF
-       - 131 ps
-       - 136 ps
-       - 247 ps
-       - 224 ps
+       - 130 ps
+       - 130 ps
+       - 262 ps
+       - 230 ps
 
   The tree of the compact layout is built again, so its insertion delay
   differs: balance the chip's clock to the compact figures for a compact
   instance.
-- Scan: 16 chains of 1,474 flip-flops each (release 1.1: 1,473 to 1,477), listed in
+- Scan: 16 chains of 1,508 or 1,509 flip-flops, as in release 1.1, listed in
   ``handoff/compact/scan_chains.txt``; the memory test map is
   ``handoff/compact/mbist_map.txt``.
 
@@ -120,13 +124,12 @@ release 1.1. It drops into release 1.0's slot. For chip integration:
   session), at 1.000 GHz. The layout is new, so the arcs differ from release
   1.1's (``scripts/liberty_diff.py``, on the tables' entries where both views
   use the same index points and on the least entry elsewhere): at SS by
-  51.3 ps on average and up to 250.4 ps for a clock-to-output arc
-  (``pass_out[378]``, faster in the speed grade), and by 46.1 and 42.4 ps on
-  average for setup and hold constraints (up to 147.7 and 134.2 ps, at
-  ``host_pay_data[428]``, whose hold constraint falls from about 270 to about
-  136 ps); at FF by 22.2 ps on average for clock-to-output arcs and 18.8 and
-  17.2 ps for setup and hold constraints. Time the chip with the speed
-  grade's views, not release 1.1's.
+  70.7 ps on average and up to 242.1 ps for a clock-to-output arc
+  (``pass_out[455]``), and by 33.4 and 32.4 ps on average for setup and hold
+  constraints (up to 118.2 and 111.3 ps, at ``scan_in[10]``); at FF by
+  31.6 ps on average for clock-to-output arcs and 17.0 and 17.4 ps for setup
+  and hold constraints. Time the chip with the speed grade's views, not
+  release 1.1's.
 - Clock insertion delay from ``clk`` at a clock slew of 20 ps (the models'
   ``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge), against
   release 1.1:
@@ -141,26 +144,26 @@ release 1.1. It drops into release 1.0's slot. For chip integration:
        - Latest, 3.0
        - Latest, 1.1
      * - SS
-       - 224 ps
-       - 238 ps
-       - 368 ps
-       - 394 ps
+       - 202 ps
+       - 221 ps
+       - 373 ps
+       - 401 ps
      * - FF
-       - 134 ps
-       - 136 ps
-       - 211 ps
-       - 224 ps
+       - 116 ps
+       - 130 ps
+       - 215 ps
+       - 230 ps
 
   The tree is built again and is shorter: balance the chip's clock to these
   figures for a speed grade instance.
-- Power and bumps: 123.3 mW on the workload at SS (release 1.1: 115.3 mW),
-  about 196 mA from each rail at 0.63 V, so each of the 21 VDD and 21 VSS
-  bumps carries about 9.3 mA (release 1.0: 8.7 mA), 7% more. The chip's bump
-  and package drop comes on top of the block's static drop of 1.73% on VDD
+- Power and bumps: 125.1 mW on the workload at SS (release 1.1: 117.3 mW),
+  about 199 mA from each rail at 0.63 V, so each of the 21 VDD and 21 VSS
+  bumps carries about 9.5 mA (release 1.1: 8.9 mA), 7% more. The chip's bump
+  and package drop comes on top of the block's static drop of 1.47% on VDD
   and 1.11% on VSS at SS (``handoff/fast/ir_report.txt``, with the macro powers
   of the requirements scaled to 1.000 GHz), and must be budgeted at this
   current.
-- Scan: 16 chains of 1,474 flip-flops each, listed in
+- Scan: 16 chains of 1,508 or 1,509 flip-flops, listed in
   ``handoff/fast/scan_chains.txt``; the memory test map is
   ``handoff/fast/mbist_map.txt``.
 
@@ -379,11 +382,11 @@ the chip's clock against these figures, at a clock slew of 20 ps on ``clk``:
      - Earliest arrival (early derate)
      - Latest arrival (late derate)
    * - SS
-     - 238 ps
-     - 394 ps
+     - 206 ps
+     - 375 ps
    * - FF
-     - 136 ps
-     - 224 ps
+     - 125 ps
+     - 221 ps
 
 
 Power
@@ -415,21 +418,21 @@ same layout and grid fed from coarser grids of the same pattern:
      - VDD
      - VSS
      - Within 2%
-   * - 40 um (signed off)
-     - 1.53%
+   * - 40 um (the sign-off grid)
+     - 1.35%
      - 1.04%
      - yes
    * - 50 um
-     - 1.74%
+     - 1.59%
      - 1.47%
      - yes
    * - 80 um
-     - 2.97%
-     - 2.52%
+     - 3.00%
+     - 2.54%
      - no
    * - 160 um
-     - 8.89%
-     - 8.62%
+     - 9.06%
+     - 8.74%
      - no
 
 To stay within 2%, the block needs bumps of both rails at 50 um pitch or

@@ -16,7 +16,12 @@ The block is flat, synchronous to one clock ``clk`` at 937.5 MHz, and built on
 ASAP7 with about 50,000 cells and 19 SRAM macros, memory BIST and full scan.
 The ports, formats, registers and the outcome wherever requests meet are given
 in *Ilminster-RFE Interface*, which the testbench follows. This document gives
-the design behind them and the plan for its implementation.
+the design behind them and the plan for its implementation. The figures of
+layouts that the sections on floorplan, closure and the derivatives give (slack,
+power, drop, cell and end counts) were taken on the layouts built before the
+mends of sections Generation width, Fan-out and egress, and Acks, completion and
+fencing; the layouts built from the current sources keep the same settings, and
+the README and the run records give their figures.
 
 The clock follows from the payload rate. 400 Gb/s over 512-bit beats is
 781.25 million beats per second, and 20% for headers and bubbles brings it to

@@ -5,6 +5,32 @@ one table of the targets across the releases and what is open; this document
 gives each release's sign-off runs and its comparison with the release it
 derives from. The records in [runs/](../runs/README.rst) give the reports.
 
+## All releases built again from the mended sources
+
+Three faults of the RTL that every release builds from were mended (the design
+review's rows F1 to F3, and the record `runs/15_design_faults.rst`): the payload
+pins take a beat only once its ports have room, contexts are reused in index
+order no sooner than 4 x `CONTEXTS` cycles after their previous allocation, and
+a fence request is withdrawn by an ack or a transfer that answers it before the
+fence pulse. Every layout was built again by the flow from the mended sources,
+and release 1.1 is now laid out from its own patched sources like the others,
+not patched at gate level. Releases 1.0, 1.1 and 3.0 take every pin from
+release 1.0's abstract. The sections below give the runs of the layouts before
+the mend (commit abdfed8 and earlier).
+
+| Release | Synthesized cells | Final DEF (md5) | Setup, hold at FF and SS in the flow | Power, static drop VDD and VSS |
+| --- | --- | --- | --- | --- |
+| 1.0 | 74,839 | `264ca26003b6db59e726ba7efe8d28bd` | +49.3, +8.2, +19.7 ps | 117.1 mW, 1.35% and 1.04% |
+| 1.1 | 74,679 | `e6442a804b9dffee110aeaa1a8cd1950` | +38.0, +8.1, +8.3 ps | 117.3 mW, 1.50% and 1.04% |
+| 2.0 | 74,679 (1.1's netlist) | `d510cddb8cd07507660422b0857caf41` | +34.5, +9.0, +11.3 ps | 117.9 mW, 1.58% and 1.22% |
+| 3.0 | 74,837 | `553b56ed90062f3503978c19f223ceee` | +28.3, +11.1, +15.7 ps | 125.1 mW, 1.47% and 1.11% |
+
+The flow's timing is its own after the ECO stage (`final_func`), with both
+corners loaded; power and drop come from the sign-off's power and ir checks in
+each release's hand-off IR report. The project's own checks pass on all four
+layouts (`make own-checks`, `eco-own-checks`, `compact-own-checks`,
+`fast-own-checks`).
+
 ## Release 3.0, speed grade
 
 Release 3.0 is release 1.1's function at 1.000 GHz in release 1.0's slot: the
