@@ -224,3 +224,39 @@ corner. Each row names the record that gives its cause and reports.
      - none (162 tracks of the reserve on 113 gcell edges)
      - none in 273 of 690 windows (the run's draw and seeds 2 and 3)
      - 291.11 x 224.91 um
+   * - Design faults: release 1.0 built again from the mended sources, whole sign-off, recorded, SIGNOFF PASS
+     - d4d879a (recorded at cb62d9a)
+     - synthesis to GDS with every pin from release 1.0's abstract, hand-off, own checks, whole sign-off, recorded
+     - +53.3 (sign-off)
+     - 0
+     - +6.0 (sign-off, FF)
+     - none (router)
+     - none in 138 of 690 windows (the run's draw)
+     - 291.11 x 224.91 um
+   * - Design faults: release 1.1 laid out from its patched sources
+     - 2f9b590
+     - synthesis to GDS by release 1.0's flow with release 1.0's pins, hand-off, own checks
+     - +38.0 (flow)
+     - 0
+     - +8.1 (flow, FF)
+     - none (router)
+     - not run
+     - 291.11 x 224.91 um
+   * - Design faults: release 2.0 built again
+     - d4d879a
+     - layout of the 1.1 netlist to GDS on the compact outline, hand-off, own checks
+     - +34.5 (flow)
+     - 0
+     - +9.0 (flow, FF)
+     - none (router)
+     - not run
+     - 260.93 x 200.61 um
+   * - Design faults: release 3.0 built again, whole sign-off, recorded, SIGNOFF PASS
+     - d4d879a (recorded at f4b8036)
+     - synthesis to GDS, hand-off, own checks, whole sign-off, recorded
+     - +38.1 (sign-off)
+     - 0
+     - +7.9 (sign-off, FF)
+     - none (router)
+     - none in 138 of 690 windows (the run's draw)
+     - 291.11 x 224.91 um

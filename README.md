@@ -12,147 +12,142 @@ macros, memory BIST and full scan.
 
 ![Routed speed grade](runs/fast_routed_small.png)
 
-The picture is the routed speed grade of commit 98b91d8 (`make
+The picture is the routed speed grade of commit 2f9b590 (`make
 fast-image`); `runs/fast_routed.png` is the full-size picture, and
 `runs/routed.png` and `runs/compact_routed.png` show releases 1.0 and 2.0.
 
 ## Releases
 
-The RTL froze at commit 28e83f4. Its one change since, the host fence of
-release 1.1, stands as a patch that the build applies to copies of `rtl/`,
-`tb/` and `model/`, so that every release builds from one checkout.
+The RTL froze at commit 28e83f4. Since then it has had the mends of three
+faults (the design review's rows F1 to F3), in `rtl/` itself, and the host fence
+of release 1.1, which stands as a patch that the build applies to copies of
+`rtl/`, `tb/` and `model/`, so that every release builds from one checkout.
 
 | Release | What it is | Level and configuration | Clock |
 | --- | --- | --- | --- |
-| 1.0 | the block, RTL frozen at commit 28e83f4 | `ilminster_rfe`, `signoff/ilminster_rfe.toml` | 937.5 MHz |
-| 1.1 | 1.0 with the host fence (register PORT_FENCE), a functional ECO on 1.0's routed layout | `signoff/ilminster_rfe_1_1.toml` | 937.5 MHz |
+| 1.0 | the block | `ilminster_rfe`, `signoff/ilminster_rfe.toml` | 937.5 MHz |
+| 1.1 | 1.0 with the host fence (register PORT_FENCE), laid out from its own sources in release 1.0's outline and pins | `signoff/ilminster_rfe_1_1.toml` | 937.5 MHz |
 | 2.0 | 1.1's function on a compact outline of at most 52,380 um2 | `ilminster_rfe_compact`, `signoff/ilminster_rfe_compact.toml` | 937.5 MHz |
 | 3.0 | the speed grade: 1.1's function at 1.000 GHz in release 1.0's outline, pins and bumps | `ilminster_rfe_fast`, `signoff/ilminster_rfe_fast.toml` | 1.000 GHz |
 
-All four build from this checkout (`eco/host_fence.patch` gives the host
-fence of releases 1.1 to 3.0). [doc/releases.md](doc/releases.md) gives each
-release's runs, digests and comparisons, and [runs/](runs/README.rst) the run
-records.
+All four build from this checkout. [doc/releases.md](doc/releases.md) gives
+each release's runs, digests and comparisons, and [runs/](runs/README.rst) the
+run records; `runs/15_design_faults.rst` records the mends and the layouts
+built again from the mended sources.
 
 ## Targets and results
 
-Figures of releases 1.0, 1.1 and 2.0 come from the release run of release 2.0
-(run A: `make signoff` in a clean clone of commit d8bb3f2, SIGNOFF PASS with
-`--release` for all three); where release 1.0 and 1.1 differ, the cell gives
-1.1 and then 1.0. Figures of release 3.0 come from the recorded whole sign-off of the speed grade (run B: `signoff run
-signoff/ilminster_rfe_fast.toml --record` on the layout of commit 98b91d8,
-SIGNOFF PASS with 30 checks and 6 of 6 faults, recorded at commit 4a8df23), and the clean-clone release run of the speed grade alone (run C:
-`make signoff-fast` in a fresh clone of commit 4a8df23, SIGNOFF PASS with
-`--release`) gave the same figures. A figure marked
-"own" comes from the project's own checks of the same layout; the final SLVT
-shares of releases 1.0, 1.1 and 2.0 come from the SLVT check of their final
-DEFs as rebuilt bit for bit at commit dc0cb46.
+Every layout was built again from the RTL of commit f44abaf with the flow and
+settings of commit 293059c, which later commits change only in the testbench
+and the host fence patch's testbench part; the hand-off views of commits
+d4d879a and 2f9b590 come from those layouts. A figure marked
+"sign-off" comes from a recorded whole sign-off of that layout (`signoff run
+CONFIG --record`, SIGNOFF PASS): release 1.0's on commit cb62d9a's files and
+the speed grade's on commit f4b8036's files. A figure marked "flow" comes from
+the flow's own timing after the ECO stage, "own" from the project's own checks of that layout, and "IR" from the
+hand-off IR report, which runs the sign-off's ir and power checks. Releases 1.1
+and 2.0 have not had a whole sign-off on their new layouts.
 
-| Target | Limit | 1.0 and 1.1 | 2.0 | 3.0 |
-| --- | --- | --- | --- | --- |
-| Clock, func and mbist | the release's | 937.5 MHz (1.0666 ns) | 937.5 MHz | 1.000 GHz (1.000 ns) |
-| Setup at SS 0.63 V 100 C, func and mbist | the period less 32 ps of uncertainty | +42.5 ps (1.0: +42.6) | +37.1 ps | +31.9 ps |
-| Hold, every mode, SS and FF | 0 or better, 8 ps of uncertainty | +11.4 and +6.5 ps | +11.8 and +5.6 ps | +21.0 and +7.7 ps |
-| Shift at 100 MHz | setup and hold | setup +7.6 ns | setup +7.6 ns | setup +7.6 ns |
-| Sustained payload and descriptor rates | at least 990 and 247 per 1,000 cycles | 1,000 and 250 | 1,000 and 250 | 1,000 and 250 |
-| MBIST, all 19 macros | at most 40,000 cycles | 2,566 (RTL and routed netlist) | 2,566 | 2,566 (RTL and routed netlist) |
-| Coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.3% | 99.8% and 99.3% |
-| Mutants, all and control | 85% and 70% | 100% and 90% (two control survivors) | 100% and 90% | 100% and 90% (the same two survivors) |
-| Macro enables (own) | none in reset or after the memory test | 12 of 12 runs clean | 12 of 12 | 12 of 12 |
-| Cells, synthesized | ceiling 100,000 (3.0: 100,000 at size ratio 1.0) | 70,865 (1.0: 70,935) | 70,865 | 70,941 |
-| Cells, final layout, fill aside (own) | reported | 84,622 (1.0: 84,589) | 87,338 | 86,372 |
-| Die | 1.x and 3.0: 65,470 to 65,480 um2; 2.0: at most 52,380 um2 at 1.3:1 | 291.114 x 224.910 um, 65,474 um2 | 260.928 x 200.610 um, 52,344.8 um2 | 291.114 x 224.910 um, 65,474 um2 |
-| Port register spread at SS | within 30 ps of the mean | 17.8 ps (1.0: 17.9) | 27.9 ps | 12.6 ps |
-| SLVT share (own), placed and final | at most 35% | 6.5% and 0.8% | 6.8% and 2.9% | 6.0% and 1.2% |
-| Scan (own) | 16 chains within 10% | 1,473 to 1,477 | 1,474 | 1,474 |
-| Pins (own) | the pin plan; 3.0: release 1.0's positions | in plan | compact plan, east edge on M4 | 4,019 of 4,019 at release 1.0's position and layer |
-| Routing | M1 to M7, M8 and M9 power, no violation | 0 | 0 | 0 |
-| DRC and LVS | pass | pass; DRC in 426 of 690 windows (1.1) | pass; DRC in at least 425 of 567 windows | pass; DRC in 273 of 690 windows over three draws |
-| Static IR drop, VDD and VSS | 2% per rail | 1.53% and 1.04% | 1.39% and 1.21% | 1.73% and 1.11% |
-| Power on the workload at SS | reported | 115.3 mW | 116.8 mW | 123.3 mW |
-| Hand-off views | equal to a rebuild | equal | equal | equal |
-| Equivalence | netlist equal to the RTL | proved | proved | proved (23,584 registers, 2,611 outputs) |
+| Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 |
+| --- | --- | --- | --- | --- | --- |
+| Clock, func and mbist | the release's | 937.5 MHz (1.0666 ns) | 937.5 MHz | 937.5 MHz | 1.000 GHz (1.000 ns) |
+| Setup at SS, func and mbist | the period less 32 ps of uncertainty | +53.3 ps (sign-off) | +38.0 ps (flow) | +34.5 ps (flow) | +38.1 ps (sign-off) |
+| Hold, every mode, FF and SS | 0 or better, 8 ps of uncertainty | +6.0 and +21.9 ps (sign-off) | +8.1 and +8.3 ps (flow) | +9.0 and +11.3 ps (flow) | +7.9 and +14.8 ps (sign-off) |
+| Shift at 100 MHz | setup and hold | setup +7.6 ns (sign-off) | not run | not run | setup +7.6 ns (sign-off) |
+| Sustained payload and descriptor rates | at least 990 and 247 per 1,000 cycles | 1,000 and 250 (sign-off) | 1,000 and 250 (bench) | 1,000 and 250 (bench) | 1,000 and 250 (sign-off) |
+| MBIST, all 19 macros | at most 40,000 cycles | 2,566 (sign-off) | 2,566 (bench) | 2,566 (bench) | 2,566 (sign-off) |
+| Coverage, lines and branches | 90% | 99.8% and 99.4% (sign-off) | not run on these sources | not run | 99.8% and 99.4% (sign-off) |
+| Mutants, all and control | 85% and 70% | 93.3% and 85% (sign-off; five survivors, below) | not run | not run | 93.3% and 85% (sign-off; the same five survivors) |
+| Macro enables (own) | none in reset or after the memory test | 12 of 12 runs clean | 12 of 12 | 12 of 12 | 12 of 12 |
+| Cells, synthesized | ceiling 100,000 (3.0: 100,000 at size ratio 1.0) | 74,839 | 74,679 | 74,679 (1.1's netlist) | 74,837 |
+| Die | 1.x and 3.0: 65,470 to 65,480 um2; 2.0: at most 52,380 um2 at 1.3:1 | 291.114 x 224.910 um, 65,474 um2 | the same | 260.928 x 200.610 um, 52,344.8 um2 | 291.114 x 224.910 um |
+| Starting utilization (own) | 52% within 1% (2.0: its derived 65.3%) | 52.8% | 52.8% | 66.3% | 52.8% |
+| Port register spread at SS | within 30 ps of the mean | 17.9 ps (sign-off) | 14.2 ps (own) | 18.3 ps (own) | 15.1 ps (sign-off) |
+| SLVT share (own), placed and final | at most 35% | 6.0% and 1.5% | 6.4% and 1.5% | 1.1% and 2.3% | 7.2% and 2.6% |
+| Scan (own) | 16 chains within 10% | 1,508 to 1,509 | 1,508 to 1,509 | 1,508 to 1,509 | 1,508 to 1,509 |
+| Pins (own) | the pin plan; 1.0, 1.1 and 3.0: release 1.0's abstract | every pin at its released position and layer | the same | compact plan | the same |
+| Routing | M1 to M7, M8 and M9 power, no violation | 0 (sign-off) | 0 (router) | 0 (router) | 0 (sign-off) |
+| DRC and LVS | pass | pass; DRC in 138 of 690 windows (sign-off) | not run | not run | pass; DRC in 138 of 690 windows (sign-off) |
+| Static IR drop, VDD and VSS | 2% per rail | 1.35% and 1.04% | 1.50% and 1.04% (IR) | 1.58% and 1.22% (IR) | 1.47% and 1.11% (IR) |
+| Power on the workload at SS | reported | 117.1 mW | 117.3 mW (IR) | 117.9 mW (IR) | 125.1 mW (IR) |
+| Hand-off views | equal to a rebuild | equal (sign-off) | committed from the layout | committed from the layout | equal (sign-off) |
+| Equivalence | netlist equal to the RTL | proved (sign-off) | not run on the final netlist | placed netlist proved (CI) | proved (sign-off) |
 
-The design is 42% over its planned 50,000 cells at the smallest accepted
-context count; the trial synthesis record gives the count by unit. The block
-is flat, so flat timing across a hierarchy does not apply to it.
+The design is 50% over its planned 50,000 cells at the smallest accepted
+context count (74,839, against 70,935 before the mends; the ack collector's
+reuse stamps take most of the difference); the trial synthesis record gives the
+count by unit. The block is flat, so flat timing across a hierarchy does not
+apply to it.
 
 ## Closed and open
 
-Closed and signed off: releases 1.0, 1.1 and 2.0, each with SIGNOFF PASS and
-`--release` in run A, their layouts rebuilt bit for bit (final DEFs
-`4b3693c52fe74937ad1200208d887f30`, `31a8ac9e5eca909fca8de2870ac38e51`,
-`993ad2e3c7e299410053a8ed321cb74f`). The review rows R1 to R13, C1 to C5 and
-D1 to D6 (`doc/design_review.rst`) name their tests and runs, and those pass.
+Closed:
 
-Release 3.0: the speed grade meets every target at 1.000 GHz in release 1.0's outline
-and pin positions, and its recorded whole sign-off (run B) ended in SIGNOFF
-PASS. Closed with it: synthesis at the period with equivalence to the 1.1 RTL,
-the constraints of its three modes, pins from release 1.0's abstract and their
-comparison with it, placement with the pass-through's first stage beside its
-pins, scan, the clock tree, routing, the ECO stage with margins from its own
-correlation with sign-off, fill, GDS, the hand-off views in `handoff/fast/`,
-the project's own checks with the SLVT share of every final DEF, and review
-rows E1 to E8, whose tests and runs pass; E3's release run is open (below).
-A fresh clone of commit 4a8df23 with an empty build folder ran `make
-signoff-fast` from 17:37 to 20:13 UTC (2 h 36 min): it rebuilt the speed grade bit for bit
-(netlist `715e7450a4d2f686a4f97f9eef6845be`, final DEF
-`2e8335c594d305a5e04932c5fdd7f974`), built its hand-off views, passed its own
-checks with their self-tests, and ended in SIGNOFF PASS with `--release`:
-31 checks passed, 6 of 6 faults caught, 17 of 17 record figures compared.
+- The three faults of the RTL: a full port no longer holds beats in the
+  payload pin register, a repeated or late ack can no longer match a context
+  that one context cycling alone has brought round, and an ack or a transfer
+  before a fence pulse withdraws that fence. The backpressure, acks and fence
+  runs of the testbench fail on the RTL before the mend (commit abdfed8) and
+  pass on these sources at 128 and 256 contexts, for release 1.0 and release
+  1.1. The specification and interface state the mechanisms.
+- All four layouts are built again from these sources, with the project's own
+  checks passing on each and the hand-off views committed. Release 1.0
+  signed off: recorded whole sign-off, SIGNOFF PASS, 30 checks passed, 30 of
+  30 faults caught. Release 3.0 signed off the same way: SIGNOFF PASS,
+  30 checks passed, 6 of 6 faults caught.
+- CI runs `signoff run --early` on the placed DEF of releases 1.0, 2.0 and 3.0,
+  each with its own output folder, and proves the placed netlists of all
+  three equal to their RTL (below).
+- The interface states the port behaviour that it left open (completion masks,
+  reads above 0x08, blocked-port ticks, memory test with a reset, idle
+  latencies and the windows of the fences).
 
 `signoff/pending` is empty.
 
 Open, and known weak points:
 
-- Release 3.0: the release run of all four configurations in one clean-clone
-  `make signoff` has not been run. One whole sign-off of the speed grade used
-  up to 35.2 GB of the machine's 47 GB (the speed grade's run record), so
-  two can't run side by side, and `make signoff` runs the four one after
-  another: about 1 h 30 min of builds and four sign-offs of 60 to 90 minutes,
-  5.5 to 8 hours, to be started at the beginning of a session.
-- Hold at FF passes by 5.6 ps (2.0), 6.5 ps (1.0 and 1.1) and 7.7 ps (3.0) at
-  sign-off. Each ECO stage repairs to margins derived from its own layout's
-  correlation with sign-off.
-- DRC: the drc check samples a fifth of the windows a run. On the 1.1 layout
-  ten draws cover 426 of 690 windows (185 of the rest not wholly on macros are
-  unchecked); on the compact layout at least 425 of 567; on the speed grade
-  three draws (the recorded run's and seeds 2 and 3) cover 273 of 690
-  windows, 272 of the 599 not wholly on macros (`runs/fast_drc_windows.txt`).
-- Two control mutants survive sign-off's mutation check in the memory test
-  path, in every release: extra reads of an ordering way after the memory test
-  and of the volume macro in reset, which change no port. Sign-off bars a
-  bench that reaches inside the block, and its proof that would set such
-  mutants aside ends at its time limit at this size. The project's macro
-  enable check holds the macro enables to the specification's rule and fails
-  on both mutants, but the mutation figure still counts them.
-- The design is 42% over the planned cell count.
-- Dynamic drop has not been analysed for any release. The static drop of the
-  speed grade is 1.73% on VDD with release 1.0's bumps at 40 um; at 50 um it
-  would be 1.99%, so the block needs bumps at 50 um pitch or finer.
-- The ECO stage of the speed grade took setup from +63.6 to +34.4 ps in the
-  flow while it repaired hold: its repair resized the port buffer of
-  `remote1_desc_ready` from `BUFx6f` (SLVT) to `BUFx2` (RVT), 31 ps on that
-  ready hop. A trial that held the input port buffers' cells in the ECO stage
-  read +37.9 ps, the next path then binding; it was not carried into the
-  layout, which sign-off passes at +31.9 ps.
+- Releases 1.1 and 2.0 have had no whole sign-off on their new layouts, and
+  the release run of all four configurations (`make signoff`, with the
+  release bars) has not been run on these sources. Each needs a recorded whole
+  sign-off first, because their figures moved more than the record check's
+  2%. One whole sign-off of release 1.0 took 48 minutes here.
+- The gate-level ECO of release 1.1 no longer applies: on every rebuild of
+  release 1.0 the repair stage folds the fence request into a different gate.
+  Release 1.1 is laid out anew instead; the patch script stays in `eco/` and
+  runs at commits fdfaf2a and abdfed8 (`eco/README.rst`).
+- Mutants: sign-off's mutation check of release 1.0 left five survivors,
+  within the bars. Two are the memory test path survivors of earlier
+  releases. Three are new: a stuck bit in the wrap-around search of the free
+  contexts, now caught by the backpressure run's wrapped-pick part (added
+  after that sign-off, so the figure above does not count it); the payload pin
+  register's second skid entry, which the mended pins never fill because the
+  fan-out no longer stalls a beat; and a retire step that skips the wait for
+  its ordering entry's clear, which the reuse spacing and the registered
+  allocation head now keep from being seen at the ports. No proof was run that the last
+  two change no output.
+- Hold at FF passes by 6.0 ps on release 1.0 and 7.9 ps on release 3.0 at
+  sign-off. The hold figures of releases 1.1 and 2.0 are the flow's.
+- DRC: each whole sign-off samples a fifth of the windows; the new layouts of
+  releases 1.0 and 3.0 have had one draw each (138 of 690 windows), and those
+  of releases 1.1 and 2.0 none.
+- The mbist_fault run's write after its memory test goes through the planted
+  stuck bit of remote1's buffer, and passes only because that bit already
+  holds 1 in the beat that lands there: with the beats a cycle later it
+  failed once during the mend.
+- The reuse spacing delays a context that comes back sooner than 4 x
+  `CONTEXTS` cycles after its previous allocation. While many contexts stay
+  held, the others are reused at most once per 512 cycles at 128 contexts.
+- Dynamic drop has not been analysed for any release.
+- The design is 50% over the planned cell count.
 - Release 2.0: the rows shape of the floorplan was not carried past its first
   detailed route, whose 56 violations lie where the `local` pins enter.
-- `make -j`: the checks that read the hand-off views now depend on them, and
+- `make -j`: the checks that read the hand-off views depend on them, and
   `make signoff` and `make ci` build their parts one after another under
   `-j`; a whole parallel build has not been run.
-- With sign-off's own parasitics, the flow's timer read setup up to 24 ps
-  lower than sign-off at output ports at FF on one layout of release 1.0
-  (4.4 ps on its final layout). It errs on the safe side, and its cause was
-  not found.
-- The reference model counts no cycles, so its test of a host fence in the
-  same cycle as another cause calls the fence with both causes at once; the
-  cycle-exact cases run in the bench's fence run. A host fence meets a
-  blocked-port fence only at a TIMEOUT_TICK that is not a multiple of 4, so
-  the bench tests that case at 65, not at the reset value.
-- The scan links of release 1.1's three new registers are checked by the shift
-  simulation, the chain trace and a timing report, not by an equivalence
-  proof, which compares with `scan_en` at 0.
+- The reference model counts no cycles, so it does not model the reuse
+  spacing, and its test of a host fence in the same cycle as another cause
+  calls the fence with both causes at once; the cycle-exact cases run in the
+  bench's fence run.
 - The make rules redo a stage when an input is newer, not when its content
   changes.
 
@@ -170,23 +165,23 @@ The test command, which CI runs on every landing, is:
 
 It runs the reference model's tests, `signoff run --only
 lock,design,bench,mutants,coverage` of releases 1.0 and 1.1 (on the patched
-sources), the macro enable check and its self-test, release 1.0's synthesis
-and flow through placement with its floorplan, pin order and equivalence
-checks and `signoff run --early`; for the compact design its lock check, its
-flow through placement on the 1.1 netlist, its floorplan and pin checks, the
-equivalence of its placed netlist with the 1.1 RTL and its channel density;
-for the speed grade its lock check, its synthesis at 1.000 ns, the equivalence
-of that netlist with the 1.1 RTL, and its flow through placement with its
-floorplan check and its pin checks against the pin plan and against release
-1.0's abstract, with their self-test; and the self-test of the static drop
-listing.
+sources), the macro enable check and its self-test, and for each of releases
+1.0, 2.0 and 3.0 its flow through placement with its floorplan and pin checks
+and their self-test, the equivalence of its placed netlist with its RTL, and
+`signoff run --early` on its placed DEF, each in its own output folder; for
+2.0 and 3.0 also their lock checks, 2.0's channel density and 3.0's synthesis
+at 1.000 ns; and the self-test of the static drop listing. CI (`.ci/run`,
+empty HOME) passed in a clean clone of commit 293059c in 23 minutes 53
+seconds, against an aim of about 20 minutes; it ran beside two hand-off IR
+runs and the own checks of two releases on the same machine, so its time
+alone is unmeasured.
 
 | Target | What it builds or runs |
 | --- | --- |
 | `make signoff` | every level of all four releases from a clean checkout, their own checks, and the whole sign-off of each with the release bars, one after another |
 | `make signoff-1.0`, `signoff-1.1`, `signoff-compact`, `signoff-fast` | one release alone, to its whole sign-off with the release bars |
 | `make place`, `final`, `handoff`, `own-checks` | release 1.0: placement, the layout to GDS, the hand-off views with the IR report, the project's own checks |
-| `make eco-final`, `eco-handoff`, `eco-own-checks` | release 1.1: the ECO on release 1.0's layout, its views and checks |
+| `make eco-final`, `eco-handoff`, `eco-own-checks` | release 1.1: its layout to GDS, its views and checks |
 | `make compact-final`, `compact-handoff`, `compact-own-checks` | release 2.0, likewise |
 | `make fast-synth`, `fast-place`, `fast-cts`, `fast-final`, `fast-handoff`, `fast-own-checks` | release 3.0, stage by stage |
 | `make fast-ends` | the speed grade's setup ends below 0 and 30 ps by class and unit at each timing stage |
@@ -197,14 +192,6 @@ listing.
 | `make ir-hotspots` | the worst points of the static drop in a sign-off output folder (`IR_HOTSPOTS_RUN`) |
 | `make model` | the two protocol models, outside CI |
 
-Under `make -j` the checks that read the hand-off views wait for them, and
-`make signoff` and `make ci` build their parts one after another, since the
-configurations' own makes share folders; a whole parallel build has not been
-run. CI (`.ci/run`, empty HOME) passed in a clean clone of commit 4a8df23 in
-53 minutes, beside a release run and two DRC draws on the same machine; alone
-it took 17 to 24 minutes before the speed grade's steps were added, and its
-time alone with them has not been measured.
-
 ## Documents
 
 - `doc/specification.rst`: the design, its plan, floorplan, clocking and budgets, with a section for each derivative
@@ -213,7 +200,7 @@ time alone with them has not been measured.
 - `doc/integration.rst`: notes for chip integration
 - `doc/releases.md`: each release's runs, digests and comparisons
 - `handoff/`: the hand-off views of release 1.0; `handoff/1.1/`, `handoff/compact/` and `handoff/fast/` those of releases 1.1, 2.0 and 3.0
-- `eco/README.rst`: the host fence patch of release 1.1, its cells and make targets
+- `eco/README.rst`: release 1.1, its host fence patch and make targets, and the gate-level patch that made it first
 - `tb/README.rst`: the testbench runs
 - `model/README.rst`: the protocol models and the reference model
 - `runs/README.rst`: the run table and records

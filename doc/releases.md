@@ -29,7 +29,11 @@ The flow's timing is its own after the ECO stage (`final_func`), with both
 corners loaded; power and drop come from the sign-off's power and ir checks in
 each release's hand-off IR report. The project's own checks pass on all four
 layouts (`make own-checks`, `eco-own-checks`, `compact-own-checks`,
-`fast-own-checks`).
+`fast-own-checks`). Releases 1.0 and 3.0 had a recorded whole sign-off on
+their new layouts, both SIGNOFF PASS (commits cb62d9a and f4b8036):
+release 1.0 with setup +53.3 ps and hold +6.0 ps at FF and +21.9 ps at SS, the
+speed grade with +38.1, +7.9 and +14.8 ps. Releases 1.1 and 2.0 have had none,
+and no release run was made on these sources.
 
 ## Release 3.0, speed grade
 
