@@ -87,9 +87,9 @@ Closed:
   payload pin register, a repeated or late ack can no longer match a context
   that one context cycling alone has brought round, and an ack or a transfer
   before a fence pulse withdraws that fence. The backpressure, acks and fence
-  runs of the testbench fail on the RTL before the mend (commit abdfed8) and
-  pass on these sources at 128 and 256 contexts, for release 1.0 and release
-  1.1. The specification and interface state the mechanisms.
+  runs of the testbench fail on the RTL before the mend (commit abdfed8), and
+  all twelve runs pass on release 1.0's sources at 128 and 256 contexts and on
+  release 1.1's at 128. The specification and interface state the mechanisms.
 - All four layouts are built again from these sources, with the project's own
   checks passing on each and the hand-off views committed. Release 1.0
   signed off: recorded whole sign-off, SIGNOFF PASS, 30 checks passed, 30 of
@@ -115,16 +115,16 @@ Open, and known weak points:
   release 1.0 the repair stage folds the fence request into a different gate.
   Release 1.1 is laid out anew instead; the patch script stays in `eco/` and
   runs at commits fdfaf2a and abdfed8 (`eco/README.rst`).
-- Mutants: sign-off's mutation check of release 1.0 left five survivors,
-  within the bars. Two are the memory test path survivors of earlier
+- Mutants: sign-off's mutation checks of releases 1.0 and 3.0 left the same
+  five survivors, within the bars. Two are the memory test path survivors of earlier
   releases. Three are new: a stuck bit in the wrap-around search of the free
   contexts, now caught by the backpressure run's wrapped-pick part (added
-  after that sign-off, so the figure above does not count it); the payload pin
+  after those sign-offs, so the figures above do not count it); the payload pin
   register's second skid entry, which the mended pins never fill because the
   fan-out no longer stalls a beat; and a retire step that skips the wait for
   its ordering entry's clear, which the reuse spacing and the registered
-  allocation head now keep from being seen at the ports. No proof was run that the last
-  two change no output.
+  allocation head now keep from being seen at the ports. No proof was run
+  that the last two change no output.
 - Hold at FF passes by 6.0 ps on release 1.0 and 7.9 ps on release 3.0 at
   sign-off. The hold figures of releases 1.1 and 2.0 are the flow's.
 - DRC: each whole sign-off samples a fifth of the windows; the new layouts of
