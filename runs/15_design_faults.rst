@@ -198,6 +198,20 @@ path (``u_fanout.read_pointer[0]`` to ``u_ingress.u_pay_skid.pin_ready``), hold
 1.47% and 1.11%, DRC in 138 of 690 windows. It ran on the testbench before the
 wrapped-pick part, and its mutation check left the same five survivors.
 
+Releases 1.1 and 2.0 had ``signoff run CONFIG --only slack,electrical`` on
+their new layouts. Release 1.1 passed both checks: setup +38.9 ps (from
+``remote1_data_ready`` to the hold register's clock gate of ``remote1``), hold
++5.0 ps at FF and +9.9 ps at SS. Release 2.0 passed slack (+33.2 ps, hold +5.9
+and +15.4 ps) and failed electrical:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: remote0_data_ready
+   SIGNOFF FAIL ilminster_rfe_compact (not signed off): 1 passed; failed: electrical
+
+Its cause has not been looked for yet; the layout is not mended.
+
 CI
 --
 

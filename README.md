@@ -45,15 +45,17 @@ d4d879a and 2f9b590 come from those layouts. A figure marked
 CONFIG --record`, SIGNOFF PASS): release 1.0's on commit cb62d9a's files and
 the speed grade's on commit f4b8036's files. A figure marked "flow" comes from
 the flow's own timing after the ECO stage, "own" from the project's own checks of that layout, and "IR" from the
-hand-off IR report, which runs the sign-off's ir and power checks. Releases 1.1
-and 2.0 have not had a whole sign-off on their new layouts.
+hand-off IR report, which runs the sign-off's ir and power checks, and "slack
+run" from `signoff run CONFIG --only slack,electrical` on that layout. Releases
+1.1 and 2.0 have not had a whole sign-off on their new layouts, and release
+2.0's slack run failed its electrical check (below).
 
 | Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 |
 | --- | --- | --- | --- | --- | --- |
 | Clock, func and mbist | the release's | 937.5 MHz (1.0666 ns) | 937.5 MHz | 937.5 MHz | 1.000 GHz (1.000 ns) |
-| Setup at SS, func and mbist | the period less 32 ps of uncertainty | +53.3 ps (sign-off) | +38.0 ps (flow) | +34.5 ps (flow) | +38.1 ps (sign-off) |
-| Hold, every mode, FF and SS | 0 or better, 8 ps of uncertainty | +6.0 and +21.9 ps (sign-off) | +8.1 and +8.3 ps (flow) | +9.0 and +11.3 ps (flow) | +7.9 and +14.8 ps (sign-off) |
-| Shift at 100 MHz | setup and hold | setup +7.6 ns (sign-off) | not run | not run | setup +7.6 ns (sign-off) |
+| Setup at SS, func and mbist | the period less 32 ps of uncertainty | +53.3 ps (sign-off) | +38.9 ps (slack run) | +33.2 ps (slack run) | +38.1 ps (sign-off) |
+| Hold, every mode, FF and SS | 0 or better, 8 ps of uncertainty | +6.0 and +21.9 ps (sign-off) | +5.0 and +9.9 ps (slack run) | +5.9 and +15.4 ps (slack run) | +7.9 and +14.8 ps (sign-off) |
+| Shift at 100 MHz | setup and hold | setup +7.6 ns (sign-off) | setup +7.7 ns (slack run) | setup +7.6 ns (slack run) | setup +7.6 ns (sign-off) |
 | Sustained payload and descriptor rates | at least 990 and 247 per 1,000 cycles | 1,000 and 250 (sign-off) | 1,000 and 250 (bench) | 1,000 and 250 (bench) | 1,000 and 250 (sign-off) |
 | MBIST, all 19 macros | at most 40,000 cycles | 2,566 (sign-off) | 2,566 (bench) | 2,566 (bench) | 2,566 (sign-off) |
 | Coverage, lines and branches | 90% | 99.8% and 99.4% (sign-off) | not run on these sources | not run | 99.8% and 99.4% (sign-off) |
@@ -106,6 +108,10 @@ Closed:
 
 Open, and known weak points:
 
+- Release 2.0's new layout fails sign-off's electrical check: in its slack
+  run, `remote0_data_ready` meets logic with no buffer between the port and
+  the logic (item port_buffers); slack passes. Its cause has not been found,
+  and the layout is not mended.
 - Releases 1.1 and 2.0 have had no whole sign-off on their new layouts, and
   the release run of all four configurations (`make signoff`, with the
   release bars) has not been run on these sources. Each needs a recorded whole
@@ -126,7 +132,8 @@ Open, and known weak points:
   allocation head now keep from being seen at the ports. No proof was run
   that the last two change no output.
 - Hold at FF passes by 6.0 ps on release 1.0 and 7.9 ps on release 3.0 at
-  sign-off. The hold figures of releases 1.1 and 2.0 are the flow's.
+  sign-off, and by 5.0 and 5.9 ps on releases 1.1 and 2.0 in their slack
+  runs.
 - DRC: each whole sign-off samples a fifth of the windows; the new layouts of
   releases 1.0 and 3.0 have had one draw each (138 of 690 windows), and those
   of releases 1.1 and 2.0 none.

@@ -33,7 +33,10 @@ layouts (`make own-checks`, `eco-own-checks`, `compact-own-checks`,
 their new layouts, both SIGNOFF PASS (commits cb62d9a and f4b8036):
 release 1.0 with setup +53.3 ps and hold +6.0 ps at FF and +21.9 ps at SS, the
 speed grade with +38.1, +7.9 and +14.8 ps. Releases 1.1 and 2.0 have had none,
-and no release run was made on these sources.
+and no release run was made on these sources. Their slack runs (`signoff run
+CONFIG --only slack,electrical`) gave setup +38.9 and +33.2 ps and hold at FF
++5.0 and +5.9 ps; release 2.0's failed the electrical check, because
+`remote0_data_ready` meets logic with no port buffer.
 
 ## Release 3.0, speed grade
 
