@@ -210,7 +210,10 @@ and +15.4 ps) and failed electrical:
            fail port_buffers: 1 ports meet logic with no buffer or pad between: remote0_data_ready
    SIGNOFF FAIL ilminster_rfe_compact (not signed off): 1 passed; failed: electrical
 
-Its cause has not been looked for yet; the layout is not mended.
+In the final netlist of release 2.0 an AND2, an OR2 and a hold buffer
+(``rebuffer24276``, ``HB1xp67``) read ``remote0_data_ready`` directly, with no
+input buffer ahead of them, while release 1.0's port drives a ``BUFx6f``. The
+layout is not mended in this record.
 
 CI
 --

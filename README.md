@@ -110,8 +110,10 @@ Open, and known weak points:
 
 - Release 2.0's new layout fails sign-off's electrical check: in its slack
   run, `remote0_data_ready` meets logic with no buffer between the port and
-  the logic (item port_buffers); slack passes. Its cause has not been found,
-  and the layout is not mended.
+  the logic (item port_buffers); slack passes. In its final netlist an AND2,
+  an OR2 and a hold buffer of the repair read the port directly, with no
+  input buffer left ahead of them. The layout is not mended yet; a port
+  buffer put back after the ECO stage's repair is the likely mend.
 - Releases 1.1 and 2.0 have had no whole sign-off on their new layouts, and
   the release run of all four configurations (`make signoff`, with the
   release bars) has not been run on these sources. Each needs a recorded whole
