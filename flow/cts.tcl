@@ -1,6 +1,7 @@
 # Clock tree stage
 
 source flow/route_common.tcl
+source flow/port_buffers.tcl
 source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
 source flow/route_clocks.tcl
 
@@ -51,6 +52,7 @@ repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -hold_missed_only
 count_macro_hold_buffers $before_repair $reports/4_cts_sram_hold.txt
+buffer_bare_ports 4_cts
 detailed_placement
 check_placement
 

@@ -10,6 +10,7 @@
 # at FF and 8.0 ps at SS, and setup up to 2.7 ps above it, so hold is repaired to 8 ps and setup to 3 ps.
 
 source flow/route_common.tcl
+source flow/port_buffers.tcl
 source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
 source flow/route_clocks.tcl
 
@@ -74,6 +75,7 @@ if {[llength $misses]} {
 }
 
 puts "ECO: detailed routing holds $violations violations"
+require_port_buffers 6_eco
 report_stage 6_eco
 set left [eco_misses 6_eco]
 puts "ECO: left after the stage: [expr {[llength $left] ? [join $left {, }] : {none}}]"

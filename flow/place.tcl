@@ -1,6 +1,7 @@
 # Placement stage
 
 source flow/common.tcl
+source flow/port_buffers.tcl
 source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
 
 read_db $results/1_floorplan.odb
@@ -48,6 +49,8 @@ detailed_placement
 # Setup repair with ideal clocks at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+# Setup repair may remove a port buffer again; the clock and scan_en get theirs with the tree
+buffer_bare_ports 3_placed {clk scan_en}
 detailed_placement
 check_placement
 

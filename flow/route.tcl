@@ -1,6 +1,7 @@
 # Routing stage
 
 source flow/route_common.tcl
+source flow/port_buffers.tcl
 source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
 source flow/route_clocks.tcl
 
@@ -57,6 +58,7 @@ report_stage 5_global
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3 -hold_missed_only
+buffer_bare_ports 5_global
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_repaired_congestion.rpt

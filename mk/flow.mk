@@ -23,7 +23,7 @@ PLACED_NETLIST = $(FLOW_DIR)/3_placed.v
 SYNTH_STAGES = $(SYN_DIR)/stages
 FLOORPLAN_SCRIPTS = flow/common.tcl $(SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/macros_stacked.tcl flow/macros_rows.tcl \
   flow/pins.tcl flow/pins_computed.tcl flow/power.tcl
-PLACE_SCRIPTS = $(SETTINGS) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl
+PLACE_SCRIPTS = $(SETTINGS) flow/place.tcl flow/port_buffers.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl
 SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(group)_$(vt)))
 MACROS = fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeram7_128x64
 FLOW_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) SETTINGS=$(SETTINGS) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \

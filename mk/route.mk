@@ -39,7 +39,8 @@ $(FAST_LIB_DIR)/.unpacked: $(LIB_DIR)/.unpacked
 
 # Clock tree, timing repair at both corners and detailed placement
 cts: $(CTS_DB)
-$(CTS_DB): $(PLACED_DEF) $(FAST_LIB_DIR)/.unpacked $(SETTINGS) flow/cts.tcl flow/route_common.tcl flow/route_clocks.tcl flow/scan_reorder.tcl
+$(CTS_DB): $(PLACED_DEF) $(FAST_LIB_DIR)/.unpacked $(SETTINGS) flow/cts.tcl flow/route_common.tcl flow/route_clocks.tcl flow/scan_reorder.tcl \
+  flow/port_buffers.tcl
 	mkdir -p $(ROUTE_REPORTS)
 	$(ROUTE_ENV) PLACED_DB=$(PLACED_DB) $(ROUTE_LAYOUT) flow/cts.tcl > $(ROUTE_RESULTS)/cts.log 2>&1 \
 	  || (tail -20 $(ROUTE_RESULTS)/cts.log; false)
@@ -48,7 +49,7 @@ $(CTS_DB): $(PLACED_DEF) $(FAST_LIB_DIR)/.unpacked $(SETTINGS) flow/cts.tcl flow
 
 # Global and detailed routing, antennas and fill
 route: $(ROUTED_DB)
-$(ROUTED_DB): $(CTS_DB) $(SETTINGS) flow/route.tcl flow/route_map.py
+$(ROUTED_DB): $(CTS_DB) $(SETTINGS) flow/route.tcl flow/route_map.py flow/port_buffers.tcl
 	$(ROUTE_ENV) $(ROUTE_LAYOUT) flow/route.tcl > $(ROUTE_RESULTS)/route.log 2>&1 \
 	  || (grep "global routing" $(ROUTE_RESULTS)/route.log; tail -20 $(ROUTE_RESULTS)/route.log; false)
 	grep "global routing" $(ROUTE_RESULTS)/route.log
@@ -59,7 +60,7 @@ $(ROUTED_DB): $(CTS_DB) $(SETTINGS) flow/route.tcl flow/route_map.py
 
 # ECO stage: the last repairs on the routed database, only where its reports call for them
 eco: $(ECO_DB)
-$(ECO_DB): $(ROUTED_DB) $(SETTINGS) flow/eco.tcl flow/route_common.tcl flow/route_clocks.tcl
+$(ECO_DB): $(ROUTED_DB) $(SETTINGS) flow/eco.tcl flow/route_common.tcl flow/route_clocks.tcl flow/port_buffers.tcl
 	$(ROUTE_ENV) $(ROUTE_LAYOUT) flow/eco.tcl > $(ROUTE_RESULTS)/eco.log 2>&1 \
 	  || (tail -20 $(ROUTE_RESULTS)/eco.log; false)
 	grep "^ECO:" $(ROUTE_RESULTS)/eco.log
