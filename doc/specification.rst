@@ -295,7 +295,9 @@ single-port macros carry one beat per cycle each way. A half-filled word is
 written only when the next beat has not arrived by its write cycle. That can
 happen only after a bubble in the input, so no rate is lost. Each half word
 keeps a last flag of its own for ``<port>_data_last``, and beats always leave in
-order. The buffer holds 128 beats, 64 words.
+order. The buffer holds 128 beats, 64 words. Its output registers hold one
+more word, the beat on the data pins and the other half of its word, so a port
+that takes no beats holds 130.
 
 When port *p* is fenced, the fan-out clears bit *p* of the beat mask of each
 write in its queue, including the one whose beats are moving, and the egress
@@ -794,6 +796,21 @@ FF that is 4 ps for the extraction difference and 4 ps that sign-off must
 still read, and at SS it covers the whole difference. The margins of the
 earlier stages (setup 10 ps and hold 5 ps after the clock tree, setup 5 ps and
 hold 3 ps on the global routes) only keep the paths near their goal until the wires are known.
+
+Port buffers
+~~~~~~~~~~~~
+
+Every signal port meets a buffer or an inverter, never logic. The placement
+stage puts a buffer behind each input and ahead of each output, but its setup
+repair may remove one again: in release 2.0's layout built from the mended
+sources it removed the buffer of ``remote0_data_ready``, so that an AND2 and an
+OR2 read the port net. After the repairs of placement, the clock tree and the
+global routes, the flow therefore gives each port that meets logic a buffer of
+its own beside its pin (``BUFx4f``, SLVT), held out of later repair, and the
+ECO stage stops if any port is left without one. The clock and ``scan_en`` get
+theirs with the tree. In releases 1.0, 1.1 and 3.0 no port lost its buffer,
+and these steps leave their layouts unchanged; in release 2.0 they buffer
+``remote0_data_ready`` and ``pass_in[106]`` at placement.
 
 Test pins
 ~~~~~~~~~

@@ -17,7 +17,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 FLOW_DIR=$(ECO_FLOW) ROUTE_R
   ENABLE_BENCH="$(ECO_ENABLE_BENCH)"
 ECO_ENABLE_RTL = $(ECO_RTL_SOURCES) $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/sim/*.sv)))
 ECO_ENABLE_BENCH = $(ECO_SRC)/tb/rfe_tb_pkg.sv $(ECO_SRC)/tb/ilminster_rfe_tb.sv tests/enable/macro_enable_monitor.sv \
-  tests/enable/macro_enable_bind.sv
+  tests/enable/macro_enable_bind.sv tests/enable/internal_rules_monitor.sv tests/enable/internal_rules_bind.sv
 ECO_LAYOUT_DONE = -o $(ECO_FLOW)/6_eco.odb -o $(ECO_FLOW)/final.odb
 
 ifndef ECO_INNER
