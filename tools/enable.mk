@@ -1,17 +1,21 @@
-# Macro enable check: every run of the testbench on the RTL, with a monitor bound into each macro model
-# that holds the macro enables to the specification's Reset and Memory BIST sections. poppy simulates.
+# Macro enable and internal rules check: every run of the testbench on the RTL, with a monitor bound into
+# each macro model that holds the macro enables to the specification's Reset and Memory BIST sections, and
+# monitors bound into the ack collector and the pin registers for two rules inside the block that the ports
+# do not show (tests/enable/internal_rules_monitor.sv). poppy simulates.
 
 ENABLE_DIR = build/enable
 ENABLE_PERIOD = 1.0666
 ENABLE_RTL = rtl/rfe_pkg.sv $(filter-out rtl/rfe_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/sim/*.sv))
 ENABLE_BENCH = tb/rfe_tb_pkg.sv tb/ilminster_rfe_tb.sv tests/enable/macro_enable_monitor.sv \
-  tests/enable/macro_enable_bind.sv
+  tests/enable/macro_enable_bind.sv tests/enable/internal_rules_monitor.sv tests/enable/internal_rules_bind.sv
 ENABLE_FAULTS = $(sort $(wildcard tests/enable/faults/*.patch))
 ENABLE_SIM = poppy sim --top ilminster_rfe_tb --threads $(THREADS) --build-threads $(THREADS)
 
 # Run of the selftest for each broken copy: the one whose window the fault falls in
 ENABLE_FAULT_RUN_way2_bist_enable_stuck = +test=mbist
 ENABLE_FAULT_RUN_volume_enable_no_reset = +test=reset
+ENABLE_FAULT_RUN_retire_free_early = +test=acks
+ENABLE_FAULT_RUN_payload_pins_ignore_room = +test=backpressure
 
 .PHONY: enable-check enable-selftest
 
@@ -22,8 +26,8 @@ define enable_run
 	@set -o pipefail; status=0; \
 	  $(ENABLE_SIM) -f $(2) $(3) +period_ns=$(ENABLE_PERIOD) > $(ENABLE_DIR)/logs/$(1).log 2>&1 || status=$$?; \
 	  verdict=$$(sed -n 's/^BENCH \(PASS\|FAIL\)$$/\1/p' $(ENABLE_DIR)/logs/$(1).log | tail -1); \
-	  breaches=$$(grep -c "u_enable_monitor: macro enable" $(ENABLE_DIR)/logs/$(1).log || true); \
-	  echo "enable: $(1): simulator exit status $$status, bench verdict $${verdict:-none}, $$breaches enable reports"; \
+	  breaches=$$(grep -c -E "u_enable_monitor: macro enable|: internal rule: " $(ENABLE_DIR)/logs/$(1).log || true); \
+	  echo "enable: $(1): simulator exit status $$status, bench verdict $${verdict:-none}, $$breaches enable and rule reports"; \
 	  if [ "$(4)" = PASS ]; then test $$status -eq 0 -a "$$verdict" = PASS -a $$breaches -eq 0; \
 	  else test $$status -eq 1 -a "$$verdict" = FAIL -a $$breaches -gt 0; fi
 endef
