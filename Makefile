@@ -73,7 +73,7 @@ signoff-1.0: final handoff own-checks
 	rm -rf build/signoff-ir-report*
 	signoff run $(SIGNOFF_CONFIG) --release
 
-# Release 1.1 alone: release 1.0's layout, the ECO on it and the 1.1 sign-off
+# Release 1.1 alone: its own layout, release 1.0's for the frozen outline and pins, and the 1.1 sign-off
 signoff-1.1: final eco-own-checks
 	rm -rf $(ECO_BUILD)/signoff-ir-report*
 	signoff run $(ECO_SIGNOFF_CONFIG) --release

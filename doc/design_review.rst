@@ -259,12 +259,12 @@ contexts, on legal input. Each row gives the failing case and the mend, which
      - local takes no data, and two 64-beat writes on local offer their 128 beats. The egress port's own path took 126, and the payload pin register took the last two and kept them for the full port. Every later write's beats then waited, whatever its mask, and the ack timer of the write that filled local was armed only when local drained or was fenced (12.2 to 13.2 ticks to the fence instead of at most 8).
      - serious
      - Each egress port reports its free words, and the pins take a beat only once the fan-out has counted room at every port of the writes of the beats in flight and of that beat, so every beat taken reaches its buffers two cycles after the pins and a port holds its full 64 words.
-     - ``backpressure``, its full-port part.
+     - ``backpressure``, its full-port part, whose fourth case holds the pins' room check for a write to the full port itself; the macro enable check's monitor that the payload pin register never holds two parked beats.
    * - F2
      - remote1 holds every context but one. That context cycled alone through the FIFO free list and came back with its index and generation after 16 allocations, so local's repeat of an old ack completed the sixteenth write with local in its success mask, though local never acknowledged it.
      - serious
      - Free contexts are taken in index order, passing over held ones, and a context is offered again no sooner than 4 x ``CONTEXTS`` cycles after its previous allocation, so a generation comes round only after 16 x 4 x ``CONTEXTS`` cycles whatever number of contexts is held.
-     - ``acks``, its reused-context part.
+     - ``acks``, its reused-context part; the macro enable check's monitor that no context is freed before its ordering entry is retired.
    * - F3
      - An ack accepted for a context in the three cycles between the timeout scan's read of its waiting mask and the fence pulse was applied, and the port was still fenced with cause ack timeout. A transfer on a blocked port in the cycle that presented its request did not stop that fence either.
      - moderate

@@ -59,7 +59,7 @@ integration:
   ``handoff/compact/`` gives every pin.
 - Bumps: 7 x 5 micro-bumps at 40 um pitch centred on the die, 18 VDD and 17
   VSS in a checkerboard, the lower left one VDD at (10.464, 20.305) um; about
-  10.4 mA a VDD bump and 11.0 mA a VSS bump at the workload's power (117.9 mW
+  10.4 mA a VDD bump and 11.0 mA a VSS bump at the workload's power (118.0 mW
   at SS). Static drop within the block is 1.58% on VDD and 1.22% on VSS at SS
   (``handoff/compact/ir_report.txt``).
 - Liberty: ``handoff/compact/ilminster_rfe_ss.lib`` and ``_ff.lib``, written
@@ -81,12 +81,12 @@ integration:
      * - SS
        - 201 ps
        - 221 ps
-       - 425 ps
+       - 394 ps
        - 401 ps
      * - FF
        - 130 ps
        - 130 ps
-       - 262 ps
+       - 239 ps
        - 230 ps
 
   The tree of the compact layout is built again, so its insertion delay

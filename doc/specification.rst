@@ -917,7 +917,7 @@ pair channel between x = 85 and 110 um, and detailed routing left 56 shorts
 and end-of-line faults there. The stacked shape's reserve use lies over the
 east columns of the remote groups, whose egress buses cross them on M6 to the
 east band, and in the gap between the groups; it routed in detail with no
-violation and reads +34.5 ps of setup at SS on its extracted wires. The
+violation and reads +38.5 ps of setup at SS on its extracted wires. The
 stacked shape is the chosen arrangement.
 
 Data flow sets the stacked arrangement. The east pins keep the order of the

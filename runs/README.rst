@@ -233,23 +233,32 @@ corner. Each row names the record that gives its cause and reports.
      - none (router)
      - none in 138 of 690 windows (the run's draw)
      - 291.11 x 224.91 um
-   * - Design faults: release 1.1 laid out from its patched sources
-     - 2f9b590
-     - synthesis to GDS by release 1.0's flow with release 1.0's pins, hand-off, own checks
-     - +38.0 (flow)
+   * - Design faults: release 1.1 laid out from its patched sources, whole sign-off, recorded, SIGNOFF PASS
+     - 2f9b590 (recorded at c7eb657)
+     - synthesis to GDS by release 1.0's flow with release 1.0's pins, hand-off, own checks, whole sign-off, recorded
+     - +38.9 (sign-off)
      - 0
-     - +8.1 (flow, FF)
+     - +5.0 (sign-off, FF)
      - none (router)
-     - not run
+     - none in 138 of 690 windows (the run's draw)
      - 291.11 x 224.91 um
    * - Design faults: release 2.0 built again
      - d4d879a
-     - layout of the 1.1 netlist to GDS on the compact outline, hand-off, own checks
+     - layout of the 1.1 netlist to GDS on the compact outline, hand-off, own checks; sign-off's electrical check failed (no buffer at ``remote0_data_ready``)
      - +34.5 (flow)
      - 0
      - +9.0 (flow, FF)
      - none (router)
      - not run
+     - 260.93 x 200.61 um
+   * - Port buffers kept: release 2.0 built again, whole sign-off, recorded, SIGNOFF PASS
+     - a4501d9 (recorded at 3cf0021)
+     - layout to GDS with the port buffer step, hand-off, own checks, whole sign-off, recorded; releases 1.0, 1.1 and 3.0 rebuilt bit for bit
+     - +43.1 (sign-off)
+     - 0
+     - +4.7 (sign-off, FF)
+     - none (router)
+     - none in 114 of 567 windows (the run's draw)
      - 260.93 x 200.61 um
    * - Design faults: release 3.0 built again, whole sign-off, recorded, SIGNOFF PASS
      - d4d879a (recorded at f4b8036)
