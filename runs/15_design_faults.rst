@@ -111,6 +111,32 @@ sources, with assertions on, and at 256 contexts; ``fullport`` variant with
 local 3 beats short of 128 lies inside the bound on both RTLs, so it only
 guards.
 
+A copy of the mended RTL whose payload pins take beats without the ports'
+room check (``pay_room`` removed from ``pay_allow`` in ``ingress``) passed
+every run of that testbench: none of its cases offered beats for a port that
+had no room. The full-port part therefore gained a fourth case (commit
+0e3fbc1): with a port stopped after 128 beats, a write to that same port may
+have at most two beats taken in 300 cycles, the one word that the port's output
+registers hold beside its buffer, and all of them once the port drains. On
+the copy without the room check, with the RTL's assertions removed, the case
+fails with 64 of 64 beats taken and the buffer overwritten; with them on, the
+buffer overflow assertion of ``egress_port`` stops the run. The mended RTL
+takes 2 beats at each of the three ports and passes all twelve runs at 128 and
+256 contexts and on the 1.1 sources. The RTL of commit abdfed8 takes none
+there, so the case guards the mend and does not show the original fault.
+
+The mend also left two mutants that no run at the ports catches (the
+testbench's document gives them): a retire step that ends without the order
+table's retire done, and the payload skid's second entry. The macro enable
+check now binds monitors into the ack collector and the pin registers, since
+sign-off's bench may not reach inside the block: no context may be freed
+before its ordering entry is retired, and the payload pin register may never
+hold two parked beats. All twelve runs pass with them; the check's self-test
+fails on the retire mutant as a patch (``acks`` run, context 0 at cycle 398)
+and on a copy whose pins ignore the room check and whose fan-out waits for a
+full port (``backpressure`` run, the payload register holding two beats at
+cycle 29,918).
+
 Layouts
 -------
 
@@ -146,9 +172,9 @@ multiplexer on each, filled it to 53.3% and failed the floorplan check.
      - 117.3 mW, 1.50%, 1.04%
      - pass
    * - 2.0
-     - ``d510cddb8cd07507660422b0857caf41``
-     - +34.5, +9.0, +11.3 ps
-     - 117.9 mW, 1.58%, 1.22%
+     - ``01e89e826cb323bed61e2505a5dccffb`` (``d510cddb8cd07507660422b0857caf41`` before the port buffer step below)
+     - +38.5, +9.2, +9.8 ps (+34.5, +9.0, +11.3 before)
+     - 118.0 mW, 1.58%, 1.22%
      - pass (utilization 66.3% against 65.3%, at the check's 1% edge)
    * - 3.0
      - ``553b56ed90062f3503978c19f223ceee``
@@ -212,21 +238,120 @@ and +15.4 ps) and failed electrical:
 
 In the final netlist of release 2.0 an AND2, an OR2 and a hold buffer
 (``rebuffer24276``, ``HB1xp67``) read ``remote0_data_ready`` directly, with no
-input buffer ahead of them, while release 1.0's port drives a ``BUFx6f``. The
-layout is not mended in this record.
+input buffer ahead of them, while release 1.0's port drives a ``BUFx6f``.
+
+Port buffers kept through repair
+--------------------------------
+
+The port buffer was gone already in the placed netlist of release 2.0: the
+placement stage's setup repair (``Removed 1241 buffers``) had taken out the
+buffer that ``buffer_ports`` put behind ``remote0_data_ready``. A scan of every
+stage's database for signal ports whose net meets a cell other than a buffer or
+an inverter found, besides the clock and ``scan_en`` before the tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layout and stage
+     - Ports meeting logic
+   * - 1.0, 1.1 and 3.0, placed, after the tree and final
+     - none
+   * - 2.0, placed
+     - ``pass_in[106]`` (buffered again by the tree stage's repair) and ``remote0_data_ready``
+   * - 2.0, after the tree and final
+     - ``remote0_data_ready``
+
+Release 1.0's passing layout has inverters alone behind some ``pass_in`` ports,
+so the scan counts inverters as buffers, as sign-off's check does. The flow
+(commit 66eb15a, ``flow/port_buffers.tcl``) now runs that scan after the repairs
+of placement, the clock tree and the global routes, gives each port found a
+``BUFx4f`` beside its pin, held out of later repair, and stops the ECO stage if a
+port is still bare; the ECO stage's check fails on the old final database of
+release 2.0 (``1 ports meet logic with no buffer: remote0_data_ready``).
+Release 2.0 rebuilt with it got buffers on ``remote0_data_ready`` and
+``pass_in[106]`` at placement and none later, and reads setup +38.5 ps and hold
++9.2 ps at FF and +9.8 ps at SS in the flow. Releases 1.0 and 1.1, rebuilt in
+a clean clone of that commit, and release 3.0, rebuilt in the working
+checkout, gave their final DEFs bit for bit (``264ca260...``, ``e6442a80...``,
+``553b56ed...``), so their layouts and sign-offs stand.
+
+Whole sign-offs of the final layouts
+------------------------------------
+
+Each release then had a recorded whole sign-off (``signoff run CONFIG
+--record``) on its final layout, one at a time.
+
+Release 1.1 (layout ``e6442a80...``, the files of commit 66eb15a, on the
+testbench before the fourth full-port case) ran from 11:35 to 12:51 UTC on
+2026-12-25 beside the layout rebuilds above, 76 minutes, and ended in SIGNOFF
+PASS with 30 checks passed (antenna, levels, faults and record not
+applicable; its configuration lists no faults of its own). Setup +38.9 ps
+(``remote1_data_ready`` to the clock gate of ``remote1``'s hold register), hold
++5.0 ps at FF and +9.9 ps at SS, 117.3 mW, drop 1.50% and 1.04%, port register
+spread 17.6 ps, DRC in 138 of 690 windows, mutants 93.3% and 85% with five
+survivors: the two memory test path ones, the retire step, the payload skid's
+second entry, and the stuck bit in the wrap-around search (survivor 6). Its
+design, bench, coverage, mutants and gatesim checks then ran again on the final
+testbench (``signoff run signoff/ilminster_rfe_1_1.toml --only
+design,bench,coverage,mutants,gatesim --out build/signoff-1_1-bench``, 14:49 to
+15:09 UTC): all five passed, SIGNOFF PARTIAL, mutants 96.7% and 85% with four
+survivors, survivor 6 now caught. That run went on beside a whole sign-off of
+release 1.0, and the machine ran out of memory: the out-of-memory killer ended
+the 1.0 run's main process (26.7 GB) ten minutes in, so release 1.0 was
+started again alone.
+
+Release 2.0's first whole run (files of commit a4501d9, layout
+``01e89e82...``) passed 29 checks and ended in SIGNOFF FAIL on its rtl check:
+the kernel's out-of-memory killer ended that check's Yosys (6.4 GB) while a CI
+run went on beside it. Run again alone from 13:57 to 14:47 UTC (49 minutes,
+largest process 22.2 GB), it ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   setup/func/SS 0.043138 ns (at least 0), remote0_data_ready to u_egress_remote0.u_hold_gate.u_icg/ENA
+   hold/func/SS  0.014347 ns (at least 0), u_egress_remote0.u_buffer3.u_macro/rd_out[93] to u_egress_remote0.u_buffer3.rdata[93]$_DFF_P_/D
+   PASS  mutants      2 of 2 items passed
+   all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+   PASS  faults       8 of 8 items passed
+   SIGNOFF PASS ilminster_rfe_compact: 30 passed; not applicable: frozen, antenna, levels, record
+
+Hold at FF is +4.7 ps, power 118.0 mW, drop 1.58% and 1.22%, port register
+spread 17.4 ps, DRC in 114 of 567 windows. The four survivors are the two
+memory test path ones, the retire step and the payload skid's second entry.
+
+Release 1.0 (layout ``264ca260...``, the files of commit e54fc71, the final
+testbench) ran alone from 15:11 to 16:16 UTC, 65 minutes, largest process
+26.1 GB, and ended in SIGNOFF PASS with 30 checks passed and 30 of 30 faults
+caught. Its layout figures equal those of its run at commit cb62d9a: setup
++53.3 ps, hold +6.0 ps at FF and +21.9 ps at SS, 117.1 mW, drop 1.35% and
+1.04%, port register spread 17.9 ps, DRC in 138 of 690 windows. Mutants 96.7%
+and 85%, with the four survivors of release 2.0's run; survivor 6 is caught.
+
+The speed grade's whole sign-off stands from commit f4b8036 (its layout is
+unchanged, ``553b56ed...``), on the testbench before the wrapped-pick part.
+Its design, bench, coverage, mutants and gatesim checks ran again on the
+final testbench, alone, from 16:18 to 16:32 UTC (``signoff run
+signoff/ilminster_rfe_fast.toml --only design,bench,coverage,mutants,gatesim
+--out build/signoff-fast-bench``): all five passed, SIGNOFF PARTIAL, coverage
+99.8% and 99.4%, mutants 96.7% and 85% with the same four survivors.
 
 CI
 --
 
-``.ci/run`` with an empty HOME passed in a clean clone of commit 293059c in
-23 minutes 53 seconds (08:29 to 08:53 UTC), beside two hand-off IR runs and the
-own checks of two releases. The first attempt, at f44abaf, failed the design
-check: the bench had fifteen runs, and sign-off allows twelve.
+``.ci/run`` with an empty HOME passed in a clean clone of commit 2ee9ee5 in
+32 minutes 16 seconds (13:04 to 13:37 UTC), beside the first whole sign-off
+of release 2.0 above. Earlier it passed at commit 293059c in 23 minutes 53
+seconds beside two hand-off IR runs. The first attempt, at f44abaf, failed the
+design check: the bench had fifteen runs, and sign-off allows twelve.
 
 Not run
 -------
 
-Releases 1.1 and 2.0 have had no whole sign-off on their new layouts, and no
-release run of the four configurations was made on these sources. The DRC of
-the new layouts of releases 1.0 and 3.0 covered the 138 windows of one draw
-each.
+No release run of the four configurations (``make signoff``) was made on
+these sources. The DRC of each final layout covered the windows of one draw,
+the run's own. Releases 1.1 and 3.0 have no whole sign-off on the final
+testbench, only the partial runs of their testbench checks.

@@ -225,8 +225,8 @@ corner. Each row names the record that gives its cause and reports.
      - none in 273 of 690 windows (the run's draw and seeds 2 and 3)
      - 291.11 x 224.91 um
    * - Design faults: release 1.0 built again from the mended sources, whole sign-off, recorded, SIGNOFF PASS
-     - d4d879a (recorded at cb62d9a)
-     - synthesis to GDS with every pin from release 1.0's abstract, hand-off, own checks, whole sign-off, recorded
+     - d4d879a (recorded at cb62d9a, and again on the final testbench with the files of e54fc71)
+     - synthesis to GDS with every pin from release 1.0's abstract, hand-off, own checks, whole sign-off, recorded; the same layout rebuilt bit for bit by the flow of 66eb15a
      - +53.3 (sign-off)
      - 0
      - +6.0 (sign-off, FF)
@@ -261,8 +261,8 @@ corner. Each row names the record that gives its cause and reports.
      - none in 114 of 567 windows (the run's draw)
      - 260.93 x 200.61 um
    * - Design faults: release 3.0 built again, whole sign-off, recorded, SIGNOFF PASS
-     - d4d879a (recorded at f4b8036)
-     - synthesis to GDS, hand-off, own checks, whole sign-off, recorded
+     - d4d879a (recorded at f4b8036; testbench checks again on the final testbench, ``--only``)
+     - synthesis to GDS, hand-off, own checks, whole sign-off, recorded; the same layout rebuilt bit for bit by the flow of 66eb15a
      - +38.1 (sign-off)
      - 0
      - +7.9 (sign-off, FF)

@@ -14,7 +14,8 @@ macros, memory BIST and full scan.
 
 The picture is the routed speed grade of commit 2f9b590 (`make
 fast-image`); `runs/fast_routed.png` is the full-size picture, and
-`runs/routed.png` and `runs/compact_routed.png` show releases 1.0 and 2.0.
+`runs/routed.png` and `runs/compact_routed.png` (the layout of commit a4501d9,
+`make compact-image`) show releases 1.0 and 2.0.
 
 ## Releases
 
@@ -37,43 +38,47 @@ built again from the mended sources.
 
 ## Targets and results
 
-Every layout was built again from the RTL of commit f44abaf with the flow and
-settings of commit 293059c, which later commits change only in the testbench
-and the host fence patch's testbench part; the hand-off views of commits
-d4d879a and 2f9b590 come from those layouts. A figure marked
+Every layout was built from the RTL of commit f44abaf. The flow of commit
+66eb15a, which keeps a buffer at every port through repair, rebuilt releases
+1.0, 1.1 and 3.0 bit for bit and release 2.0 anew; the hand-off views of
+commits d4d879a, 2f9b590 and a4501d9 come from these layouts. A figure marked
 "sign-off" comes from a recorded whole sign-off of that layout (`signoff run
-CONFIG --record`, SIGNOFF PASS): release 1.0's on commit cb62d9a's files and
-the speed grade's on commit f4b8036's files. A figure marked "flow" comes from
-the flow's own timing after the ECO stage, "own" from the project's own checks of that layout, and "IR" from the
-hand-off IR report, which runs the sign-off's ir and power checks, and "slack
-run" from `signoff run CONFIG --only slack,electrical` on that layout. Releases
-1.1 and 2.0 have not had a whole sign-off on their new layouts, and release
-2.0's slack run failed its electrical check (below).
+CONFIG --record`, SIGNOFF PASS): release 1.0's on commit e54fc71's files, 1.1's
+on commit 66eb15a's, 2.0's on commit a4501d9's and the speed grade's on commit
+f4b8036's. Releases 1.0 and 2.0 ran on the final testbench. Release 1.1's ran
+on the testbench before its fourth full-port case (commit 0e3fbc1), and the
+speed grade's also before its wrapped-pick part; the design, bench, coverage,
+mutation and gate-level checks of both then ran again on the final testbench
+(`signoff run --only`, all passed), and their coverage and mutant figures
+are from those runs. "Own" marks the project's own checks of that layout.
 
 | Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 |
 | --- | --- | --- | --- | --- | --- |
 | Clock, func and mbist | the release's | 937.5 MHz (1.0666 ns) | 937.5 MHz | 937.5 MHz | 1.000 GHz (1.000 ns) |
-| Setup at SS, func and mbist | the period less 32 ps of uncertainty | +53.3 ps (sign-off) | +38.9 ps (slack run) | +33.2 ps (slack run) | +38.1 ps (sign-off) |
-| Hold, every mode, FF and SS | 0 or better, 8 ps of uncertainty | +6.0 and +21.9 ps (sign-off) | +5.0 and +9.9 ps (slack run) | +5.9 and +15.4 ps (slack run) | +7.9 and +14.8 ps (sign-off) |
-| Shift at 100 MHz | setup and hold | setup +7.6 ns (sign-off) | setup +7.7 ns (slack run) | setup +7.6 ns (slack run) | setup +7.6 ns (sign-off) |
-| Sustained payload and descriptor rates | at least 990 and 247 per 1,000 cycles | 1,000 and 250 (sign-off) | 1,000 and 250 (bench) | 1,000 and 250 (bench) | 1,000 and 250 (sign-off) |
-| MBIST, all 19 macros | at most 40,000 cycles | 2,566 (sign-off) | 2,566 (bench) | 2,566 (bench) | 2,566 (sign-off) |
-| Coverage, lines and branches | 90% | 99.8% and 99.4% (sign-off) | not run on these sources | not run | 99.8% and 99.4% (sign-off) |
-| Mutants, all and control | 85% and 70% | 93.3% and 85% (sign-off; five survivors, below) | not run | not run | 93.3% and 85% (sign-off; the same five survivors) |
-| Macro enables (own) | none in reset or after the memory test | 12 of 12 runs clean | 12 of 12 | 12 of 12 | 12 of 12 |
+| Setup at SS, func and mbist | the period less 32 ps of uncertainty | +53.3 ps | +38.9 ps | +43.1 ps | +38.1 ps |
+| Hold, every mode, FF and SS | 0 or better, 8 ps of uncertainty | +6.0 and +21.9 ps | +5.0 and +9.9 ps | +4.7 and +14.3 ps | +7.9 and +14.8 ps |
+| Shift at 100 MHz | setup and hold | setup +7.6 ns | setup +7.6 ns | setup +7.6 ns | setup +7.6 ns |
+| Sustained payload and descriptor rates | at least 990 and 247 per 1,000 cycles | 1,000 and 250 | 1,000 and 250 | 1,000 and 250 | 1,000 and 250 |
+| MBIST, all 19 macros | at most 40,000 cycles | 2,566 | 2,566 | 2,566 | 2,566 |
+| Coverage, lines and branches | 90% | 99.8% and 99.4% | 99.8% and 99.4% | 99.8% and 99.4% | 99.8% and 99.4% |
+| Mutants, all and control | 85% and 70% | 96.7% and 85% (four survivors) | 96.7% and 85% (four survivors) | 96.7% and 85% (four survivors) | 96.7% and 85% (four survivors) |
+| Macro enables and internal rules (own) | none in reset or after the memory test; the two rules below | 12 of 12 runs clean | 12 of 12 | 12 of 12 | 12 of 12 |
 | Cells, synthesized | ceiling 100,000 (3.0: 100,000 at size ratio 1.0) | 74,839 | 74,679 | 74,679 (1.1's netlist) | 74,837 |
 | Die | 1.x and 3.0: 65,470 to 65,480 um2; 2.0: at most 52,380 um2 at 1.3:1 | 291.114 x 224.910 um, 65,474 um2 | the same | 260.928 x 200.610 um, 52,344.8 um2 | 291.114 x 224.910 um |
 | Starting utilization (own) | 52% within 1% (2.0: its derived 65.3%) | 52.8% | 52.8% | 66.3% | 52.8% |
-| Port register spread at SS | within 30 ps of the mean | 17.9 ps (sign-off) | 14.2 ps (own) | 18.3 ps (own) | 15.1 ps (sign-off) |
-| SLVT share (own), placed and final | at most 35% | 6.0% and 1.5% | 6.4% and 1.5% | 1.1% and 2.3% | 7.2% and 2.6% |
+| Port register spread at SS | within 30 ps of the mean | 17.9 ps | 17.6 ps | 17.4 ps | 15.1 ps |
+| SLVT share (own), placed and final | at most 35% | 6.0% and 1.5% | 6.4% and 1.5% | 1.1% and 2.6% | 7.2% and 2.6% |
 | Scan (own) | 16 chains within 10% | 1,508 to 1,509 | 1,508 to 1,509 | 1,508 to 1,509 | 1,508 to 1,509 |
 | Pins (own) | the pin plan; 1.0, 1.1 and 3.0: release 1.0's abstract | every pin at its released position and layer | the same | compact plan | the same |
-| Routing | M1 to M7, M8 and M9 power, no violation | 0 (sign-off) | 0 (router) | 0 (router) | 0 (sign-off) |
-| DRC and LVS | pass | pass; DRC in 138 of 690 windows (sign-off) | not run | not run | pass; DRC in 138 of 690 windows (sign-off) |
-| Static IR drop, VDD and VSS | 2% per rail | 1.35% and 1.04% | 1.50% and 1.04% (IR) | 1.58% and 1.22% (IR) | 1.47% and 1.11% (IR) |
-| Power on the workload at SS | reported | 117.1 mW | 117.3 mW (IR) | 117.9 mW (IR) | 125.1 mW (IR) |
-| Hand-off views | equal to a rebuild | equal (sign-off) | committed from the layout | committed from the layout | equal (sign-off) |
-| Equivalence | netlist equal to the RTL | proved (sign-off) | not run on the final netlist | placed netlist proved (CI) | proved (sign-off) |
+| Port buffers | a buffer or inverter at every port | pass | pass | pass | pass |
+| Routing | M1 to M7, M8 and M9 power, no violation | 0 | 0 | 0 | 0 |
+| DRC and LVS | pass | pass; DRC in 138 of 690 windows | pass; DRC in 138 of 690 windows | pass; DRC in 114 of 567 windows | pass; DRC in 138 of 690 windows |
+| Static IR drop, VDD and VSS | 2% per rail | 1.35% and 1.04% | 1.50% and 1.04% | 1.58% and 1.22% | 1.47% and 1.11% |
+| Power on the workload at SS | reported | 117.1 mW | 117.3 mW | 118.0 mW | 125.1 mW |
+| Hand-off views | equal to a rebuild | equal | equal | equal | equal |
+| Equivalence | netlist equal to the RTL | proved | proved | proved | proved |
+
+Every column's figures come from its sign-off run, except those marked own.
 
 The design is 50% over its planned 50,000 cells at the smallest accepted
 context count (74,839, against 70,935 before the mends; the ack collector's
@@ -92,11 +97,18 @@ Closed:
   runs of the testbench fail on the RTL before the mend (commit abdfed8), and
   all twelve runs pass on release 1.0's sources at 128 and 256 contexts and on
   release 1.1's at 128. The specification and interface state the mechanisms.
-- All four layouts are built again from these sources, with the project's own
-  checks passing on each and the hand-off views committed. Release 1.0
-  signed off: recorded whole sign-off, SIGNOFF PASS, 30 checks passed, 30 of
-  30 faults caught. Release 3.0 signed off the same way: SIGNOFF PASS,
-  30 checks passed, 6 of 6 faults caught.
+  A fourth full-port case holds the payload pins' room check, which no run
+  tested before: a copy without it fails that case.
+- All four layouts are built again from these sources, and each has a
+  recorded whole sign-off ending in SIGNOFF PASS with 30 checks passed:
+  release 1.0 (30 of 30 faults), 1.1, 2.0 (8 of 8 faults) and 3.0 (6 of 6
+  faults). The project's own checks pass on each, and the hand-off views are
+  committed.
+- Release 2.0's port buffer: the placement stage's repair had removed the
+  buffer of `remote0_data_ready`, which failed sign-off's electrical check.
+  The flow now gives any port that meets logic a buffer of its own after each
+  repair and stops the ECO stage on a bare port; releases 1.0, 1.1 and 3.0
+  rebuild bit for bit with it.
 - CI runs `signoff run --early` on the placed DEF of releases 1.0, 2.0 and 3.0,
   each with its own output folder, and proves the placed netlists of all
   three equal to their RTL (below).
@@ -108,37 +120,32 @@ Closed:
 
 Open, and known weak points:
 
-- Release 2.0's new layout fails sign-off's electrical check: in its slack
-  run, `remote0_data_ready` meets logic with no buffer between the port and
-  the logic (item port_buffers); slack passes. In its final netlist an AND2,
-  an OR2 and a hold buffer of the repair read the port directly, with no
-  input buffer left ahead of them. The layout is not mended yet; a port
-  buffer put back after the ECO stage's repair is the likely mend.
-- Releases 1.1 and 2.0 have had no whole sign-off on their new layouts, and
-  the release run of all four configurations (`make signoff`, with the
-  release bars) has not been run on these sources. Each needs a recorded whole
-  sign-off first, because their figures moved more than the record check's
-  2%. One whole sign-off of release 1.0 took 48 minutes here.
+- The release run of all four configurations (`make signoff`, with the
+  release bars, from a clean clone) has not been run on these sources; each
+  configuration's recorded whole sign-off above took 49 to 76 minutes here.
+- The whole sign-offs of releases 1.1 and 3.0 ran on earlier testbenches
+  (1.1 before the fourth full-port case, 3.0 also before the wrapped-pick
+  part); only their design, bench, coverage, mutation and gate-level checks
+  ran again on the final testbench. Their whole runs' mutation checks left
+  five survivors, among them the stuck bit in the wrap-around search of the
+  free contexts (survivor 6), which the final testbench catches.
 - The gate-level ECO of release 1.1 no longer applies: on every rebuild of
   release 1.0 the repair stage folds the fence request into a different gate.
   Release 1.1 is laid out anew instead; the patch script stays in `eco/` and
   runs at commits fdfaf2a and abdfed8 (`eco/README.rst`).
-- Mutants: sign-off's mutation checks of releases 1.0 and 3.0 left the same
-  five survivors, within the bars. Two are the memory test path survivors of earlier
-  releases. Three are new: a stuck bit in the wrap-around search of the free
-  contexts, now caught by the backpressure run's wrapped-pick part (added
-  after those sign-offs, so the figures above do not count it); the payload pin
-  register's second skid entry, which the mended pins never fill because the
-  fan-out no longer stalls a beat; and a retire step that skips the wait for
-  its ordering entry's clear, which the reuse spacing and the registered
-  allocation head now keep from being seen at the ports. No proof was run
-  that the last two change no output.
-- Hold at FF passes by 6.0 ps on release 1.0 and 7.9 ps on release 3.0 at
-  sign-off, and by 5.0 and 5.9 ps on releases 1.1 and 2.0 in their slack
-  runs.
-- DRC: each whole sign-off samples a fifth of the windows; the new layouts of
-  releases 1.0 and 3.0 have had one draw each (138 of 690 windows), and those
-  of releases 1.1 and 2.0 none.
+- Mutants: four survivors on the final testbench, within the bars. Two are
+  the memory test path survivors of earlier releases. Two came with the
+  mend: the payload pin register's second skid entry, which the mended pins
+  never fill because the fan-out no longer stalls a beat, and a retire step
+  that skips the wait for its ordering entry's clear, which the reuse spacing
+  keeps from being seen at the ports. Sign-off bars a bench that reaches
+  inside the block, so the macro enable check holds both rules with bound
+  monitors and fails on each mutant as a patch (`tb/README.rst`). No proof
+  was run that the skid mutant changes no output.
+- Hold at FF passes by 4.7 ps on release 2.0, 5.0 ps on 1.1, 6.0 ps on
+  1.0 and 7.9 ps on 3.0 at sign-off.
+- DRC: each whole sign-off samples a fifth of the windows; each new layout
+  has had one draw (the run's own), none with further seeds.
 - The mbist_fault run's write after its memory test goes through the planted
   stuck bit of remote1's buffer, and passes only because that bit already
   holds 1 in the beat that lands there: with the beats a cycle later it
@@ -174,16 +181,16 @@ The test command, which CI runs on every landing, is:
 
 It runs the reference model's tests, `signoff run --only
 lock,design,bench,mutants,coverage` of releases 1.0 and 1.1 (on the patched
-sources), the macro enable check and its self-test, and for each of releases
+sources), the macro enable and internal rules check and its self-test, and for each of releases
 1.0, 2.0 and 3.0 its flow through placement with its floorplan and pin checks
 and their self-test, the equivalence of its placed netlist with its RTL, and
 `signoff run --early` on its placed DEF, each in its own output folder; for
 2.0 and 3.0 also their lock checks, 2.0's channel density and 3.0's synthesis
 at 1.000 ns; and the self-test of the static drop listing. CI (`.ci/run`,
-empty HOME) passed in a clean clone of commit 293059c in 23 minutes 53
-seconds, against an aim of about 20 minutes; it ran beside two hand-off IR
-runs and the own checks of two releases on the same machine, so its time
-alone is unmeasured.
+empty HOME) passed in a clean clone of commit 2ee9ee5 in 32 minutes 16
+seconds, against an aim of about 20 minutes; it ran beside a whole sign-off
+of release 2.0 on the same machine, so its time alone is unmeasured (23
+minutes 53 seconds at commit 293059c beside two hand-off IR runs).
 
 | Target | What it builds or runs |
 | --- | --- |

@@ -22,21 +22,36 @@ the mend (commit abdfed8 and earlier).
 | --- | --- | --- | --- | --- |
 | 1.0 | 74,839 | `264ca26003b6db59e726ba7efe8d28bd` | +49.3, +8.2, +19.7 ps | 117.1 mW, 1.35% and 1.04% |
 | 1.1 | 74,679 | `e6442a804b9dffee110aeaa1a8cd1950` | +38.0, +8.1, +8.3 ps | 117.3 mW, 1.50% and 1.04% |
-| 2.0 | 74,679 (1.1's netlist) | `d510cddb8cd07507660422b0857caf41` | +34.5, +9.0, +11.3 ps | 117.9 mW, 1.58% and 1.22% |
+| 2.0 | 74,679 (1.1's netlist) | `01e89e826cb323bed61e2505a5dccffb` | +38.5, +9.2, +9.8 ps | 118.0 mW, 1.58% and 1.22% |
 | 3.0 | 74,837 | `553b56ed90062f3503978c19f223ceee` | +28.3, +11.1, +15.7 ps | 125.1 mW, 1.47% and 1.11% |
 
 The flow's timing is its own after the ECO stage (`final_func`), with both
 corners loaded; power and drop come from the sign-off's power and ir checks in
 each release's hand-off IR report. The project's own checks pass on all four
 layouts (`make own-checks`, `eco-own-checks`, `compact-own-checks`,
-`fast-own-checks`). Releases 1.0 and 3.0 had a recorded whole sign-off on
-their new layouts, both SIGNOFF PASS (commits cb62d9a and f4b8036):
-release 1.0 with setup +53.3 ps and hold +6.0 ps at FF and +21.9 ps at SS, the
-speed grade with +38.1, +7.9 and +14.8 ps. Releases 1.1 and 2.0 have had none,
-and no release run was made on these sources. Their slack runs (`signoff run
-CONFIG --only slack,electrical`) gave setup +38.9 and +33.2 ps and hold at FF
-+5.0 and +5.9 ps; release 2.0's failed the electrical check, because
-`remote0_data_ready` meets logic with no port buffer.
+`fast-own-checks`).
+
+Release 2.0's first layout from the mended sources (final DEF
+`d510cddb8cd07507660422b0857caf41`) failed sign-off's electrical check,
+because the placement stage's repair had removed the buffer of
+`remote0_data_ready`. The flow of commit 66eb15a gives any port that meets
+logic a buffer of its own after each repair; it built release 2.0's layout
+above and rebuilt releases 1.0, 1.1 and 3.0 bit for bit.
+
+Each release then had a recorded whole sign-off (`signoff run CONFIG
+--record`), all SIGNOFF PASS with 30 checks passed:
+
+| Release | Commit of the files | Testbench | Setup, hold at FF and SS | Mutants, all and control | Faults | Time |
+| --- | --- | --- | --- | --- | --- | --- |
+| 1.0 | e54fc71 | final | +53.3, +6.0, +21.9 ps | 96.7% and 85% | 30 of 30 | 65 min |
+| 1.1 | 66eb15a | before the fourth full-port case | +38.9, +5.0, +9.9 ps | 93.3% and 85% (96.7% and 85% on the final testbench, `--only` run) | none listed | 76 min |
+| 2.0 | a4501d9 | final | +43.1, +4.7, +14.3 ps | 96.7% and 85% | 8 of 8 | 49 min |
+| 3.0 | f4b8036 | before the wrapped-pick part | +38.1, +7.9, +14.8 ps | 93.3% and 85% (96.7% and 85% on the final testbench, `--only` run) | 6 of 6 | 51 min |
+
+Release 1.0's earlier whole sign-off on this layout, on the testbench before
+its wrapped-pick part (commit cb62d9a), also passed with the same layout
+figures. No release run of the four configurations was made on these
+sources.
 
 ## Release 3.0, speed grade
 
