@@ -342,9 +342,10 @@ signoff/ilminster_rfe_fast.toml --only design,bench,coverage,mutants,gatesim
 CI
 --
 
-``.ci/run`` with an empty HOME passed in a clean clone of commit 2ee9ee5 in
-32 minutes 16 seconds (13:04 to 13:37 UTC), beside the first whole sign-off
-of release 2.0 above. Earlier it passed at commit 293059c in 23 minutes 53
+``.ci/run`` with an empty HOME passed in a clean clone of commit c60b90f in
+25 minutes 23 seconds (16:33 to 16:58 UTC), with nothing else running. It also
+passed at commit 2ee9ee5 in 32 minutes 16 seconds (13:04 to 13:37 UTC),
+beside the first whole sign-off of release 2.0 above. Earlier it passed at commit 293059c in 23 minutes 53
 seconds beside two hand-off IR runs. The first attempt, at f44abaf, failed the
 design check: the bench had fifteen runs, and sign-off allows twelve.
 

@@ -187,10 +187,8 @@ and their self-test, the equivalence of its placed netlist with its RTL, and
 `signoff run --early` on its placed DEF, each in its own output folder; for
 2.0 and 3.0 also their lock checks, 2.0's channel density and 3.0's synthesis
 at 1.000 ns; and the self-test of the static drop listing. CI (`.ci/run`,
-empty HOME) passed in a clean clone of commit 2ee9ee5 in 32 minutes 16
-seconds, against an aim of about 20 minutes; it ran beside a whole sign-off
-of release 2.0 on the same machine, so its time alone is unmeasured (23
-minutes 53 seconds at commit 293059c beside two hand-off IR runs).
+empty HOME) passed in a clean clone of commit c60b90f in 25 minutes 23
+seconds with nothing else running, against an aim of about 20 minutes.
 
 | Target | What it builds or runs |
 | --- | --- |
