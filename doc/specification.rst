@@ -16,12 +16,7 @@ The block is flat, synchronous to one clock ``clk`` at 937.5 MHz, and built on
 ASAP7 with about 50,000 cells and 19 SRAM macros, memory BIST and full scan.
 The ports, formats, registers and the outcome wherever requests meet are given
 in *Ilminster-RFE Interface*, which the testbench follows. This document gives
-the design behind them and the plan for its implementation. The figures of
-layouts that the sections on floorplan, closure and the derivatives give (slack,
-power, drop, cell and end counts) were taken on the layouts built before the
-mends of sections Generation width, Fan-out and egress, and Acks, completion and
-fencing; the layouts built from the current sources keep the same settings, and
-the README and the run records give their figures.
+the design behind them and the plan for its implementation.
 
 The clock follows from the payload rate. 400 Gb/s over 512-bit beats is
 781.25 million beats per second, and 20% for headers and bubbles brings it to
@@ -264,9 +259,16 @@ same generation only when at least 8,192 cycles at 128 contexts (the time of
 2,048 allocations at the full rate) fall between the allocation that it answers
 and its arrival, whatever number of contexts is held. While every context is in
 use, the index order reuses each one after exactly ``CONTEXTS`` allocations, so
-the spacing costs no rate. It delays allocation only while some contexts stay
-held and the others are reused sooner, for example a single free context
-is offered once every 512 cycles at 128 contexts.
+the spacing costs no rate as long as each context is free again within
+4 x ``CONTEXTS`` cycles of its allocation. Completions and retires are served
+oldest first (section Acks, completion and fencing), so that a context is freed
+a bounded time after its last ack even when acks come back out of allocation
+order, and the frees keep that pace whenever the round trips lie within what
+the contexts cover. A context still held when the index order reaches it is
+passed over, and the next one then waits out its own spacing, which costs
+about one slot. The spacing also delays allocation while some contexts stay
+held and the others are reused sooner: a single free context, for example, is
+offered once every 512 cycles at 128 contexts.
 
 
 Fan-out and egress
@@ -321,6 +323,16 @@ or been fenced, and frees the context when that retire is done, the completion
 has been accepted and ``beats_done`` has been reported. The 256-entry state is
 read through a pipelined multiplexer because the read and the update do not fit
 one cycle.
+
+Completions and retires are served oldest first: each pick takes the first due
+context after the last allocated one in index order, else the first due one,
+which is the order of allocation while contexts are allocated in index order.
+Each is served about once a slot (a completion reads its write's command ID
+through the context table's shared port, and a retire reads the ordering
+location there and clears it in the ordering table), which matches the
+descriptor rate; in oldest-first order a burst of decisions then delays no
+context beyond the time that the contexts cover while the round trips lie
+within it.
 
 ``port_control`` holds the port up mask, the fence logic, the tick counter, the
 register file and the counters. A tick is a pulse every TIMEOUT_TICK cycles.
@@ -432,10 +444,10 @@ members and its first and last flip-flop. It visits the flip-flops one clock
 net at a time, in the order in which the stitched chain first reaches each
 net, so that a shift path seldom joins two leaves of the tree. A shift path has
 no logic, and where the capturing leaf is clocked later it needs hold buffers.
-Chains stitched by location alone crossed between leaves about 13,400 times
-and took about half of all hold buffers. Ordered by leaf they cross about
-1,400 times. The flow writes the new order as a second chain list, which the
-netlist checks and the hand-off use.
+A chain stitched by location alone crosses between leaves many times, and its
+shift paths then take a large share of the hold buffers. The flow writes the
+new order as a second chain list, which the netlist checks and the hand-off
+use.
 
 
 Clock
@@ -461,10 +473,7 @@ own, on the input of its nearest leaf buffer or of one above it: the lowest
 that gives 15 ps of hold at FF while setup at SS keeps 100 ps. So the SRAM is
 clocked a little ahead of the registers that feed it, and most inputs meet
 hold without a buffer. The stage counts the hold buffers in front of SRAM
-inputs alone. The layout of commit ba349a3 has 625 of them, nearly all at
-three of the remote0 buffers, out of 3,061 hold buffers in all, and the layout
-of commit 93377f8 none, out of 1,403. The count follows the tree and has ranged
-from 0 to 627 between layouts.
+inputs alone. That count follows the tree and varies from layout to layout.
 
 
 Power grid
@@ -774,43 +783,37 @@ Repair margins
 
 The flow repairs timing on its own extraction, with both corners loaded in one
 session, while sign-off extracts the layout again and times each mode and
-corner in a session of its own. The two were compared at the 20 worst setup
-and the 20 worst hold endpoints of each corner (the timing correlation record),
-and two differences were found.
+corner in a session of its own. The two are compared at the 20 worst setup
+and the 20 worst hold endpoints of each corner, and two differences between
+them set the flow's settings.
 
 * The port budgets count from the register clock pin nearest the mean clock
-  arrival, which the constraints pick when they are read. The flow read them
-  before the parasitics, so it picked the pin from unextracted wires and read
-  fast-corner hold of port paths up to 7.3 ps above sign-off. Every stage that
-  times extracted wires now reads the constraints after the parasitics.
-* The router's extraction gives wires up to about 13% more capacitance than
-  sign-off's (``pass_in[147]``: 0.233 fF against 0.206 fF). Data paths look
-  slower, so the flow reads hold above sign-off and setup below it. With
-  sign-off's parasitics read into the flow, hold agrees within 0.6 ps.
+  arrival, which the constraints pick when they are read. Constraints read
+  before the parasitics pick that pin from unextracted wires, and the flow
+  then reads fast-corner hold of port paths above sign-off. Every stage that
+  times extracted wires therefore reads the constraints after the parasitics.
+* The router's extraction and sign-off's give the same wires different
+  capacitance, so the flow and sign-off read different slack on the same
+  path.
 
-With the constraints read after the parasitics, the flow reads hold at most
-3.6 ps above sign-off at FF and 8.0 ps above it at SS (on pass-through inputs,
-which sign-off reads at 14.7 ps or more there), and setup at most 2.7 ps above
-sign-off. The ECO stage therefore repairs hold to 8 ps and setup to 3 ps. At
-FF that is 4 ps for the extraction difference and 4 ps that sign-off must
-still read, and at SS it covers the whole difference. The margins of the
-earlier stages (setup 10 ps and hold 5 ps after the clock tree, setup 5 ps and
-hold 3 ps on the global routes) only keep the paths near their goal until the wires are known.
+The ECO stage therefore repairs hold to 8 ps and setup to 3 ps, to cover the
+difference between the router's extraction and sign-off's parasitics and still
+leave sign-off positive slack. The README's targets table gives each release's
+figures, and the run records give its runs and the differences that they found.
+The margins of the earlier stages (setup 10 ps and hold 5 ps after the clock
+tree, setup 5 ps and hold 3 ps on the global routes) only keep the paths near
+their goal until the wires are known.
 
 Port buffers
 ~~~~~~~~~~~~
 
 Every signal port meets a buffer or an inverter, never logic. The placement
-stage puts a buffer behind each input and ahead of each output, but its setup
-repair may remove one again: in release 2.0's layout built from the mended
-sources it removed the buffer of ``remote0_data_ready``, so that an AND2 and an
-OR2 read the port net. After the repairs of placement, the clock tree and the
-global routes, the flow therefore gives each port that meets logic a buffer of
-its own beside its pin (``BUFx4f``, SLVT), held out of later repair, and the
+stage puts a buffer behind each input and ahead of each output, and its setup
+repair may remove one again. After the repairs of placement, the clock tree and
+the global routes, the flow therefore gives each port that meets logic a buffer
+of its own beside its pin (``BUFx4f``, SLVT), held out of later repair, and the
 ECO stage stops if any port is left without one. The clock and ``scan_en`` get
-theirs with the tree. In releases 1.0, 1.1 and 3.0 no port lost its buffer,
-and these steps leave their layouts unchanged; in release 2.0 they buffer
-``remote0_data_ready`` and ``pass_in[106]`` at placement.
+theirs with the tree.
 
 Test pins
 ~~~~~~~~~
@@ -896,7 +899,7 @@ Release 1.0's arrangement does not fit as it stands. A 2 x 2 buffer group is
 90.5 x 93.6 um, so three side by side need 271.5 um of the 236.6 um west of the
 east band: two groups must stack, and in 196.3 um of core they leave a gap of
 8.35 um between them (4.0 um of rows between the halos). Two shapes were
-carried to global route and compared (the compact floorplan record):
+considered:
 
 * **stacked**: the ``remote1`` and ``remote0`` groups as 2 x 2 groups stacked
   against the east band, the ``local`` group in the south-west and the control
@@ -908,17 +911,13 @@ carried to global route and compared (the compact floorplan record):
   in the middle and ``local`` in the south, east-aligned against the east
   band, and the control macros in a column west of the rows.
 
-Both routed globally without a gcell edge short of real tracks. The rows shape
-used less of the routing reserve (532 gcell edges against 7,490), because its
-channels between the rows run the whole width, and its repaired global routes
-read better setup at SS (-7.3 ps against -27.5 ps). But its ``local`` row
-covers the south edge, where the 711 ``local`` pins must enter through the
-pair channel between x = 85 and 110 um, and detailed routing left 56 shorts
-and end-of-line faults there. The stacked shape's reserve use lies over the
-east columns of the remote groups, whose egress buses cross them on M6 to the
-east band, and in the gap between the groups; it routed in detail with no
-violation and reads +38.5 ps of setup at SS on its extracted wires. The
-stacked shape is the chosen arrangement.
+The rows shape needs less of the routing reserve, because its channels between
+the rows run the whole width. But its ``local`` row covers the south edge,
+where the 711 ``local`` pins must enter through the pair channel between
+x = 85 and 110 um, which crowds the detailed routes there. The stacked shape
+uses its reserve over the east columns of the remote groups, whose egress
+buses cross them on M6 to the east band, and in the gap between the groups.
+The stacked shape is the chosen arrangement.
 
 Data flow sets the stacked arrangement. The east pins keep the order of the
 pin plan, ``remote1`` low, ``pass_out`` in the middle and ``remote0`` high, so
@@ -998,18 +997,15 @@ group channels.
 Density
 ~~~~~~~
 
-Net of the macro halos, 24,145 um2 of the core is open to standard cells. At
-placement the cells fill 56.6% of it (13,660 um2, scan flip-flops and port
-buffers included), against 36.5% of 37,251 um2 in release 1.0, and in the
-final layout 58.6% (14,150 um2, fill aside). The placement density setting
-bounds the local density that global placement aims at, so it must lie above
-the whole fill and leave room for the cells that the clock tree and the
-repairs add where they are needed. Release 1.0 set 0.62 over 36.5%. The
-compact setting is 0.70, 12 points over the final fill: the group channels,
-where the collars and capture registers of each macro must stand, came to 62%
-to 71% at placement, and a setting at the whole fill would leave them none.
-``make compact-channels`` writes the density of each channel after placement;
-the compact floorplan record gives the table.
+Net of the macro halos, 24,145 um2 of the core is open to standard cells. The
+placement density setting bounds the local density that global placement aims
+at, so it must lie above the whole fill and leave room for the cells that the
+clock tree and the repairs add where they are needed. Release 1.0 sets 0.62.
+The compact setting is 0.70, well above the whole fill, because the group
+channels, where the collars and capture registers of each macro must stand,
+fill far more densely than the core as a whole, and a setting at the whole
+fill would leave them no room. ``make compact-channels`` writes the density of
+each channel after placement.
 
 Pins
 ~~~~
@@ -1083,37 +1079,30 @@ Power grid and bumps
 The bumps stay on the 40 um grid centred on the die. The smaller die holds 7 x
 5 whole 16 um pads instead of 7 x 6, 18 VDD and 17 VSS in the checkerboard,
 whose outer columns and rows stand 10.5 um and 20.3 um inside the die edges.
-At the workload's power the block draws about 0.18 A from each rail (116.8 mW
-at 0.63 V in the compact IR report), so each VDD bump carries about 10.3 mA
-and each VSS bump 10.9 mA, against 8.7 mA on both rails of release 1.0's 21
-and 21 at 115.3 mW: 18% and 25% more, 17% and 24% of it from the bump count. Scaling release 1.0's worst VDD drop of 9.62 mV by
-the power density gave about 12.0 mV against the limit of 12.6 mV, so the grid
-was to be redesigned if the drop came out so near the limit. It did not: with
-release 1.0's straps (the power grid table above) the static drop is 8.74 mV
-(1.39%) on VDD, at the volume macro, and 7.62 mV (1.21%) on VSS (sign-off's ir
-check on the compact layout). The scaling overstated it because release
-1.0's worst point is the end of an M1 rail at a macro's halo, which the grid
-reaches from one side only, in a square that draws little power: its drop is
-set by the floorplan, not by the density. The drop over the cells follows the
-density (median 29% higher on VDD, against 27% for the density), and the
-compact layout's worst point is the volume macro, 3% above release 1.0's
-figure for it. The release run record of release 2.0 gives the points and
-percentiles of both layouts (``scripts/ir_hotspots.py``). The straps
-therefore keep release 1.0's widths and pitches, no strap is added over the
-stacked pair, and the bump pattern is the one change.
+Against release 1.0's 21 bumps on each rail, each VDD bump carries about 17%
+more current and each VSS bump 24% more from the bump count alone, and the
+higher power density of the smaller die adds to that. The straps keep release
+1.0's widths and pitches (the power grid table above), no strap is added over
+the stacked pair, and the bump pattern is the one change. A drop scaled from release 1.0's
+layout by the power density is only an estimate. The drop over the cells
+follows the density, but the worst point of a layout can be set by the
+floorplan instead, such as the end of an M1 rail at a macro's halo that the
+grid reaches from one side only. Sign-off's drop check of the compact layout
+holds the static drop to the 2% limit at the stated macro powers.
 
 Timing and repair margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Setup must meet 1,035 ps after uncertainty at SS, and hold must be met at SS
-and at FF in every mode. The flow's final timing was compared with a sign-off
-run of the compact layout at the 20 worst setup and hold endpoints of each
-corner in func (``make compact-correlation``): the flow reads hold at most
-4.4 ps above sign-off at FF and 8.2 ps above it at SS, and setup at most
-6.4 ps above it. The compact ECO stage therefore repairs hold to 9 ps and setup
-to 7 ps (release 1.0: 8 ps and 3 ps). The pass-through's middle hop, from the
-first stage in the west strip to the second in the east band, has a whole
-cycle.
+and at FF in every mode. The flow's final timing is compared with sign-off's
+timing of the compact layout at the 20 worst setup and hold endpoints of each
+corner in func (``make compact-correlation``). The compact ECO stage repairs
+hold to 9 ps and setup to 7 ps (release 1.0: 8 ps and 3 ps) to cover the
+difference between the flow's extraction and sign-off's parasitics on this
+layout. The pass-through's middle hop, from the first stage in the west strip
+to the second in the east band, has a whole cycle. The README's targets table
+gives each release's figures, and the run records give its runs, among them
+the comparison of the two shapes and the correlation with sign-off.
 
 
 Speed grade (release 3.0)
@@ -1156,77 +1145,41 @@ After 32 ps of setup uncertainty 968 ps are left, about 920 ps of path delay
 with the 5% derate, some 17 to 21 gate levels. The outside budgets keep their
 picoseconds, so every hop between a pin and its register loses the whole
 66.6 ps. The hop in the block is the period less the uncertainty and the
-outside budget; net of the clock tree, the hop's data path has what the worst
-path of each interface shows in the flow's timing of the final layout
-(``make fast-port-hops``, SS, on the flow's extraction): the budgets count
-from the reference register's late-derated clock arrival, while the capture
-register is clocked early-derated, and the register's setup time comes off
-too.
+outside budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 14 14 14
+   :widths: 50 25 25
 
    * - Interface
      - Outside budget
      - Hop in the block
-     - Data path of the worst hop, net of the tree
-     - Its data delay
-     - Its slack
-   * - host inputs, north (``host_cpl_ready``)
+   * - host inputs, north
      - 480 ps
      - 488 ps
-     - 396.2 ps
-     - 331.6 ps
-     - +64.6 ps
    * - host outputs, north
      - 430 ps
      - 538 ps
-     - 381.5 ps
-     - 249.4 ps
-     - +132.1 ps
-   * - ``local`` inputs, south (``local_desc_ready``)
+   * - ``local``, south, both ways
      - 430 ps
      - 538 ps
-     - 432.7 ps
-     - 345.4 ps
-     - +87.3 ps
-   * - ``local`` outputs, south
-     - 430 ps
-     - 538 ps
-     - 354.3 ps
-     - 250.1 ps
-     - +104.2 ps
-   * - ``remote0`` and ``remote1`` inputs, east (``remote1_desc_ready``)
+   * - ``remote0`` and ``remote1``, east, both ways
      - 535 ps
      - 433 ps
-     - 349.3 ps
-     - 314.9 ps
-     - +34.4 ps
-   * - ``remote0`` and ``remote1`` outputs, east
-     - 535 ps
-     - 433 ps
-     - 282.8 ps
-     - 218.6 ps
-     - +64.1 ps
-   * - ``pass_in``, west
+   * - ``pass_in``, west, and ``pass_out``, east
      - 585 ps
      - 383 ps
-     - 243.2 ps
-     - 161.4 ps
-     - +81.8 ps
-   * - ``pass_out``, east
-     - 585 ps
-     - 383 ps
-     - 193.2 ps
-     - 129.6 ps
-     - +63.6 ps
 
-For an output the data path runs from the launching register's clock pin, so
-its clock-to-output time is in it. The ready hops of the east edge have about
-349 ps for their data path, not 433 ps, as the plan expected (about 358 ps on
-release 1.0's layout). An SRAM read (240 ps derated into its capture register)
-and the SRAM input setup (55 ps derated) are unchanged in absolute terms.
+The data path of a hop has less than the hop, because the budgets count from
+the reference register's late-derated clock arrival while the capture register
+is clocked early-derated, and the register's setup time comes off too. For an
+output the data path runs from the launching register's clock pin, so its
+clock-to-output time is in it. ``make fast-port-hops`` reports the data path
+of the worst hop of each interface, net of the clock tree, in the flow's
+timing of the final layout at SS. The ready hops of the east edge are the ones
+that the plan expects to bind. An SRAM read (240 ps derated into its capture
+register) and the SRAM input setup (55 ps derated) are unchanged in absolute
+terms.
 
 Pins and outline
 ~~~~~~~~~~~~~~~~
@@ -1245,62 +1198,39 @@ floorplan check holds the die area between 65,470 and 65,480 um2.
 Closure
 ~~~~~~~
 
-The design is judged on propagated-clock timing: the clock tree stage reads
+The design is judged on propagated-clock timing. The clock tree stage reads
 the constraints again once the tree stands, and every stage writes its setup
-ends below 30 ps at SS with both ends' kinds (``make fast-ends`` counts them by
-class and unit: port hop, SRAM read, SRAM input, register to register).
-Placement with ideal clocks reads no end below zero at either stage and
-justifies nothing. The speed grade's run record gives the counts. In short:
+ends below 30 ps at SS with the kinds of both ends. ``make fast-ends`` counts
+them by class (port hop, SRAM read, SRAM input, register to register) and by
+unit. Timing with ideal clocks at placement justifies no change.
 
-* First layout (release 1.0's floorplan and settings, synthesis at 1.000 ns):
-  after the tree, before its repair, 33 ends below 0 ps (28 register to
-  register, all in ``u_egress_remote1`` and 27 of them behind the fan-out of
-  ``hold_valid`` to the port data registers, and 5 ready hops), 61 below
-  30 ps. The tree stage's repair cleared them all (+30.5 ps). Sign-off's
-  slack on the first routed build read +25.1 ps of setup and +1.9 ps of hold
-  at SS, with one end below 30 ps: ``pass_in[320]``.
-* The ``pass_in`` hops were the tightest ends because the placer had pulled
-  the pass-through's first stage towards its second: the 528 registers lay a
-  median of 149 um (up to 220 um) from their pins, and hold repair then put
-  delay cells at the pin end of those long wires, which took setup down to
-  +13 ps in the flow. The plan has the first stage at the west edge. The
-  settings now hold its registers in a box 20 x 72 um at the west edge
-  beside the pins (``pass_in_stage_box``, an inclusive placement region), which
-  brought them to a median of 22 um from their pins.
-* With the box, the routed layout reads +63.6 ps in the flow before the ECO
-  stage, and sign-off reads +31.9 ps of setup (``remote1_desc_ready`` to
-  ``desc_count[2]``, the ready hop that the plan expected to bind), +7.7 ps of
-  hold at FF and +21.0 ps at SS, with no end below 30 ps.
+The plan has the pass-through's first stage at the west edge. Left free, the
+placer pulls that stage towards the second, and hold repair then puts delay
+cells at the pin end of the long wires, which costs setup on the ``pass_in``
+hops. The settings therefore hold its registers in a box 20 x 72 um at the
+west edge beside the pins (``pass_in_stage_box``, an inclusive placement
+region).
 
-Of the plan's levers, synthesis at the period and the flow's own cell choice
-sufficed. SLVT cells are 6.0% of the cells at placement, 0.7% after the clock
-tree stage and 1.2% in the final layout (``make check-slvt-final``), against
-0.8% in release 1.0's final layout and the cap of 35%. No ready input's loads
-were moved or cloned and no register was skewed, so the mean clock arrival
-that the port budgets count from did not move: the port registers lie within
-12.4 ps of the mean at SS and 11.0 ps at FF.
+Of the plan's levers, the speed grade uses synthesis at the period and the
+flow's own cell choice. No ready input's loads are moved or cloned and no
+register is skewed, so the mean clock arrival that the port budgets count from
+stays where it is. ``make check-slvt-final`` reports the SLVT share of the
+final layout against the cap of 35%.
 
-The flow's timing was compared with sign-off at the 20 worst setup and hold
-endpoints of each corner in func (``make fast-correlation``). On the first
-layout the flow read hold up to 4.1 ps above sign-off at FF and 7.1 ps at SS
-(on ``pass_in[371]``), and setup up to 11.9 ps above it at SS, so the speed
+The flow's timing is compared with sign-off's at the 20 worst setup and hold
+endpoints of each corner in func (``make fast-correlation``). The speed
 grade's ECO stage repairs hold to 11 ps and setup to 12 ps (release 1.0: 8 ps
-and 3 ps). On the final layout the differences are smaller (hold up to 4.5 ps
-above sign-off at FF and 0.6 to 1.7 ps below it at SS, setup up to 5.2 ps
-above it), so the margins hold.
+and 3 ps) to cover the difference between the flow's extraction and sign-off's
+parasitics at the new period. The README's targets table gives each release's
+figures, and the run records give its runs.
 
 Power and bumps
 ~~~~~~~~~~~~~~~
 
-Power rises about in step with the clock: 123.3 mW on the workload at SS
-against 115.3 mW (sign-off's power check of the speed grade), so each of the
-21 VDD and 21 VSS bumps carries about 9.3 mA against 8.7 mA. With the macro
-powers scaled to 1.000 GHz, the static drop is 10.9 mV (1.73%) on VDD, at a
-clock buffer of the SRAM tree at (214.0, 76.4) um, and 7.0 mV (1.11%) on VSS,
-at the volume macro, within the 2% limit and near the expected 1.65%, so the
-speed grade keeps release 1.0's grid and bumps (``handoff/fast/ir_report.txt``
-gives the drop map and the coarser bump pitches; at 50 um the drop would be
-1.99% on VDD). The integration notes give the current per bump.
+The speed grade keeps release 1.0's grid and its 21 VDD and 21 VSS bumps.
+Power rises about in step with the clock, so each bump carries more current
+than in release 1.0. Sign-off's drop check holds the static drop to the 2%
+limit with the macro powers scaled to 1.000 GHz.
 
 
 Verification
@@ -1331,7 +1261,7 @@ twelve runs, chosen with ``+test=NAME``. Each run ends with ``BENCH PASS`` or
    * - Run
      - Covers
    * - workload
-     - Sustained traffic at the design point: random volumes and blocks, odd and even lengths, always-ready egress and acks after about 85% of the round trip that ``CONTEXTS`` covers, with 4-beat and 64-beat phases. Prints ``payload_beats_per_kcycle`` and ``descriptors_per_kcycle`` and the stalls by cause
+     - Sustained traffic at the design point: random volumes and blocks, odd and even lengths, always-ready egress and acks after about 85% of the round trip that ``CONTEXTS`` covers, with 4-beat and 64-beat phases, and a 4-beat phase whose ack delays are spread uniformly from about 25% to 85% of that round trip. Prints ``payload_beats_per_kcycle`` and ``descriptors_per_kcycle`` as the lowest window's rates and the stalls by cause
    * - packing
      - Alternating 3- and 5-beat writes, and 5-, 7- and 63-beat writes, each phase at one beat per cycle, input bubbles that leave half words, and ``<port>_data_last`` at each port
    * - mbist
@@ -1458,8 +1388,9 @@ The models also settled these rules, which are stated in the sections above:
 
 A retire clears the way or overflow slot recorded in its context word, one
 clear per slot in C1 or C2. The model serves retire requests oldest first. The
-RTL keeps them in a bitmap of pending contexts and serves them round robin,
-because an oldest-first queue of every context costs far more cells, and the
-order of retires does not change what any write may do. Each counterexample is
+RTL keeps them in a bitmap of pending contexts and serves the first after the
+last allocated context in index order, the oldest while contexts are allocated
+in index order, because a queue in exact age order of every context costs far
+more cells, and the order of retires does not change what any write may do. Each counterexample is
 repeated as a case of the testbench, and those that do not depend on cycle
 timing also run against the reference model.

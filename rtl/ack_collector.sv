@@ -117,6 +117,13 @@ module ack_collector
   logic                 cpl_any;
   logic [CONTEXTS-1:0]  cpl_grant;
   logic [CTX_BITS-1:0]  cpl_index;
+  logic [CONTEXTS-1:0]  cpl_after;
+  logic [CONTEXTS-1:0]  cpl_older;
+  logic                 cpl_older_any;
+  logic [CONTEXTS-1:0]  cpl_older_grant;
+  logic [CTX_BITS-1:0]  cpl_older_index;
+  logic [CONTEXTS-1:0]  cpl_first_grant;
+  logic [CTX_BITS-1:0]  cpl_first_index;
   logic                 cpl_pick;
   logic                 cpl_stage_valid;
   logic [CTX_BITS-1:0]  cpl_stage_index;
@@ -330,13 +337,40 @@ module ack_collector
     end
   end
 
-  // Pick a completion
+  // Pick a completion, oldest first: the first due context after the last
+  // allocated one in index order, else the first due one. Contexts are
+  // allocated in index order, so this serves them in order of allocation, and
+  // no context waits behind later ones while a backlog drains.
+  // A flag per context marks those after the last allocated one, so that the
+  // pick does not decode a pointer.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (reset) begin
+        cpl_after[i] <= 1'b1;
+      end else if (alloc_valid) begin
+        cpl_after[i] <= CTX_BITS'(i) > alloc_context;
+      end
+    end
+  end
+
+  assign cpl_older = need_cpl & cpl_after;
+
+  ack_collector_pick #(.WIDTH(CONTEXTS)) u_cpl_older_pick (
+    .request (cpl_older),
+    .any     (cpl_older_any),
+    .grant   (cpl_older_grant),
+    .index   (cpl_older_index)
+  );
+
   ack_collector_pick #(.WIDTH(CONTEXTS)) u_cpl_pick (
     .request (need_cpl),
     .any     (cpl_any),
-    .grant   (cpl_grant),
-    .index   (cpl_index)
+    .grant   (cpl_first_grant),
+    .index   (cpl_first_index)
   );
+
+  assign cpl_grant = cpl_older_any ? cpl_older_grant : cpl_first_grant;
+  assign cpl_index = cpl_older_any ? cpl_older_index : cpl_first_index;
 
   always_comb begin
     cpl_out_free = !write_cpl_valid || write_cpl_ready;

@@ -165,7 +165,10 @@ module context_table #(
 
   // Take free contexts in index order from the last one taken, passing over
   // held ones. Contexts in steady use are then reused in the order of their
-  // last allocation, so the reuse spacing of the ack collector costs no rate.
+  // last allocation, so the reuse spacing of the ack collector costs no rate
+  // while each context is free again within CONTEXTS slots of its allocation.
+  // The ack collector's completions and the descriptor pipeline's retires are
+  // served oldest first to keep frees that prompt.
   always_ff @(posedge clk) begin
     for (int index = 0; index < CONTEXTS; index++) begin
       if (reset) begin

@@ -183,6 +183,7 @@ module descriptor_pipeline
   // Retire engine
   logic [CONTEXTS-1:0]   retire_pending;
   logic [CTX_BITS-1:0]   retire_pointer;
+  logic [CTX_BITS-1:0]   alloc_next;
   logic                  pick_valid;
   logic [CTX_BITS-1:0]   pick_context;
   logic                  next_pick_valid;
@@ -448,10 +449,13 @@ module descriptor_pipeline
   assign reg_index = head_volume;
   assign reg_write_data = head_payload;
 
-  // Pick the next pending retire, round robin from the last one served. The
-  // pick is only used in C0, so it is split over two cycles: group flags first,
-  // then the group and the bit within it. Bits are cleared only in C0, so a
-  // group flagged one cycle earlier still holds its bit.
+  // Pick the next pending retire, oldest first: the first pending context
+  // after the last allocated one in index order, else the first pending one.
+  // Contexts are allocated in index order, so retires are served in order of
+  // allocation, and no context waits behind later ones while a backlog drains.
+  // The pick is only used in C0, so it is split over two cycles: group flags first,
+  // then the group and the bit within it. Bits are cleared and the pointer moves
+  // only in C0, so a group flagged one cycle earlier still holds its bit.
   function automatic logic [3:0] first_of_sixteen(input logic [GROUP-1:0] bits);
     logic [3:0] position;
     position = '0;
@@ -510,6 +514,7 @@ module descriptor_pipeline
     if (reset) begin
       retire_pending <= '0;
       retire_pointer <= '0;
+      alloc_next <= '0;
       pick_valid <= 1'b0;
       read_valid <= 1'b0;
       location_valid <= 1'b0;
@@ -524,8 +529,11 @@ module descriptor_pipeline
           retire_pending[index] <= 1'b0;
         end
       end
-      if (retire_read_valid) begin
-        retire_pointer <= pick_context + 1'b1;
+      if (alloc_valid) begin
+        alloc_next <= context_held + 1'b1;
+      end
+      if (phase == PHASE_C0) begin
+        retire_pointer <= alloc_next;
       end
       if (phase == PHASE_C0) begin
         read_valid <= retire_read_valid;
