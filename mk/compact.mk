@@ -7,7 +7,7 @@ COMPACT_SETTINGS = flow/settings_compact.tcl
 COMPACT_SIGNOFF_CONFIG = signoff/ilminster_rfe_compact.toml
 
 # The same make, with the compact settings and folders, on the netlist synthesized from the 1.1 sources
-COMPACT_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 COMPACT_INNER=1 SETTINGS=$(COMPACT_SETTINGS) PIN_PLAN=compact PIN_REFERENCE= \
+COMPACT_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 COMPACT_INNER=1 FLOORPLAN_KEY=floorplan-2.0 SETTINGS=$(COMPACT_SETTINGS) PIN_PLAN=compact PIN_REFERENCE= \
   FLOW_DIR=$(COMPACT_FLOW) ROUTE_RESULTS=$(COMPACT_FLOW) LIB_DIR=$(LIB_DIR) SYN_DIR=$(ECO_BUILD)/syn \
   HANDOFF_DIR=$(COMPACT_BUILD)/handoff HANDOFF_TESTS=$(COMPACT_BUILD)/handoff_tests NETSIM_DIR=$(COMPACT_BUILD)/netsim \
   IR_RUN=$(COMPACT_BUILD)/signoff-ir-report SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) RTL_SOURCES="$(ECO_RTL_SOURCES)" \

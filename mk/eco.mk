@@ -10,7 +10,7 @@ ECO_SIGNOFF_CONFIG = signoff/ilminster_rfe_1_1.toml
 ECO_RTL_SOURCES = $(ECO_SRC)/rtl/rfe_pkg.sv $(filter-out $(ECO_SRC)/rtl/rfe_pkg.sv,$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES)))
 
 # The same make, on the 1.1 sources and folders
-ECO_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 FLOW_DIR=$(ECO_FLOW) ROUTE_RESULTS=$(ECO_FLOW) \
+ECO_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 FLOORPLAN_KEY=floorplan-1.1 FLOW_DIR=$(ECO_FLOW) ROUTE_RESULTS=$(ECO_FLOW) \
   LIB_DIR=$(LIB_DIR) SYN_DIR=$(ECO_BUILD)/syn HANDOFF_DIR=$(ECO_BUILD)/handoff HANDOFF_TESTS=$(ECO_BUILD)/handoff_tests \
   NETSIM_DIR=$(ECO_BUILD)/netsim IR_RUN=$(ECO_BUILD)/signoff-ir-report SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
   RTL_SOURCES="$(ECO_RTL_SOURCES)" ENABLE_DIR=$(ECO_BUILD)/enable ENABLE_RTL="$(ECO_ENABLE_RTL)" \

@@ -8,7 +8,7 @@ FAST_SIGNOFF_CONFIG = signoff/ilminster_rfe_fast.toml
 FAST_NETLIST = $(FAST_BUILD)/syn/ilminster_rfe.v
 
 # The same make, with the speed grade's settings and folders, on the 1.1 sources
-FAST_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 COMPACT_INNER=1 FAST_INNER=1 SETTINGS=$(FAST_SETTINGS) \
+FAST_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 COMPACT_INNER=1 FAST_INNER=1 FLOORPLAN_KEY=floorplan-3.0 SETTINGS=$(FAST_SETTINGS) \
   PIN_PLAN=release-1.0 PIN_REFERENCE=handoff/ilminster_rfe.lef FLOW_DIR=$(FAST_FLOW) ROUTE_RESULTS=$(FAST_FLOW) LIB_DIR=$(LIB_DIR) SYN_DIR=$(FAST_BUILD)/syn \
   HANDOFF_DIR=$(FAST_BUILD)/handoff HANDOFF_TESTS=$(FAST_BUILD)/handoff_tests NETSIM_DIR=$(FAST_BUILD)/netsim \
   IR_RUN=$(FAST_BUILD)/signoff-ir-report SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) RTL_SOURCES="$(ECO_RTL_SOURCES)" \

@@ -92,10 +92,11 @@ congestion: $(PLACED_DEF)
 	grep -A12 "Final congestion report" $(FLOW_DIR)/congestion.log
 	grep "Tightest area" $(FLOW_DIR)/congestion.log
 
-# Project checks on the placed design
+# Project checks on the placed design; a listed miss stands in signoff/pending under the release's key
+FLOORPLAN_KEY ?= floorplan-1.0
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(PLACED_DEF) \
-	  --settings $(SETTINGS) --chains $(FLOW_DIR)/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef
+	  --settings $(SETTINGS) --chains $(FLOW_DIR)/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef --key $(FLOORPLAN_KEY)
 
 check-slvt: $(PLACED_DEF)
 	$(PYTHON) scripts/slvt_share.py $(PLACED_DEF)

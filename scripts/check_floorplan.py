@@ -61,17 +61,46 @@ def overlap(first, second):
     return first[0] < second[2] - 1e-6 and second[0] < first[2] - 1e-6 and first[1] < second[3] - 1e-6 and second[1] < first[3] - 1e-6
 
 
+def read_pending(path, key):
+    """Listed misses of this check, item name to the figure that its row gives."""
+    listed = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split(None, 2)
+        if len(fields) < 2 or not fields[0].startswith(key + "/"):
+            continue
+        listed[fields[0][len(key) + 1:]] = fields[1]
+    return listed
+
+
 class Checker:
-    def __init__(self):
+    def __init__(self, listed=None, key=None):
         self.failures = 0
         self.passes = 0
+        self.waived = 0
+        self.listed = listed or {}
+        self.key = key
+        self.seen = set()
 
     def result(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        figure = detail.split()[0] if detail else ""
         if ok:
+            print(f"PASS {name}: {detail}")
             self.passes += 1
+        elif name in self.listed and self.listed[name] == figure:
+            print(f"FAIL {name}: {detail} (listed in the pending list as {self.key}/{name})")
+            self.waived += 1
+            self.seen.add(name)
         else:
+            print(f"FAIL {name}: {detail}")
             self.failures += 1
+
+    def close(self):
+        # A listed miss that no longer fails, or fails with another figure, must be listed again
+        for name, figure in self.listed.items():
+            if name not in self.seen:
+                print(f"FAIL pending row {self.key}/{name}: listed at {figure}, but the check does not fail "
+                      f"with that figure; mend or remove the row")
+                self.failures += 1
 
 
 def core_box(design, settings):
@@ -312,9 +341,18 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's settings file")
     parser.add_argument("--chains", required=True, help="scan chain list")
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
+    parser.add_argument("--key", help="this release's key in the pending list; a failing item listed there "
+                        "with the figure that it reads is a listed miss")
+    parser.add_argument("--pending", default="signoff/pending", help="the pending list")
     args = parser.parse_args()
 
-    check = Checker()
+    try:
+        listed = read_pending(args.pending, args.key) if args.key else {}
+    except OSError as error:
+        print(f"FAIL cannot run: {error}")
+        print("0 passed, 1 failed")
+        return 1
+    check = Checker(listed, args.key)
     try:
         settings = read_settings(args.settings)
         sizes = read_lef_sizes(args.lef_dir)
@@ -333,7 +371,9 @@ def main():
         print(f"FAIL cannot run: {error}")
         print(f"{check.passes} passed, {check.failures + 1} failed")
         return 1
-    print(f"{check.passes} passed, {check.failures} failed")
+    check.close()
+    print(f"{check.passes} passed, {check.failures + check.waived} failed"
+          + (f", {check.waived} of them listed in the pending list" if check.waived else ""))
     return 1 if check.failures else 0
 
 

@@ -243,7 +243,7 @@ says = "enable: reset: simulator exit status 1, bench verdict FAIL"
 [[fault]]
 name = "turned_macro"
 build = "python3 tests/faults/break_placement.py turned-macro build/flow/3_placed.def"
-command = "python3 scripts/check_floorplan.py --floorplan build/flow/1_floorplan.def --placed build/flow/3_placed.def --settings flow/settings.tcl --chains build/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef"
+command = "python3 scripts/check_floorplan.py --floorplan build/flow/1_floorplan.def --placed build/flow/3_placed.def --settings flow/settings.tcl --chains build/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef --key floorplan-1.0"
 says = "FAIL orientation u_egress_local.u_buffer0.u_macro"
 needs = ["build/flow/1_floorplan.def", "build/flow/3_placed.def", "build/flow/scan_chains.txt"]
 
@@ -251,7 +251,7 @@ needs = ["build/flow/1_floorplan.def", "build/flow/3_placed.def", "build/flow/sc
 [[fault]]
 name = "host_pin_south"
 build = "python3 tests/faults/break_placement.py pin-south build/flow/3_placed.def"
-command = "python3 scripts/check_floorplan.py --floorplan build/flow/1_floorplan.def --placed build/flow/3_placed.def --settings flow/settings.tcl --chains build/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef"
+command = "python3 scripts/check_floorplan.py --floorplan build/flow/1_floorplan.def --placed build/flow/3_placed.def --settings flow/settings.tcl --chains build/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef --key floorplan-1.0"
 says = "FAIL pin sides"
 needs = ["build/flow/1_floorplan.def", "build/flow/3_placed.def", "build/flow/scan_chains.txt"]
 
@@ -259,7 +259,7 @@ needs = ["build/flow/1_floorplan.def", "build/flow/3_placed.def", "build/flow/sc
 [[fault]]
 name = "cell_in_halo"
 build = "python3 tests/faults/break_placement.py cell-in-halo build/flow/3_placed.def --lef-dir $FLOW_HOME/platforms/asap7/lef"
-command = "python3 scripts/check_floorplan.py --floorplan build/flow/1_floorplan.def --placed build/flow/3_placed.def --settings flow/settings.tcl --chains build/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef"
+command = "python3 scripts/check_floorplan.py --floorplan build/flow/1_floorplan.def --placed build/flow/3_placed.def --settings flow/settings.tcl --chains build/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef --key floorplan-1.0"
 says = "FAIL halos"
 needs = ["build/flow/1_floorplan.def", "build/flow/3_placed.def", "build/flow/scan_chains.txt"]
 
@@ -267,7 +267,7 @@ needs = ["build/flow/1_floorplan.def", "build/flow/3_placed.def", "build/flow/sc
 [[fault]]
 name = "larger_die"
 build = "python3 tests/faults/break_placement.py larger-die build/flow/1_floorplan.def"
-command = "python3 scripts/check_floorplan.py --floorplan build/flow/1_floorplan.def --placed build/flow/3_placed.def --settings flow/settings.tcl --chains build/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef"
+command = "python3 scripts/check_floorplan.py --floorplan build/flow/1_floorplan.def --placed build/flow/3_placed.def --settings flow/settings.tcl --chains build/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef --key floorplan-1.0"
 says = "FAIL utilization"
 needs = ["build/flow/1_floorplan.def", "build/flow/3_placed.def", "build/flow/scan_chains.txt"]
 
@@ -275,7 +275,7 @@ needs = ["build/flow/1_floorplan.def", "build/flow/3_placed.def", "build/flow/sc
 [[fault]]
 name = "short_chain"
 build = "python3 tests/faults/break_placement.py short-chain build/flow/scan_chains.txt"
-command = "python3 scripts/check_floorplan.py --floorplan build/flow/1_floorplan.def --placed build/flow/3_placed.def --settings flow/settings.tcl --chains build/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef"
+command = "python3 scripts/check_floorplan.py --floorplan build/flow/1_floorplan.def --placed build/flow/3_placed.def --settings flow/settings.tcl --chains build/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef --key floorplan-1.0"
 says = "FAIL chain balance"
 needs = ["build/flow/1_floorplan.def", "build/flow/3_placed.def", "build/flow/scan_chains.txt"]
 

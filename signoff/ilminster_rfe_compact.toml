@@ -234,7 +234,7 @@ reason = "bits [63:24] of an ack from remote1 are ignored, as the interface desc
 [[fault]]
 name = "compact_larger_die"
 build = "python3 tests/faults/break_placement.py larger-die build/compact/flow/1_floorplan.def"
-command = "python3 scripts/check_floorplan.py --floorplan build/compact/flow/1_floorplan.def --placed build/compact/flow/3_placed.def --settings flow/settings_compact.tcl --chains build/compact/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef"
+command = "python3 scripts/check_floorplan.py --floorplan build/compact/flow/1_floorplan.def --placed build/compact/flow/3_placed.def --settings flow/settings_compact.tcl --chains build/compact/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef --key floorplan-2.0"
 says = "FAIL die area"
 needs = ["build/compact/flow/1_floorplan.def", "build/compact/flow/3_placed.def", "build/compact/flow/scan_chains.txt"]
 
@@ -242,7 +242,7 @@ needs = ["build/compact/flow/1_floorplan.def", "build/compact/flow/3_placed.def"
 [[fault]]
 name = "compact_turned_macro"
 build = "python3 tests/faults/break_placement.py turned-macro build/compact/flow/3_placed.def"
-command = "python3 scripts/check_floorplan.py --floorplan build/compact/flow/1_floorplan.def --placed build/compact/flow/3_placed.def --settings flow/settings_compact.tcl --chains build/compact/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef"
+command = "python3 scripts/check_floorplan.py --floorplan build/compact/flow/1_floorplan.def --placed build/compact/flow/3_placed.def --settings flow/settings_compact.tcl --chains build/compact/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef --key floorplan-2.0"
 says = "FAIL orientation u_egress_local.u_buffer0.u_macro"
 needs = ["build/compact/flow/1_floorplan.def", "build/compact/flow/3_placed.def", "build/compact/flow/scan_chains.txt"]
 

@@ -252,7 +252,7 @@ needs = ["build/fast/flow/final.def"]
 [[fault]]
 name = "fast_larger_die"
 build = "python3 tests/faults/break_placement.py larger-die build/fast/flow/1_floorplan.def"
-command = "python3 scripts/check_floorplan.py --floorplan build/fast/flow/1_floorplan.def --placed build/fast/flow/3_placed.def --settings flow/settings_fast.tcl --chains build/fast/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef"
+command = "python3 scripts/check_floorplan.py --floorplan build/fast/flow/1_floorplan.def --placed build/fast/flow/3_placed.def --settings flow/settings_fast.tcl --chains build/fast/flow/scan_chains.txt --lef-dir $FLOW_HOME/platforms/asap7/lef --key floorplan-3.0"
 says = "FAIL die area"
 needs = ["build/fast/flow/1_floorplan.def", "build/fast/flow/3_placed.def", "build/fast/flow/scan_chains.txt"]
 
