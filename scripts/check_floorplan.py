@@ -87,7 +87,7 @@ class Checker:
             print(f"PASS {name}: {detail}")
             self.passes += 1
         elif name in self.listed and self.listed[name] == figure:
-            print(f"FAIL {name}: {detail} (listed in the pending list as {self.key}/{name})")
+            print(f"LISTED {name}: {detail}, a miss listed in the pending list as {self.key}/{name}")
             self.waived += 1
             self.seen.add(name)
         else:
