@@ -23,15 +23,15 @@ settings. For chip integration:
   every signal pin of the LEF abstract equals release 1.0's in position, layer
   and shape (``make check-pins-final`` compares them). Its obstructions
   follow its own routing.
-- Its scan chains are its own: 16 chains of 1,508 or 1,509 flip-flops, listed
+- Its scan chains are its own: 16 chains of 1,517 or 1,518 flip-flops, listed
   in ``handoff/1.1/scan_chains.txt``.
 - Its Liberty models come from its own layout, so its arcs differ from
-  release 1.0's (``scripts/liberty_diff.py``): at SS by 51.2 ps on average and
-  up to 215.2 ps for a clock-to-output arc (``pass_out[288]``), and by 41.1
-  and 43.0 ps on average for setup and hold constraints; at FF by 19.9, 16.4
-  and 16.4 ps. The clock insertion delay at a clock slew of 20 ps is 221 to
-  401 ps at SS and 130 to 230 ps at FF, against 206 to 375 ps and 125 to
-  221 ps for release 1.0. Time the chip with release 1.1's views for a release
+  release 1.0's (``scripts/liberty_diff.py``): at SS by 39.7 ps on average and
+  up to 190.9 ps for a clock-to-output arc (``local_desc_data[97]``), and by
+  33.4 and 29.3 ps on average for setup and hold constraints; at FF by 17.6,
+  13.7 and 12.5 ps. The clock insertion delay at a clock slew of 20 ps is 224
+  to 381 ps at SS and 137 to 222 ps at FF, against 208 to 383 ps and 129 to
+  219 ps for release 1.0. Time the chip with release 1.1's views for a release
   1.1 instance.
 - The memory test map is unchanged.
 
@@ -59,8 +59,8 @@ integration:
   ``handoff/compact/`` gives every pin.
 - Bumps: 7 x 5 micro-bumps at 40 um pitch centred on the die, 18 VDD and 17
   VSS in a checkerboard, the lower left one VDD at (10.464, 20.305) um; about
-  10.4 mA a VDD bump and 11.0 mA a VSS bump at the workload's power (118.0 mW
-  at SS). Static drop within the block is 1.58% on VDD and 1.22% on VSS at SS
+  10.9 mA a VDD bump and 11.5 mA a VSS bump at the workload's power (123.2 mW
+  at SS). Static drop within the block is 1.48% on VDD and 1.22% on VSS at SS
   (``handoff/compact/ir_report.txt``).
 - Liberty: ``handoff/compact/ilminster_rfe_ss.lib`` and ``_ff.lib``, written
   as release 1.1's (mode func, without ``set_driving_cell``, one corner a
@@ -79,20 +79,20 @@ integration:
        - Latest, 2.0
        - Latest, 1.1
      * - SS
-       - 201 ps
-       - 221 ps
-       - 394 ps
-       - 401 ps
+       - 276 ps
+       - 224 ps
+       - 469 ps
+       - 381 ps
      * - FF
-       - 130 ps
-       - 130 ps
-       - 239 ps
-       - 230 ps
+       - 171 ps
+       - 137 ps
+       - 264 ps
+       - 222 ps
 
   The tree of the compact layout is built again, so its insertion delay
   differs: balance the chip's clock to the compact figures for a compact
   instance.
-- Scan: 16 chains of 1,508 or 1,509 flip-flops, as in release 1.1, listed in
+- Scan: 16 chains of 1,517 or 1,518 flip-flops, as in release 1.1, listed in
   ``handoff/compact/scan_chains.txt``; the memory test map is
   ``handoff/compact/mbist_map.txt``.
 
@@ -124,11 +124,11 @@ release 1.1. It drops into release 1.0's slot. For chip integration:
   session), at 1.000 GHz. The layout is new, so the arcs differ from release
   1.1's (``scripts/liberty_diff.py``, on the tables' entries where both views
   use the same index points and on the least entry elsewhere): at SS by
-  70.7 ps on average and up to 242.1 ps for a clock-to-output arc
-  (``pass_out[455]``), and by 33.4 and 32.4 ps on average for setup and hold
-  constraints (up to 118.2 and 111.3 ps, at ``scan_in[10]``); at FF by
-  31.6 ps on average for clock-to-output arcs and 17.0 and 17.4 ps for setup
-  and hold constraints. Time the chip with the speed grade's views, not
+  51.9 ps on average and up to 195.0 ps for a clock-to-output arc
+  (``remote1_data_data[266]``), and by 40.9 and 45.9 ps on average for setup
+  and hold constraints (up to 212.1 and 190.7 ps, at ``remote1_ack_data[1]``);
+  at FF by 26.0 ps on average for clock-to-output arcs and 23.0 and 29.3 ps for
+  setup and hold constraints. Time the chip with the speed grade's views, not
   release 1.1's.
 - Clock insertion delay from ``clk`` at a clock slew of 20 ps (the models'
   ``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge), against
@@ -144,26 +144,26 @@ release 1.1. It drops into release 1.0's slot. For chip integration:
        - Latest, 3.0
        - Latest, 1.1
      * - SS
-       - 202 ps
-       - 221 ps
-       - 373 ps
-       - 401 ps
+       - 247 ps
+       - 224 ps
+       - 435 ps
+       - 381 ps
      * - FF
-       - 116 ps
-       - 130 ps
-       - 215 ps
-       - 230 ps
+       - 153 ps
+       - 137 ps
+       - 249 ps
+       - 222 ps
 
-  The tree is built again and is shorter: balance the chip's clock to these
+  The tree is built again and is longer: balance the chip's clock to these
   figures for a speed grade instance.
-- Power and bumps: 125.1 mW on the workload at SS (release 1.1: 117.3 mW),
-  about 199 mA from each rail at 0.63 V, so each of the 21 VDD and 21 VSS
-  bumps carries about 9.5 mA (release 1.1: 8.9 mA), 7% more. The chip's bump
-  and package drop comes on top of the block's static drop of 1.47% on VDD
-  and 1.11% on VSS at SS (``handoff/fast/ir_report.txt``, with the macro powers
+- Power and bumps: 131.1 mW on the workload at SS (release 1.1: 122.1 mW),
+  about 208 mA from each rail at 0.63 V, so each of the 21 VDD and 21 VSS
+  bumps carries about 9.9 mA (release 1.1: 9.2 mA), 7% more. The chip's bump
+  and package drop comes on top of the block's static drop of 1.44% on VDD
+  and 1.28% on VSS at SS (``handoff/fast/ir_report.txt``, with the macro powers
   of the requirements scaled to 1.000 GHz), and must be budgeted at this
   current.
-- Scan: 16 chains of 1,508 or 1,509 flip-flops, listed in
+- Scan: 16 chains of 1,517 or 1,518 flip-flops, listed in
   ``handoff/fast/scan_chains.txt``; the memory test map is
   ``handoff/fast/mbist_map.txt``.
 
@@ -305,8 +305,9 @@ balanced within 10% of the mean length, with ``scan_en`` as the shift enable of
 the scan flip-flops and the test enable of the clock gates. Shift at up to
 100 MHz with ``scan_en`` high. The chain list in ``handoff/scan_chains.txt``
 gives the order of each chain from ``scan_in`` to ``scan_out``. The scan
-flip-flops have only an inverted output, and chains 0, 5 and 10 invert the data
-they shift while the other 13 do not (counted by ``make check-handoff-maps``).
+flip-flops have only an inverted output. In release 1.0 every chain but chain 15
+inverts the data that it shifts, and in releases 1.1, 2.0 and 3.0 every chain
+but chains 3, 7, 11 and 15 (counted by ``make check-handoff-maps``).
 
 
 Hand-off views
@@ -382,11 +383,11 @@ the chip's clock against these figures, at a clock slew of 20 ps on ``clk``:
      - Earliest arrival (early derate)
      - Latest arrival (late derate)
    * - SS
-     - 206 ps
-     - 375 ps
+     - 208 ps
+     - 383 ps
    * - FF
-     - 125 ps
-     - 221 ps
+     - 129 ps
+     - 219 ps
 
 
 Power
@@ -419,20 +420,20 @@ same layout and grid fed from coarser grids of the same pattern:
      - VSS
      - Within 2%
    * - 40 um (the sign-off grid)
-     - 1.35%
-     - 1.04%
+     - 1.36%
+     - 1.07%
      - yes
    * - 50 um
-     - 1.59%
-     - 1.47%
+     - 1.60%
+     - 1.49%
      - yes
    * - 80 um
-     - 3.00%
-     - 2.54%
+     - 3.05%
+     - 2.66%
      - no
    * - 160 um
-     - 9.06%
-     - 8.74%
+     - 9.30%
+     - 9.08%
      - no
 
 To stay within 2%, the block needs bumps of both rails at 50 um pitch or
