@@ -224,8 +224,9 @@ are read and written together.
 
 ``CONTEXTS`` is 128. The trial synthesis at 128 and 256 contexts gave 70,935
 and 95,675 cells, and 128, the accepted size nearest the planned 50,000 cells,
-was chosen. The design is still about 40% over that estimate, mostly in the ack
-collector's per-context state and the egress data registers. The macros allow
+was chosen. The design is about half as large again as that estimate, mostly
+in the ack collector's per-context state and the egress data registers, and the
+README gives its current count. The macros allow
 up to 256. At 128 contexts the store covers a replica round trip of 8,192
 cycles at one 4 KiB write per 64 cycles, and 512 cycles at one 4-beat write per
 slot.

@@ -2,18 +2,18 @@ name,figure,value
 ilminster_rfe,bench_descriptors_per_kcycle,250
 ilminster_rfe,bench_mbist_cycles,2566
 ilminster_rfe,bench_payload_beats_per_kcycle,1000
-ilminster_rfe,cell_area_um2,14709.2
+ilminster_rfe,cell_area_um2,14820.9
 ilminster_rfe,core_area_um2,63263.9
 ilminster_rfe,die_area_um2,65474.4
 ilminster_rfe,excepted_endpoints,0
 ilminster_rfe,exceptions,2
-ilminster_rfe,hold_slack_ns,0.006045
+ilminster_rfe,hold_slack_ns,0.004917
 ilminster_rfe,period_ns,1.0666
-ilminster_rfe,power_mw,117.069
-ilminster_rfe,setup_slack_ns,0.053296
-ilminster_rfe,synth_cells,74839
-ilminster_rfe,timed_endpoints,163488
-ilminster_rfe,wire_length_um,1.27316e+06
+ilminster_rfe,power_mw,122.065
+ilminster_rfe,setup_slack_ns,0.072356
+ilminster_rfe,synth_cells,76007
+ilminster_rfe,timed_endpoints,164298
+ilminster_rfe,wire_length_um,1.2757e+06
 ilminster_rfe-1_1,bench_descriptors_per_kcycle,250
 ilminster_rfe-1_1,bench_mbist_cycles,2566
 ilminster_rfe-1_1,bench_payload_beats_per_kcycle,1000
