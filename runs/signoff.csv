@@ -32,18 +32,18 @@ ilminster_rfe-1_1,wire_length_um,1.27442e+06
 ilminster_rfe_compact,bench_descriptors_per_kcycle,250
 ilminster_rfe_compact,bench_mbist_cycles,2566
 ilminster_rfe_compact,bench_payload_beats_per_kcycle,1000
-ilminster_rfe_compact,cell_area_um2,14898.8
+ilminster_rfe_compact,cell_area_um2,14982.1
 ilminster_rfe_compact,core_area_um2,50369.6
 ilminster_rfe_compact,die_area_um2,52344.8
 ilminster_rfe_compact,excepted_endpoints,0
 ilminster_rfe_compact,exceptions,2
-ilminster_rfe_compact,hold_slack_ns,0.004722
+ilminster_rfe_compact,hold_slack_ns,0.006174
 ilminster_rfe_compact,period_ns,1.0666
-ilminster_rfe_compact,power_mw,117.96
-ilminster_rfe_compact,setup_slack_ns,0.043138
-ilminster_rfe_compact,synth_cells,74679
-ilminster_rfe_compact,timed_endpoints,163506
-ilminster_rfe_compact,wire_length_um,1.32863e+06
+ilminster_rfe_compact,power_mw,123.214
+ilminster_rfe_compact,setup_slack_ns,0.035631
+ilminster_rfe_compact,synth_cells,75940
+ilminster_rfe_compact,timed_endpoints,164316
+ilminster_rfe_compact,wire_length_um,1.3568e+06
 ilminster_rfe_fast,bench_descriptors_per_kcycle,250
 ilminster_rfe_fast,bench_mbist_cycles,2566
 ilminster_rfe_fast,bench_payload_beats_per_kcycle,1000
