@@ -47,15 +47,15 @@ ilminster_rfe_compact,wire_length_um,1.3568e+06
 ilminster_rfe_fast,bench_descriptors_per_kcycle,250
 ilminster_rfe_fast,bench_mbist_cycles,2566
 ilminster_rfe_fast,bench_payload_beats_per_kcycle,1000
-ilminster_rfe_fast,cell_area_um2,14779
+ilminster_rfe_fast,cell_area_um2,15044.8
 ilminster_rfe_fast,core_area_um2,63263.9
 ilminster_rfe_fast,die_area_um2,65474.4
 ilminster_rfe_fast,excepted_endpoints,0
 ilminster_rfe_fast,exceptions,2
-ilminster_rfe_fast,hold_slack_ns,0.00785
+ilminster_rfe_fast,hold_slack_ns,0.007801
 ilminster_rfe_fast,period_ns,1
-ilminster_rfe_fast,power_mw,125.051
-ilminster_rfe_fast,setup_slack_ns,0.038133
-ilminster_rfe_fast,synth_cells,74837
-ilminster_rfe_fast,timed_endpoints,163506
-ilminster_rfe_fast,wire_length_um,1.30052e+06
+ilminster_rfe_fast,power_mw,131.122
+ilminster_rfe_fast,setup_slack_ns,0.01427
+ilminster_rfe_fast,synth_cells,76049
+ilminster_rfe_fast,timed_endpoints,164316
+ilminster_rfe_fast,wire_length_um,1.32149e+06
