@@ -269,3 +269,48 @@ corner. Each row names the record that gives its cause and reports.
      - none (router)
      - none in 138 of 690 windows (the run's draw)
      - 291.11 x 224.91 um
+   * - Spread ack rate: workload run with ack delays spread below the covered round trip
+     - 0ef68d0 (before) and 8785aa9 (oldest-first picks)
+     - RTL simulation, all twelve runs at 128 and 256 contexts and on the 1.1 sources
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 975 and 243 before, 1,000 and 250 after, beats and descriptors per 1,000 cycles
+   * - Spread ack rate: release 1.0 built again, whole sign-off, recorded, faults check failed
+     - 0ea1a7e
+     - synthesis to GDS, hand-off, own checks, whole sign-off; the larger_die fault's message also came from the clean copy, where the listed utilization miss printed as FAIL
+     - +72.4 (sign-off)
+     - 0
+     - +4.9 (sign-off, FF)
+     - none (router)
+     - none in 138 of 690 windows (the run's draw)
+     - 291.11 x 224.91 um
+   * - Spread ack rate: release 1.0 built again, whole sign-off, recorded, SIGNOFF PASS
+     - 8785aa9 (sign-off on c02ef86's files)
+     - synthesis to GDS, hand-off, own checks, whole sign-off, recorded
+     - +72.4 (sign-off)
+     - 0
+     - +4.9 (sign-off, FF)
+     - none (router)
+     - none in 138 of 690 windows (the run's draw)
+     - 291.11 x 224.91 um
+   * - Spread ack rate: release 2.0 built again, whole sign-off, recorded, SIGNOFF PASS
+     - 8785aa9 (sign-off on e098247's files)
+     - synthesis to GDS, hand-off, own checks, whole sign-off, recorded
+     - +35.6 (sign-off)
+     - 0
+     - +6.2 (sign-off, FF)
+     - none (router)
+     - none in 114 of 567 windows (the run's draw)
+     - 260.93 x 200.61 um
+   * - Spread ack rate: release 3.0 built again, whole sign-off, recorded, SIGNOFF PASS
+     - 8785aa9 (sign-off on fa4e52d's files)
+     - synthesis to GDS, hand-off, own checks, whole sign-off, recorded
+     - +14.3 (sign-off)
+     - 0
+     - +7.8 (sign-off, FF)
+     - none (router)
+     - none in 138 of 690 windows (the run's draw)
+     - 291.11 x 224.91 um

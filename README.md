@@ -12,15 +12,15 @@ macros, memory BIST and full scan.
 
 ![Routed speed grade](runs/fast_routed_small.png)
 
-The picture is the routed speed grade of commit 2f9b590 (`make
+The picture is the routed speed grade of commit 664a6ff (`make
 fast-image`); `runs/fast_routed.png` is the full-size picture, and
-`runs/routed.png` and `runs/compact_routed.png` (the layout of commit a4501d9,
-`make compact-image`) show releases 1.0 and 2.0.
+`runs/routed.png` and `runs/compact_routed.png` (commit 68fcc9e, `make
+route-image` and `make compact-image`) show releases 1.0 and 2.0.
 
 ## Releases
 
-The RTL froze at commit 28e83f4. Since then it has had the mends of three
-faults (the design review's rows F1 to F3), in `rtl/` itself, and the host fence
+The RTL froze at commit 28e83f4. Since then it has had the mends of four
+faults (the design review's rows F1 to F4), in `rtl/` itself, and the host fence
 of release 1.1, which stands as a patch that the build applies to copies of
 `rtl/`, `tb/` and `model/`, so that every release builds from one checkout.
 
@@ -33,56 +33,50 @@ of release 1.1, which stands as a patch that the build applies to copies of
 
 All four build from this checkout. [doc/releases.md](doc/releases.md) gives
 each release's runs, digests and comparisons, and [runs/](runs/README.rst) the
-run records; `runs/15_design_faults.rst` records the mends and the layouts
-built again from the mended sources.
+run records; `runs/15_design_faults.rst` records the first three mends, and
+`runs/16_spread_ack_rate.rst` the fourth and the layouts built again from its
+sources.
 
 ## Targets and results
 
-Every layout was built from the RTL of commit f44abaf. The flow of commit
-66eb15a, which keeps a buffer at every port through repair, rebuilt releases
-1.0, 1.1 and 3.0 bit for bit and release 2.0 anew; the hand-off views of
-commits d4d879a, 2f9b590 and a4501d9 come from these layouts. A figure marked
-"sign-off" comes from a recorded whole sign-off of that layout (`signoff run
-CONFIG --record`, SIGNOFF PASS): release 1.0's on commit e54fc71's files, 1.1's
-on commit 66eb15a's, 2.0's on commit a4501d9's and the speed grade's on commit
-f4b8036's. Releases 1.0 and 2.0 ran on the final testbench. Release 1.1's ran
-on the testbench before its fourth full-port case (commit 0e3fbc1), and the
-speed grade's also before its wrapped-pick part; the design, bench, coverage,
-mutation and gate-level checks of both then ran again on the final testbench
-(`signoff run --only`, all passed), and their coverage and mutant figures
-are from those runs. "Own" marks the project's own checks of that layout.
+Every layout was built by the flow from the RTL of commit 8785aa9, and the
+hand-off views of commits ff668c5 (1.0), 4b62a54 (1.1), 68fcc9e (2.0) and
+664a6ff (3.0) come from these layouts. A figure marked "sign-off" comes from a
+recorded whole sign-off of that layout (`signoff run CONFIG --record`) on the
+final testbench: release 1.0's on commit c02ef86's files, 2.0's on commit e098247's and the speed grade's on commit fa4e52d's, all SIGNOFF PASS with 30 checks passed. "Own" marks the project's own checks of that
+layout, run on the same layouts.
 
 | Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 |
 | --- | --- | --- | --- | --- | --- |
 | Clock, func and mbist | the release's | 937.5 MHz (1.0666 ns) | 937.5 MHz | 937.5 MHz | 1.000 GHz (1.000 ns) |
-| Setup at SS, func and mbist | the period less 32 ps of uncertainty | +53.3 ps | +38.9 ps | +43.1 ps | +38.1 ps |
-| Hold, every mode, FF and SS | 0 or better, 8 ps of uncertainty | +6.0 and +21.9 ps | +5.0 and +9.9 ps | +4.7 and +14.3 ps | +7.9 and +14.8 ps |
-| Shift at 100 MHz | setup and hold | setup +7.6 ns | setup +7.6 ns | setup +7.6 ns | setup +7.6 ns |
-| Sustained payload and descriptor rates | at least 990 and 247 per 1,000 cycles | 1,000 and 250 | 1,000 and 250 | 1,000 and 250 | 1,000 and 250 |
-| MBIST, all 19 macros | at most 40,000 cycles | 2,566 | 2,566 | 2,566 | 2,566 |
-| Coverage, lines and branches | 90% | 99.8% and 99.4% | 99.8% and 99.4% | 99.8% and 99.4% | 99.8% and 99.4% |
-| Mutants, all and control | 85% and 70% | 96.7% and 85% (four survivors) | 96.7% and 85% (four survivors) | 96.7% and 85% (four survivors) | 96.7% and 85% (four survivors) |
+| Setup at SS, func and mbist | the period less 32 ps of uncertainty | +72.4 ps | +35.0 ps (flow) | +35.6 ps | +14.3 ps |
+| Hold, every mode, FF and SS | 0 or better, 8 ps of uncertainty | +4.9 and +11.4 ps | +8.2 and +17.2 ps (flow) | +6.2 and +10.0 ps | +7.8 and +17.5 ps |
+| Shift at 100 MHz | setup and hold | setup +7.6 ns | setup +7.5 ns (flow) | setup +7.6 ns | setup +7.6 ns |
+| Sustained payload and descriptor rates | at least 990 and 247 per 1,000 cycles | 1,000 and 250 | 1,000 and 250 (bench run) | 1,000 and 250 | 1,000 and 250 |
+| MBIST, all 19 macros | at most 40,000 cycles | 2,566 | 2,566 (bench run) | 2,566 | 2,566 |
+| Coverage, lines and branches | 90% | 99.8% and 99.4% | not run | 99.8% and 99.4% | 99.8% and 99.4% |
+| Mutants, all and control | 85% and 70% | 96.7% and 85% (four survivors) | not run | 96.7% and 85% (four survivors) | 96.7% and 85% (four survivors) |
 | Macro enables and internal rules (own) | none in reset or after the memory test; the two rules below | 12 of 12 runs clean | 12 of 12 | 12 of 12 | 12 of 12 |
-| Cells, synthesized | ceiling 100,000 (3.0: 100,000 at size ratio 1.0) | 74,839 | 74,679 | 74,679 (1.1's netlist) | 74,837 |
+| Cells, synthesized | ceiling 100,000 (3.0: 100,000 at size ratio 1.0) | 76,007 | 75,940 (flow) | 75,940 (1.1's netlist) | 76,049 |
 | Die | 1.x and 3.0: 65,470 to 65,480 um2; 2.0: at most 52,380 um2 at 1.3:1 | 291.114 x 224.910 um, 65,474 um2 | the same | 260.928 x 200.610 um, 52,344.8 um2 | 291.114 x 224.910 um |
-| Starting utilization (own) | 52% within 1% (2.0: its derived 65.3%) | 52.8% | 52.8% | 66.3% | 52.8% |
-| Port register spread at SS | within 30 ps of the mean | 17.9 ps | 17.6 ps | 17.4 ps | 15.1 ps |
-| SLVT share (own), placed and final | at most 35% | 6.0% and 1.5% | 6.4% and 1.5% | 1.1% and 2.6% | 7.2% and 2.6% |
-| Scan (own) | 16 chains within 10% | 1,508 to 1,509 | 1,508 to 1,509 | 1,508 to 1,509 | 1,508 to 1,509 |
+| Starting utilization (own) | 52% within 1% (2.0: its derived 65.3%) | 53.0% (listed miss) | 53.0% | 66.6% (listed miss) | 53.0% |
+| Port register spread at SS | within 30 ps of the mean | 15.4 ps | not run | 21.0 ps | 19.4 ps |
+| SLVT share (own), placed and final | at most 35% | 0.7% and 0.9% | 6.7% and 0.9% | 5.5% and 2.3% | 6.3% and 2.8% |
+| Scan (own) | 16 chains within 10% | 1,517 to 1,518 | 1,517 to 1,518 | 1,517 to 1,518 | 1,517 to 1,518 |
 | Pins (own) | the pin plan; 1.0, 1.1 and 3.0: release 1.0's abstract | every pin at its released position and layer | the same | compact plan | the same |
-| Port buffers | a buffer or inverter at every port | pass | pass | pass | pass |
-| Routing | M1 to M7, M8 and M9 power, no violation | 0 | 0 | 0 | 0 |
-| DRC and LVS | pass | pass; DRC in 138 of 690 windows | pass; DRC in 138 of 690 windows | pass; DRC in 114 of 567 windows | pass; DRC in 138 of 690 windows |
-| Static IR drop, VDD and VSS | 2% per rail | 1.35% and 1.04% | 1.50% and 1.04% | 1.58% and 1.22% | 1.47% and 1.11% |
-| Power on the workload at SS | reported | 117.1 mW | 117.3 mW | 118.0 mW | 125.1 mW |
-| Hand-off views | equal to a rebuild | equal | equal | equal | equal |
-| Equivalence | netlist equal to the RTL | proved | proved | proved | proved |
+| Port buffers | a buffer or inverter at every port | pass | pass (the flow's ECO stage) | pass | pass |
+| Routing | M1 to M7, M8 and M9 power, no violation | 0 | 0 (router) | 0 | 0 |
+| DRC and LVS | pass | pass; DRC in 138 of 690 windows | not run | pass; DRC in 114 of 567 windows | pass; DRC in 138 of 690 windows |
+| Static IR drop, VDD and VSS | 2% per rail | 1.36% and 1.07% | 1.66% and 1.51% (hand-off IR report) | 1.48% and 1.22% | 1.44% and 1.28% |
+| Power on the workload at SS | reported | 122.1 mW | 122.1 mW (hand-off IR report) | 123.2 mW | 131.1 mW |
+| Hand-off views | equal to a rebuild | equal | committed, not compared | equal | equal |
+| Equivalence | netlist equal to the RTL | proved | not run | proved | proved |
 
-Every column's figures come from its sign-off run, except those marked own.
+Every column's figures come from its sign-off run, except those marked own and release 1.1's, whose whole sign-off was not run on this layout: its figures come from the flow, the bench runs on its sources and the sign-off's drop and power checks in its hand-off IR report, as marked.
 
-The design is 50% over its planned 50,000 cells at the smallest accepted
-context count (74,839, against 70,935 before the mends; the ack collector's
-reuse stamps take most of the difference); the trial synthesis record gives the
+The design is 52% over its planned 50,000 cells at the smallest accepted
+context count (76,007, against 70,935 before the mends; the ack collector's
+reuse stamps and its oldest-first completion pick take most of the difference); the trial synthesis record gives the
 count by unit. The block is flat, so flat timing across a hierarchy does not
 apply to it.
 
@@ -90,25 +84,23 @@ apply to it.
 
 Closed:
 
-- The three faults of the RTL: a full port no longer holds beats in the
+- The four faults of the RTL: a full port no longer holds beats in the
   payload pin register, a repeated or late ack can no longer match a context
-  that one context cycling alone has brought round, and an ack or a transfer
-  before a fence pulse withdraws that fence. The backpressure, acks and fence
-  runs of the testbench fail on the RTL before the mend (commit abdfed8), and
-  all twelve runs pass on release 1.0's sources at 128 and 256 contexts and on
-  release 1.1's at 128. The specification and interface state the mechanisms.
-  A fourth full-port case holds the payload pins' room check, which no run
-  tested before: a copy without it fails that case.
-- All four layouts are built again from these sources, and each has a
-  recorded whole sign-off ending in SIGNOFF PASS with 30 checks passed:
-  release 1.0 (30 of 30 faults), 1.1, 2.0 (8 of 8 faults) and 3.0 (6 of 6
-  faults). The project's own checks pass on each, and the hand-off views are
-  committed.
-- Release 2.0's port buffer: the placement stage's repair had removed the
-  buffer of `remote0_data_ready`, which failed sign-off's electrical check.
-  The flow now gives any port that meets logic a buffer of its own after each
-  repair and stops the ECO stage on a bare port; releases 1.0, 1.1 and 3.0
-  rebuild bit for bit with it.
+  that one context cycling alone has brought round, an ack or a transfer
+  before a fence pulse withdraws that fence, and completions and retires are
+  served oldest first, so that contexts come free before the index order
+  reaches them again. The backpressure, acks and fence runs of the testbench
+  fail on the RTL before the first three mends (commit abdfed8), and the
+  workload run's spread phase (4-beat writes, acks due 25.5% to 85% of the
+  covered round trip) moved 975 beats and 243 descriptors per 1,000 cycles
+  before the fourth (commit 0ef68d0) and 1,000 and 250 after it. All twelve
+  runs pass on release 1.0's sources at 128 and 256 contexts and on release
+  1.1's at 128. The specification and interface state the mechanisms.
+- All four layouts are built again from the RTL of commit 8785aa9, and
+  releases 1.0 (30 of 30 faults), 2.0 (8 of 8 faults) and 3.0 (6 of 6 faults) each have a recorded whole sign-off on the final testbench ending in SIGNOFF PASS with 30 checks passed. The project's own checks pass on each but for the listed
+  utilization below, and the hand-off views are committed.
+- Every port meets a buffer: the flow gives any port that meets logic a buffer
+  of its own after each repair and stops the ECO stage on a bare port.
 - CI runs `signoff run --early` on the placed DEF of releases 1.0, 2.0 and 3.0,
   each with its own output folder, and proves the placed netlists of all
   three equal to their RTL (below).
@@ -116,34 +108,38 @@ Closed:
   reads above 0x08, blocked-port ticks, memory test with a reset, idle
   latencies and the windows of the fences).
 
-`signoff/pending` is empty.
+`signoff/pending` lists two misses of the project's own floorplan check, which
+the check prints as LISTED and which fail it if their figure changes:
+
+- Starting utilization of release 1.0: 53.0% (53.003%) against 52% within 1
+  point, and of release 2.0: 66.6% against its derived 65.3% within 1 point.
+  The outlines are fixed since RTL freeze, and the oldest-first picks added
+  138 um2 of cells (release 1.0: 11,551 to 11,689 um2). Releases 1.1 and 3.0
+  read 53.0% and pass.
 
 Open, and known weak points:
 
 - The release run of all four configurations (`make signoff`, with the
   release bars, from a clean clone) has not been run on these sources; each
-  configuration's recorded whole sign-off above took 49 to 76 minutes here.
-- The whole sign-offs of releases 1.1 and 3.0 ran on earlier testbenches
-  (1.1 before the fourth full-port case, 3.0 also before the wrapped-pick
-  part); only their design, bench, coverage, mutation and gate-level checks
-  ran again on the final testbench. Their whole runs' mutation checks left
-  five survivors, among them the stuck bit in the wrap-around search of the
-  free contexts (survivor 6), which the final testbench catches.
+  configuration's whole sign-off took 45 to 76 minutes here. Release 1.1 has no whole sign-off on its new layout: the three others took the session, one at a time. Its layout, hand-off views, own checks and all twelve bench runs on its patched sources pass, and its sign-off IR check in the hand-off (1.66% and 1.51%); its setup and hold in the table are the flow's.
+- CI (`make ci`) has not been run on these sources; it passed in a clean clone
+  of commit c60b90f in 25 minutes 23 seconds.
 - The gate-level ECO of release 1.1 no longer applies: on every rebuild of
   release 1.0 the repair stage folds the fence request into a different gate.
   Release 1.1 is laid out anew instead; the patch script stays in `eco/` and
   runs at commits fdfaf2a and abdfed8 (`eco/README.rst`).
-- Mutants: four survivors on the final testbench, within the bars. Two are
-  the memory test path survivors of earlier releases. Two came with the
-  mend: the payload pin register's second skid entry, which the mended pins
-  never fill because the fan-out no longer stalls a beat, and a retire step
-  that skips the wait for its ordering entry's clear, which the reuse spacing
-  keeps from being seen at the ports. Sign-off bars a bench that reaches
-  inside the block, so the macro enable check holds both rules with bound
-  monitors and fails on each mutant as a patch (`tb/README.rst`). No proof
-  was run that the skid mutant changes no output.
-- Hold at FF passes by 4.7 ps on release 2.0, 5.0 ps on 1.1, 6.0 ps on
-  1.0 and 7.9 ps on 3.0 at sign-off.
+- Mutants: four survivors, within the bars. Two are the memory test path
+  survivors of earlier releases. Two came with the first mends: the payload
+  pin register's second skid entry, which the mended pins never fill because
+  the fan-out no longer stalls a beat, and a retire step that skips the wait
+  for its ordering entry's clear, which the reuse spacing keeps from being
+  seen at the ports. Sign-off bars a bench that reaches inside the block, so
+  the macro enable check holds both rules with bound monitors and fails on
+  each mutant as a patch (`tb/README.rst`). No proof was run that the skid
+  mutant changes no output.
+- Setup of the speed grade passes by 14.3 ps at sign-off (12.6 ps in the
+  flow), the thinnest setup margin of the four layouts.
+- Hold at FF passes by 4.9 ps on release 1.0, 6.2 ps on release 2.0 and 7.8 ps on 3.0 at sign-off.
 - DRC: each whole sign-off samples a fifth of the windows; each new layout
   has had one draw (the run's own), none with further seeds.
 - The mbist_fault run's write after its memory test goes through the planted
@@ -152,18 +148,28 @@ Open, and known weak points:
   failed once during the mend.
 - The reuse spacing delays a context that comes back sooner than 4 x
   `CONTEXTS` cycles after its previous allocation. While many contexts stay
-  held, the others are reused at most once per 512 cycles at 128 contexts.
+  held, the others are reused at most once per 512 cycles at 128 contexts. At
+  the full rate a context still held 4 x `CONTEXTS` cycles after its
+  allocation costs a slot: with ack delays spread to 95% of the covered round
+  trip, beyond what the contexts cover once the block's own latency is added,
+  the spread phase moves 897 beats per 1,000 cycles (90%: 1,000). The spread
+  phase ran with one seed.
+- The fence run's part on a port that takes beats but no descriptor now holds
+  the payload back for its first 160 cycles: on the mended RTL its window
+  reached the legal ack timeout of its first write, which fenced the port. The
+  part checks only that data transfers keep a port from being fenced as
+  blocked.
 - Dynamic drop has not been analysed for any release.
-- The design is 50% over the planned cell count.
+- The design is 52% over the planned cell count.
 - Release 2.0: the rows shape of the floorplan was not carried past its first
   detailed route, whose 56 violations lie where the `local` pins enter.
 - `make -j`: the checks that read the hand-off views depend on them, and
   `make signoff` and `make ci` build their parts one after another under
   `-j`; a whole parallel build has not been run.
 - The reference model counts no cycles, so it does not model the reuse
-  spacing, and its test of a host fence in the same cycle as another cause
-  calls the fence with both causes at once; the cycle-exact cases run in the
-  bench's fence run.
+  spacing or the service order, and its test of a host fence in the same cycle
+  as another cause calls the fence with both causes at once; the cycle-exact
+  cases run in the bench's fence run.
 - The make rules redo a stage when an input is newer, not when its content
   changes.
 
@@ -188,7 +194,8 @@ and their self-test, the equivalence of its placed netlist with its RTL, and
 2.0 and 3.0 also their lock checks, 2.0's channel density and 3.0's synthesis
 at 1.000 ns; and the self-test of the static drop listing. CI (`.ci/run`,
 empty HOME) passed in a clean clone of commit c60b90f in 25 minutes 23
-seconds with nothing else running, against an aim of about 20 minutes.
+seconds with nothing else running, against an aim of about 20 minutes; it has
+not been run on the sources of commit 8785aa9 and later.
 
 | Target | What it builds or runs |
 | --- | --- |

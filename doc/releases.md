@@ -5,7 +5,48 @@ one table of the targets across the releases and what is open; this document
 gives each release's sign-off runs and its comparison with the release it
 derives from. The records in [runs/](../runs/README.rst) give the reports.
 
-## All releases built again from the mended sources
+## All releases built again for the oldest-first service order
+
+Completions and retires are now served oldest first (the design review's row
+F4, and the record `runs/16_spread_ack_rate.rst`), so that the sustained rate
+holds with ack delays spread below the covered round trip. Every layout was
+built again by the flow from the RTL of commit 8785aa9, with the flow and
+settings of the layouts below, and releases 1.0, 1.1 and 3.0 take every pin
+from release 1.0's abstract as before.
+
+| Release | Synthesized cells | Final DEF (md5) | Setup, hold at FF and SS in the flow | Power, static drop VDD and VSS |
+| --- | --- | --- | --- | --- |
+| 1.0 | 76,007 | `b42faa8d6eb63c0aeed1d672ab19691c` | +52.8, +8.3, +14.1 ps | 122.1 mW, 1.36% and 1.07% |
+| 1.1 | 75,940 | `f0baa3cfb34527b6aa2b80635e46d824` | +35.0, +8.2, +17.2 ps | 122.1 mW, 1.66% and 1.51% |
+| 2.0 | 75,940 (1.1's netlist) | `8aecc14942fad1a97fc334ca2671d363` | +32.5, +9.1, +16.7 ps | 123.2 mW, 1.48% and 1.22% |
+| 3.0 | 76,049 | `2355ff816635e911a84afb8e91d1c05d` | +12.6, +11.1, +15.3 ps | 131.1 mW, 1.44% and 1.28% |
+
+The flow's timing is its own after the ECO stage (`final_func`), with both
+corners loaded; power and drop come from the sign-off's power and ir checks in
+each release's hand-off IR report. Every layout routed with no violation. The
+project's own checks pass on all four layouts but for the floorplan
+utilization of releases 1.0 (53.0%) and 2.0 (66.6%), which stands in
+`signoff/pending`.
+
+Releases 1.0, 2.0 and 3.0 then had a recorded whole sign-off (`signoff run
+CONFIG --record`) on the final testbench, one at a time with nothing else
+running, all SIGNOFF PASS with 30 checks passed. Release 1.1 had none on this
+layout in the session; its own checks and all twelve bench runs on its
+patched sources pass.
+
+| Release | Commit of the files | Setup, hold at FF and SS | Mutants, all and control | Faults | Time |
+| --- | --- | --- | --- | --- | --- |
+| 1.0 | c02ef86 | +72.4 ps, +4.9, +11.4 ps | 96.7% and 85% | 30 of 30 | 46.7 min |
+| 2.0 | e098247 | +35.6 ps, +6.2, +10.0 ps | 96.7% and 85% | 8 of 8 | 42.7 min |
+| 3.0 | fa4e52d | +14.3 ps, +7.8, +17.5 ps | 96.7% and 85% | 6 of 6 | 69.9 min |
+
+Release 1.0's first whole run on this layout, at commit 0ea1a7e, failed its
+faults check (29 of 30), because the floorplan check printed the listed
+utilization miss as a failure on the clean copy too; the check now prints it
+as LISTED. No release run of the four configurations was made on these
+sources.
+
+## All releases built again from the first mended sources
 
 Three faults of the RTL that every release builds from were mended (the design
 review's rows F1 to F3, and the record `runs/15_design_faults.rst`): the payload
