@@ -121,7 +121,12 @@ Open, and known weak points:
 
 - The release run of all four configurations (`make signoff`, with the
   release bars, from a clean clone) has not been run on these sources; each
-  configuration's whole sign-off took 45 to 76 minutes here. Release 1.1 has no whole sign-off on its new layout: the three others took the session, one at a time. Its layout, hand-off views, own checks and all twelve bench runs on its patched sources pass, and its sign-off IR check in the hand-off (1.66% and 1.51%); its setup and hold in the table are the flow's.
+  configuration's whole sign-off took 43 to 70 minutes here.
+- Release 1.1 has no whole sign-off on its new layout: the sign-offs of the
+  three others, run one at a time, took the session. Its layout, hand-off
+  views, own checks and all twelve bench runs on its patched sources pass, as
+  does the sign-off's drop check in its hand-off IR report (1.66% and 1.51%).
+  Its setup and hold in the table are the flow's.
 - CI (`make ci`) has not been run on these sources; it passed in a clean clone
   of commit c60b90f in 25 minutes 23 seconds.
 - The gate-level ECO of release 1.1 no longer applies: on every rebuild of
