@@ -203,6 +203,9 @@ The floorplan check printed the listed utilization miss as ``FAIL
 utilization`` on the clean copy, which is the message that the larger-die
 fault expects from the broken copy alone. The check now prints a listed miss
 as ``LISTED``, and the run at commit c02ef86 passed 30 of 30 faults. Release
-1.1's whole sign-off, the release run of the four configurations (``make
+1.1's whole run, started last at commit 8a8afed, was stopped unfinished after
+46 minutes to land: its 22 checks that had ended passed (bench to mutants,
+with the same four survivors), and ir, routing, the constraint checks, goals
+and faults had not ended. The release run of the four configurations (``make
 signoff``) and CI were not run on these sources.
 

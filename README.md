@@ -122,11 +122,15 @@ Open, and known weak points:
 - The release run of all four configurations (`make signoff`, with the
   release bars, from a clean clone) has not been run on these sources; each
   configuration's whole sign-off took 43 to 70 minutes here.
-- Release 1.1 has no whole sign-off on its new layout: the sign-offs of the
-  three others, run one at a time, took the session. Its layout, hand-off
-  views, own checks and all twelve bench runs on its patched sources pass, as
-  does the sign-off's drop check in its hand-off IR report (1.66% and 1.51%).
-  Its setup and hold in the table are the flow's.
+- Release 1.1 has no whole sign-off on its new layout. Its run, started after
+  the three others at commit 8a8afed, was stopped unfinished after 46 minutes
+  to land; the 22 checks that had ended passed (among them bench, coverage,
+  equiv, frozen, lvs, gatesim, electrical, slack, corners, power, drc and
+  mutants, with the same four survivors), and ir, routing, the constraint
+  checks, goals and faults had not ended. Its layout, hand-off views, own
+  checks and all twelve bench runs on its patched sources pass, as does the
+  sign-off's drop check in its hand-off IR report (1.66% and 1.51%). Its
+  setup and hold in the table are the flow's.
 - CI (`make ci`) has not been run on these sources; it passed in a clean clone
   of commit c60b90f in 25 minutes 23 seconds.
 - The gate-level ECO of release 1.1 no longer applies: on every rebuild of
