@@ -272,7 +272,7 @@ failing case and the mend, which *Ilminster-RFE Specification* and
      - Every stage of the timeout request drops the ports that an ack accepted for that context answers, and a transfer withdraws the blocked-port request, so only the cycle of the fence pulse may go either way.
      - ``fence``, its last part.
    * - F4
-     - 4-beat writes to three replicas at quorum 2, one a slot, with each ack due 130 to 435 cycles after issue, within the 512 cycles that 128 contexts cover. The sustained rate fell to about 980 beats and 245 descriptors per 1,000 cycles (about 990 and 247 at 256 contexts with 261 to 870 cycles). Completions, taken lowest index first, and retires, round robin, were each served about once a slot, so a burst of decisions backed them up; contexts were freed after the index order had passed them, and each pass cost a slot.
+     - 4-beat writes to three replicas at quorum 2, one a slot, with each ack due 130 to 435 cycles after issue, within the 512 cycles that 128 contexts cover. The testbench's spread phase moved 975 beats and 243 descriptors per 1,000 cycles (987 and 246 at 256 contexts with 261 to 870 cycles). Completions, taken lowest index first, and retires, round robin, were each served about once a slot, so a burst of decisions backed them up; contexts were freed after the index order had passed them, and each pass cost a slot.
      - moderate
      - Completions and retires are served oldest first, from the context after the last allocated one in index order, so no context waits behind later ones while a backlog drains.
      - ``workload``, its spread phase, at 128 and 256 contexts.
