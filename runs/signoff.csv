@@ -17,18 +17,18 @@ ilminster_rfe,wire_length_um,1.2757e+06
 ilminster_rfe-1_1,bench_descriptors_per_kcycle,250
 ilminster_rfe-1_1,bench_mbist_cycles,2566
 ilminster_rfe-1_1,bench_payload_beats_per_kcycle,1000
-ilminster_rfe-1_1,cell_area_um2,14714.4
+ilminster_rfe-1_1,cell_area_um2,14850.2
 ilminster_rfe-1_1,core_area_um2,63263.9
 ilminster_rfe-1_1,die_area_um2,65474.4
 ilminster_rfe-1_1,excepted_endpoints,0
 ilminster_rfe-1_1,exceptions,2
-ilminster_rfe-1_1,hold_slack_ns,0.005029
+ilminster_rfe-1_1,hold_slack_ns,0.00589
 ilminster_rfe-1_1,period_ns,1.0666
-ilminster_rfe-1_1,power_mw,117.274
-ilminster_rfe-1_1,setup_slack_ns,0.038936
-ilminster_rfe-1_1,synth_cells,74679
-ilminster_rfe-1_1,timed_endpoints,163506
-ilminster_rfe-1_1,wire_length_um,1.27442e+06
+ilminster_rfe-1_1,power_mw,122.139
+ilminster_rfe-1_1,setup_slack_ns,0.053997
+ilminster_rfe-1_1,synth_cells,75940
+ilminster_rfe-1_1,timed_endpoints,164316
+ilminster_rfe-1_1,wire_length_um,1.28418e+06
 ilminster_rfe_compact,bench_descriptors_per_kcycle,250
 ilminster_rfe_compact,bench_mbist_cycles,2566
 ilminster_rfe_compact,bench_payload_beats_per_kcycle,1000
