@@ -314,3 +314,12 @@ corner. Each row names the record that gives its cause and reports.
      - none (router)
      - none in 138 of 690 windows (the run's draw)
      - 291.11 x 224.91 um
+   * - Spread ack rate: release 1.1 built again, whole sign-off, recorded, SIGNOFF PASS
+     - 8785aa9 (sign-off on b80ec72's files)
+     - synthesis of the patched sources to GDS, hand-off, own checks, whole sign-off, recorded
+     - +54.0 (sign-off)
+     - 0
+     - +5.9 (sign-off, FF)
+     - none (router)
+     - none in 138 of 690 windows (the run's draw)
+     - 291.11 x 224.91 um

@@ -43,36 +43,36 @@ Every layout was built by the flow from the RTL of commit 8785aa9, and the
 hand-off views of commits ff668c5 (1.0), 4b62a54 (1.1), 68fcc9e (2.0) and
 664a6ff (3.0) come from these layouts. A figure marked "sign-off" comes from a
 recorded whole sign-off of that layout (`signoff run CONFIG --record`) on the
-final testbench: release 1.0's on commit c02ef86's files, 2.0's on commit e098247's and the speed grade's on commit fa4e52d's, all SIGNOFF PASS with 30 checks passed. "Own" marks the project's own checks of that
+final testbench: release 1.0's on commit c02ef86's files, 2.0's on commit e098247's, the speed grade's on commit fa4e52d's and 1.1's on commit b80ec72's, all SIGNOFF PASS with 30 checks passed. "Own" marks the project's own checks of that
 layout, run on the same layouts.
 
 | Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 |
 | --- | --- | --- | --- | --- | --- |
 | Clock, func and mbist | the release's | 937.5 MHz (1.0666 ns) | 937.5 MHz | 937.5 MHz | 1.000 GHz (1.000 ns) |
-| Setup at SS, func and mbist | the period less 32 ps of uncertainty | +72.4 ps | +35.0 ps (flow) | +35.6 ps | +14.3 ps |
-| Hold, every mode, FF and SS | 0 or better, 8 ps of uncertainty | +4.9 and +11.4 ps | +8.2 and +17.2 ps (flow) | +6.2 and +10.0 ps | +7.8 and +17.5 ps |
-| Shift at 100 MHz | setup and hold | setup +7.6 ns | setup +7.5 ns (flow) | setup +7.6 ns | setup +7.6 ns |
-| Sustained payload and descriptor rates | at least 990 and 247 per 1,000 cycles | 1,000 and 250 | 1,000 and 250 (bench run) | 1,000 and 250 | 1,000 and 250 |
-| MBIST, all 19 macros | at most 40,000 cycles | 2,566 | 2,566 (bench run) | 2,566 | 2,566 |
-| Coverage, lines and branches | 90% | 99.8% and 99.4% | not run | 99.8% and 99.4% | 99.8% and 99.4% |
-| Mutants, all and control | 85% and 70% | 96.7% and 85% (four survivors) | not run | 96.7% and 85% (four survivors) | 96.7% and 85% (four survivors) |
+| Setup at SS, func and mbist | the period less 32 ps of uncertainty | +72.4 ps | +54.0 ps | +35.6 ps | +14.3 ps |
+| Hold, every mode, FF and SS | 0 or better, 8 ps of uncertainty | +4.9 and +11.4 ps | +5.9 and +17.0 ps | +6.2 and +10.0 ps | +7.8 and +17.5 ps |
+| Shift at 100 MHz | setup and hold | setup +7.6 ns | setup +7.6 ns | setup +7.6 ns | setup +7.6 ns |
+| Sustained payload and descriptor rates | at least 990 and 247 per 1,000 cycles | 1,000 and 250 | 1,000 and 250 | 1,000 and 250 | 1,000 and 250 |
+| MBIST, all 19 macros | at most 40,000 cycles | 2,566 | 2,566 | 2,566 | 2,566 |
+| Coverage, lines and branches | 90% | 99.8% and 99.4% | 99.8% and 99.4% | 99.8% and 99.4% | 99.8% and 99.4% |
+| Mutants, all and control | 85% and 70% | 96.7% and 85% (four survivors) | 96.7% and 85% (four survivors) | 96.7% and 85% (four survivors) | 96.7% and 85% (four survivors) |
 | Macro enables and internal rules (own) | none in reset or after the memory test; the two rules below | 12 of 12 runs clean | 12 of 12 | 12 of 12 | 12 of 12 |
-| Cells, synthesized | ceiling 100,000 (3.0: 100,000 at size ratio 1.0) | 76,007 | 75,940 (flow) | 75,940 (1.1's netlist) | 76,049 |
+| Cells, synthesized | ceiling 100,000 (3.0: 100,000 at size ratio 1.0) | 76,007 | 75,940 | 75,940 (1.1's netlist) | 76,049 |
 | Die | 1.x and 3.0: 65,470 to 65,480 um2; 2.0: at most 52,380 um2 at 1.3:1 | 291.114 x 224.910 um, 65,474 um2 | the same | 260.928 x 200.610 um, 52,344.8 um2 | 291.114 x 224.910 um |
 | Starting utilization (own) | 52% within 1% (2.0: its derived 65.3%) | 53.0% (listed miss) | 53.0% | 66.6% (listed miss) | 53.0% |
-| Port register spread at SS | within 30 ps of the mean | 15.4 ps | not run | 21.0 ps | 19.4 ps |
+| Port register spread at SS | within 30 ps of the mean | 15.4 ps | 18.7 ps | 21.0 ps | 19.4 ps |
 | SLVT share (own), placed and final | at most 35% | 0.7% and 0.9% | 6.7% and 0.9% | 5.5% and 2.3% | 6.3% and 2.8% |
 | Scan (own) | 16 chains within 10% | 1,517 to 1,518 | 1,517 to 1,518 | 1,517 to 1,518 | 1,517 to 1,518 |
 | Pins (own) | the pin plan; 1.0, 1.1 and 3.0: release 1.0's abstract | every pin at its released position and layer | the same | compact plan | the same |
-| Port buffers | a buffer or inverter at every port | pass | pass (the flow's ECO stage) | pass | pass |
-| Routing | M1 to M7, M8 and M9 power, no violation | 0 | 0 (router) | 0 | 0 |
-| DRC and LVS | pass | pass; DRC in 138 of 690 windows | not run | pass; DRC in 114 of 567 windows | pass; DRC in 138 of 690 windows |
-| Static IR drop, VDD and VSS | 2% per rail | 1.36% and 1.07% | 1.66% and 1.51% (hand-off IR report) | 1.48% and 1.22% | 1.44% and 1.28% |
-| Power on the workload at SS | reported | 122.1 mW | 122.1 mW (hand-off IR report) | 123.2 mW | 131.1 mW |
-| Hand-off views | equal to a rebuild | equal | committed, not compared | equal | equal |
-| Equivalence | netlist equal to the RTL | proved | not run | proved | proved |
+| Port buffers | a buffer or inverter at every port | pass | pass | pass | pass |
+| Routing | M1 to M7, M8 and M9 power, no violation | 0 | 0 | 0 | 0 |
+| DRC and LVS | pass | pass; DRC in 138 of 690 windows | pass; DRC in 138 of 690 windows | pass; DRC in 114 of 567 windows | pass; DRC in 138 of 690 windows |
+| Static IR drop, VDD and VSS | 2% per rail | 1.36% and 1.07% | 1.66% and 1.51% | 1.48% and 1.22% | 1.44% and 1.28% |
+| Power on the workload at SS | reported | 122.1 mW | 122.1 mW | 123.2 mW | 131.1 mW |
+| Hand-off views | equal to a rebuild | equal | equal | equal | equal |
+| Equivalence | netlist equal to the RTL | proved | proved | proved | proved |
 
-Every column's figures come from its sign-off run, except those marked own and release 1.1's, whose whole sign-off was not run on this layout: its figures come from the flow, the bench runs on its sources and the sign-off's drop and power checks in its hand-off IR report, as marked.
+Every column's figures come from its sign-off run, except those marked own.
 
 The design is 52% over its planned 50,000 cells at the smallest accepted
 context count (76,007, against 70,935 before the mends; the ack collector's
@@ -97,7 +97,7 @@ Closed:
   runs pass on release 1.0's sources at 128 and 256 contexts and on release
   1.1's at 128. The specification and interface state the mechanisms.
 - All four layouts are built again from the RTL of commit 8785aa9, and
-  releases 1.0 (30 of 30 faults), 2.0 (8 of 8 faults) and 3.0 (6 of 6 faults) each have a recorded whole sign-off on the final testbench ending in SIGNOFF PASS with 30 checks passed. The project's own checks pass on each but for the listed
+  releases 1.0 (30 of 30 faults), 1.1 (no faults listed for it), 2.0 (8 of 8 faults) and 3.0 (6 of 6 faults) each have a recorded whole sign-off on the final testbench ending in SIGNOFF PASS with 30 checks passed. The project's own checks pass on each but for the listed
   utilization below, and the hand-off views are committed.
 - Every port meets a buffer: the flow gives any port that meets logic a buffer
   of its own after each repair and stops the ECO stage on a bare port.
@@ -121,16 +121,7 @@ Open, and known weak points:
 
 - The release run of all four configurations (`make signoff`, with the
   release bars, from a clean clone) has not been run on these sources; each
-  configuration's whole sign-off took 43 to 70 minutes here.
-- Release 1.1 has no whole sign-off on its new layout. Its run, started after
-  the three others at commit 8a8afed, was stopped unfinished after 46 minutes
-  to land; the 22 checks that had ended passed (among them bench, coverage,
-  equiv, frozen, lvs, gatesim, electrical, slack, corners, power, drc and
-  mutants, with the same four survivors), and ir, routing, the constraint
-  checks, goals and faults had not ended. Its layout, hand-off views, own
-  checks and all twelve bench runs on its patched sources pass, as does the
-  sign-off's drop check in its hand-off IR report (1.66% and 1.51%). Its
-  setup and hold in the table are the flow's.
+  configuration's whole sign-off took 43 to 81 minutes here.
 - CI (`make ci`) has not been run on these sources; it passed in a clean clone
   of commit c60b90f in 25 minutes 23 seconds.
 - The gate-level ECO of release 1.1 no longer applies: on every rebuild of
@@ -148,7 +139,7 @@ Open, and known weak points:
   mutant changes no output.
 - Setup of the speed grade passes by 14.3 ps at sign-off (12.6 ps in the
   flow), the thinnest setup margin of the four layouts.
-- Hold at FF passes by 4.9 ps on release 1.0, 6.2 ps on release 2.0 and 7.8 ps on 3.0 at sign-off.
+- Hold at FF passes by 4.9 ps on release 1.0, 5.9 ps on 1.1, 6.2 ps on 2.0 and 7.8 ps on 3.0 at sign-off.
 - DRC: each whole sign-off samples a fifth of the windows; each new layout
   has had one draw (the run's own), none with further seeds.
 - The mbist_fault run's write after its memory test goes through the planted
