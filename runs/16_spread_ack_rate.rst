@@ -215,7 +215,8 @@ after 46 minutes: its 22 checks that had ended passed (bench to mutants, with
 the same four survivors), and ir, routing, the constraint checks, goals and
 faults had not ended. Its second, on commit b80ec72's files, ran alone to the
 end. The release run of the four configurations (``make signoff``) was not
-made on these sources.
+made on these sources. CI (``.ci/run``, empty HOME) passed in a clean clone of
+commit fbd3ccd in 23 minutes 24 seconds, with nothing else running.
 
 The end of release 1.1's second run (``signoff run signoff/ilminster_rfe_1_1.toml
 --record`` on commit b80ec72's files):

@@ -122,8 +122,6 @@ Open, and known weak points:
 - The release run of all four configurations (`make signoff`, with the
   release bars, from a clean clone) has not been run on these sources; each
   configuration's whole sign-off took 43 to 81 minutes here.
-- CI (`make ci`) has not been run on these sources; it passed in a clean clone
-  of commit c60b90f in 25 minutes 23 seconds.
 - The gate-level ECO of release 1.1 no longer applies: on every rebuild of
   release 1.0 the repair stage folds the fence request into a different gate.
   Release 1.1 is laid out anew instead; the patch script stays in `eco/` and
@@ -193,9 +191,8 @@ and their self-test, the equivalence of its placed netlist with its RTL, and
 `signoff run --early` on its placed DEF, each in its own output folder; for
 2.0 and 3.0 also their lock checks, 2.0's channel density and 3.0's synthesis
 at 1.000 ns; and the self-test of the static drop listing. CI (`.ci/run`,
-empty HOME) passed in a clean clone of commit c60b90f in 25 minutes 23
-seconds with nothing else running, against an aim of about 20 minutes; it has
-not been run on the sources of commit 8785aa9 and later.
+empty HOME) passed in a clean clone of commit fbd3ccd in 23 minutes 24
+seconds with nothing else running, against an aim of about 20 minutes.
 
 | Target | What it builds or runs |
 | --- | --- |
