@@ -41,8 +41,8 @@ sources.
 
 Every layout was built by the flow from the RTL of commit 8785aa9, and the
 hand-off views of commits ff668c5 (1.0), 4b62a54 (1.1), 68fcc9e (2.0) and
-664a6ff (3.0) come from these layouts. A figure marked "sign-off" comes from a
-recorded whole sign-off of that layout (`signoff run CONFIG --record`) on the
+664a6ff (3.0) come from these layouts. Every figure not marked "own" comes from
+a recorded whole sign-off of that layout (`signoff run CONFIG --record`) on the
 final testbench: release 1.0's on commit c02ef86's files, 2.0's on commit e098247's, the speed grade's on commit fa4e52d's and 1.1's on commit b80ec72's, all SIGNOFF PASS with 30 checks passed. "Own" marks the project's own checks of that
 layout, run on the same layouts.
 
