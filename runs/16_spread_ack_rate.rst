@@ -218,6 +218,45 @@ end. The release run of the four configurations (``make signoff``) was not
 made on these sources. CI (``.ci/run``, empty HOME) passed in a clean clone of
 commit fbd3ccd in 23 minutes 24 seconds, with nothing else running.
 
+DRC draws
+---------
+
+The drc check runs the deck on a fifth of the die's windows a run (138 of 690,
+and 114 of 567 on the compact outline). Three more draws of each new layout's
+GDS, ``signoff run CONFIG --only drc --seed N --out build/drcR-sN`` for seeds
+2, 3 and 4, one at a time with nothing else running (about 7 minutes each, on
+commit d6cdfa6's files), all passed with 3 of 3 items and 0 violations, and
+118,960 to 147,828 markers in the 13 or 14 rules that stock blocks break too,
+which the check does not judge. ``scripts/drc_windows.py`` counts the union of
+the three and the recorded whole run's draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Windows, union of four draws
+     - Not wholly on macros
+     - Not through the deck
+   * - 1.0
+     - 314 of 690 (138, then 81, 53 and 42 new)
+     - 311 of 599
+     - 376
+   * - 1.1
+     - 317 of 690 (138, then 85, 54 and 40 new)
+     - 316 of 599
+     - 373
+   * - 2.0
+     - 279 of 567 (114, then 70, 53 and 42 new)
+     - 265 of 463
+     - 288
+   * - 3.0
+     - 317 of 690 (138, then 84, 54 and 41 new)
+     - 315 of 599
+     - 373
+
+The window lists of these unions were not committed; the lists in ``runs/``
+belong to the layouts of the speed grade and compact records.
+
 The end of release 1.1's second run (``signoff run signoff/ilminster_rfe_1_1.toml
 --record`` on commit b80ec72's files):
 

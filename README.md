@@ -138,8 +138,10 @@ Open, and known weak points:
 - Setup of the speed grade passes by 14.3 ps at sign-off (12.6 ps in the
   flow), the thinnest setup margin of the four layouts.
 - Hold at FF passes by 4.9 ps on release 1.0, 5.9 ps on 1.1, 6.2 ps on 2.0 and 7.8 ps on 3.0 at sign-off.
-- DRC: each whole sign-off samples a fifth of the windows; each new layout
-  has had one draw (the run's own), none with further seeds.
+- DRC: each whole sign-off samples a fifth of the windows. Each new layout
+  has had four draws (the whole run's and seeds 2 to 4), all clean, which
+  together ran the deck on 314 (1.0), 317 (1.1), 279 of 567 (2.0) and 317
+  (3.0) of the 690 windows; the rest have not been through it.
 - The mbist_fault run's write after its memory test goes through the planted
   stuck bit of remote1's buffer, and passes only because that bit already
   holds 1 in the beat that lands there: with the beats a cycle later it

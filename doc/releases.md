@@ -42,8 +42,9 @@ all SIGNOFF PASS with 30 checks passed. Release 1.1's run lists no faults.
 Release 1.0's first whole run on this layout, at commit 0ea1a7e, failed its
 faults check (29 of 30), because the floorplan check printed the listed
 utilization miss as a failure on the clean copy too; the check now prints it
-as LISTED. No release run of the four configurations was made on these
-sources.
+as LISTED. Three more DRC draws of each layout (seeds 2 to 4) passed with 0
+violations. No release run of the four configurations was made on these
+sources; CI passed in a clean clone of commit fbd3ccd.
 
 ## All releases built again from the first mended sources
 
