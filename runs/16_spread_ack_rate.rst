@@ -218,6 +218,16 @@ end. The release run of the four configurations (``make signoff``) was not
 made on these sources. CI (``.ci/run``, empty HOME) passed in a clean clone of
 commit fbd3ccd in 23 minutes 24 seconds, with nothing else running.
 
+Other seeds
+-----------
+
+The workload run takes its ack delays from ``+seed=N`` (1 unless given). On
+commit 25b3e50's sources it passed, with 1,000 beats and 250 descriptors per
+1,000 cycles in every window, for seeds 2 to 9 at 128 contexts (93 to 102
+contexts in use when the spread window opens), 2 to 7 at 256 contexts (182 to
+191) and 2 to 5 on release 1.1's patched sources, each from the simulator
+build of ``tb/README.rst`` with ``+test=workload +period_ns=1.0666``.
+
 DRC draws
 ---------
 

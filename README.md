@@ -152,8 +152,11 @@ Open, and known weak points:
   the full rate a context still held 4 x `CONTEXTS` cycles after its
   allocation costs a slot: with ack delays spread to 95% of the covered round
   trip, beyond what the contexts cover once the block's own latency is added,
-  the spread phase moves 897 beats per 1,000 cycles (90%: 1,000). The spread
-  phase ran with one seed.
+  the spread phase moves 897 beats per 1,000 cycles (90%: 1,000), with one
+  seed. The workload run with the spread phase as built passes with seeds 2 to
+  9 at 128 contexts, 2 to 7 at 256 and 2 to 5 on release 1.1's sources (1,000
+  beats and 250 descriptors each) besides the default seed 1; no wider search
+  of the draws was made.
 - The fence run's part on a port that takes beats but no descriptor now holds
   the payload back for its first 160 cycles: on the mended RTL its window
   reached the legal ack timeout of its first write, which fenced the port. The
