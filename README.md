@@ -97,8 +97,11 @@ Closed:
   runs pass on release 1.0's sources at 128 and 256 contexts and on release
   1.1's at 128. The specification and interface state the mechanisms.
 - All four layouts are built again from the RTL of commit 8785aa9, and
-  releases 1.0 (30 of 30 faults), 1.1 (no faults listed for it), 2.0 (8 of 8 faults) and 3.0 (6 of 6 faults) each have a recorded whole sign-off on the final testbench ending in SIGNOFF PASS with 30 checks passed. The project's own checks pass on each but for the listed
-  utilization below, and the hand-off views are committed.
+  releases 1.0 (30 of 30 faults), 1.1 (no faults listed for it), 2.0 (8 of 8
+  faults) and 3.0 (6 of 6 faults) each have a recorded whole sign-off on the
+  final testbench ending in SIGNOFF PASS with 30 checks passed. The project's
+  own checks pass on each but for the listed utilization below, and the
+  hand-off views are committed.
 - Every port meets a buffer: the flow gives any port that meets logic a buffer
   of its own after each repair and stops the ECO stage on a bare port.
 - CI runs `signoff run --early` on the placed DEF of releases 1.0, 2.0 and 3.0,
